@@ -1,0 +1,156 @@
+============================
+Listowel-TRE Design Review
+============================
+
+1. Findings
+===========
+
+The plan of Listowel-TRE was reviewed before design work by working concrete
+cases through it, and the detailed interface and numerics were reviewed the
+same way before the RTL. Every fault below was shown by a failing case. The
+table gives that case, its severity, the fix taken or the reason for none, and
+the test or run that covers it. Testbench runs are named by their ``+test``
+argument. A cover marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - One sample 1,000 over the threshold, 16 tones, step 1.0. With
+       coefficients scaled by 2/1024 the correction at the sample is 31, so
+       three iterations remove 9% of the excess and the step never adapts.
+     - serious
+     - Coefficients are scaled by 1/T through a per-port reciprocal, so a step
+       of 1.0 cancels an isolated peak.
+     - Model self-test (run, residue 15 LSB). ``+test=peaks`` and the peak
+       check of ``+test=workload`` (planned).
+   * - R2
+     - 8 lanes and 16 tones with a read and a write per sample need 16
+       accesses in 16 cycles on one port. Samples 2w and 2w + 1 share a word,
+       so the write of 2w + 1 restores the old 2w.
+     - serious
+     - The update unit reads each word once while its two lanes accumulate
+       and writes it once. ``LANES`` is even.
+     - RTL assertion that no word is read while its write is pending, and
+       clips on samples 600 and 601 in ``+test=peaks`` (planned).
+   * - R3
+     - At 2,800 cells a lane the rule "nearest 33,000 cells" picks 6 or 7
+       lanes, whose iterations take 2,976 and 2,595 cycles against 2,300.
+     - serious
+     - ``LANES`` is 8, or 10 if that comes nearer 33,000 cells. The planned
+       size is corrected rather than dropping below 8 lanes.
+     - Cell count of the first placement run and the lane choice, recorded
+       in the run table (planned).
+   * - R4
+     - After a completed BIST the request stays high. A reset of one domain
+       alone made the other side see a new request, so March C- started in
+       mission mode and overwrote the tables and buffers.
+     - serious
+     - A four-phase level handshake whose sides each return to idle on their
+       own reset. The core acts only on a request seen low since its reset.
+     - ``+test=reset_core``, ``+test=reset_tap`` and ``+test=reset_both``
+       (planned).
+   * - R5
+     - ``scan_en`` held by case analysis in every mode, so its fall between
+       the last shift edge and the capture edge is timed nowhere.
+     - serious
+     - ``scan_en`` is left free in the shift mode and timed as an input with
+       the test-pin budget.
+     - Shift-mode timing in the sign-off run (planned).
+   * - R6
+     - A throughput goal of 7,500 cycles passes a design at 7,450, which falls
+       behind a line that needs a symbol every 7,391 cycles on four ports.
+     - minor
+     - The goal is 7,390 cycles a symbol.
+     - ``FIGURE symbol_cycles`` of ``+test=workload`` (planned).
+   * - R7
+     - Clips on the last beat's samples reach the bank after the buffer is
+       marked loaded, and the projection reads the bank's old entries.
+     - minor
+     - A buffer becomes loaded only when the ingress clip FIFO has drained,
+       and the bank keeps its entry count and energy.
+     - Clips on samples 1022 and 1023 with the work side idle in
+       ``+test=peaks`` (planned).
+   * - R8
+     - Only the workload printed the iteration length, but the longest
+       iteration (64 clips, 16 tones) occurs in the virus.
+     - minor
+     - Every run that iterates reports the longest iteration.
+     - ``FIGURE iteration_cycles`` of ``+test=virus`` (planned).
+   * - R9
+     - Scan pins held to 40% of the clk_core period in shift, where the test
+       pins get 40% of the tck period (16 ns).
+     - minor
+     - 16 ns in shift for ``scan_in``, ``scan_out`` and ``scan_en``, and 40%
+       of the clk_core period in the other modes.
+     - Port budgets in the sign-off run (planned).
+   * - R10
+     - Reset, loads and coefficient collection leave the tables idle on
+       about 7% of the virus cycles, which dilutes its power.
+     - minor
+     - The virus prints the start and end of its back-to-back iterations,
+       and the power window uses them.
+     - ``+test=virus`` and the power and IR checks of the sign-off run
+       (planned).
+   * - R11
+     - Case analysis on A_BIST_EN changes no timed path, and the kit's rule
+       of no access in the cycle before and after A_BIST_EN changes is
+       checked nowhere.
+     - minor
+     - The mbist mode sets the BIST-active register. ``tre_mbist`` holds
+       A_MEN and A_BIST_MEN low across each change.
+     - RTL assertion of the kit's rule during ``+test=mbist`` (planned).
+   * - N1
+     - A limit of 44,000 cells reads as a relaxed size target.
+     - not taken
+     - The figure is a ceiling on synthesized logic. The target of 33,000
+       cells as placed is counted by the project's own script and decides
+       ``LANES``.
+     - Cell count of the placement run (planned).
+   * - N2
+     - The sign-off limits give no skew goal.
+     - not taken
+     - The command's skew figure counts registers only. The 0.6 ns skew
+       within clk_core is measured by the project's own script over every
+       clk_core sink, macro clock pins included.
+     - Skew script in the sign-off run (planned).
+   * - R12
+     - A configuration packet right behind a symbol whose last beats clip
+       passed the hold while the symbol was still loading, so the symbol was
+       worked with the new configuration.
+     - serious
+     - A symbol counts as loading until its clip FIFO has drained, and
+       loading holds configuration packets and twiddle loads like loaded and
+       working.
+     - ``+test=config`` (planned).
+   * - R13
+     - Full-scale alternating samples carry their energy at tone 512. On
+       tones that are multiples of 16 their coefficients come out within
+       2 LSB of zero, so the correction multipliers stay nearly idle.
+     - serious
+     - The virus uses tones 496 to 511, a threshold of 64 and a step of 1/256.
+       Every output sample stays above the threshold and the correction is
+       not zero.
+     - Checks in the case generator (run, largest coefficient 32768,
+       smallest output sample 26612). ``+test=virus`` (planned).
+   * - R14
+     - Memory BIST overwrites the twiddle tables while they still count as
+       loaded, so later symbols are corrected with test patterns.
+     - serious
+     - The end of a BIST marks the tables not loaded and the host reloads
+       them. Symbols bypassed for lack of tables set flag 6.
+     - ``+test=bist_reload`` (planned).
+   * - R15
+     - ``rst_n`` alone with the request held high resets the request
+       synchronizer to 0, which then reads 1 as a new request and restarts
+       the BIST.
+     - serious
+     - The request synchronizer resets to 1, so a request must be seen low
+       after ``rst_n`` before it acts.
+     - ``+test=reset_core`` and ``+test=reset_both`` (planned).

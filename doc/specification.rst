@@ -1,0 +1,444 @@
+=============================
+Listowel-TRE Specification
+=============================
+
+1. Design
+=========
+
+Listowel-TRE lowers the crest factor of ADSL2+ transmit symbols by tone
+reservation. One engine serves four ports, and the central-office DSP places
+each engine beside its own IFFT engine. Every symbol of 1,024 real 16-bit
+samples is held in a symbol buffer while the engine runs up to three
+iterations on it. Each iteration finds the samples above the port's clip
+threshold, correlates their clip errors with the port's reserved tones,
+rebuilds a correction on those tones in the time domain and subtracts it,
+scaled by an adaptive step. Only the reserved tones change, so the data tones
+leave the engine as they entered.
+
+The engine is built in the IHP SG13G2 process at 120 MHz as one hardened
+level with the top module ``listowel_tre``. It is planned at about 33,000
+standard cells and holds 12 single-port SRAM macros. Symbols are worked one
+at a time in arrival order, so they leave in the order they arrived. The ports, packets
+and registers are specified in the Listowel-TRE Interface. The reference
+model ``model/listowel_tre_model.py`` implements section 3 exactly, and the
+RTL must match it bit for bit.
+
+2. Data flow and units
+======================
+
+Samples arrive from the IFFT on a 32-bit valid/ready stream, two samples a
+beat and tagged by port. Configuration packets share that stream. The ingress
+parser writes each symbol into a free symbol buffer and compares every sample
+with the threshold as it arrives, so the first clip list and the clipped
+energy of a symbol are ready when its last beat has been written. The work
+side then iterates on the oldest loaded symbol, and the egress streamer sends
+each finished symbol on a matching 32-bit stream.
+
+The units and their modules are listed below.
+
+=======================  ======================  ==========================================
+Unit                     Module                  Function
+=======================  ======================  ==========================================
+Ingress parser           ``tre_ingress``         Splits samples from packets, writes the
+                                                 load buffer, builds the first clip list
+                                                 and the clipped energy
+Buffer manager           ``tre_buffer_manager``  Owns the three symbol buffers and two
+                                                 clip-list banks and grants them to the
+                                                 ingress, the work side and the egress
+Configuration            ``tre_config``          Per-port threshold, tones, iteration
+                                                 count, step limits and reciprocal
+Work side                ``tre_work``            Joins the units below to the buffer
+                                                 manager
+MAC lane (x ``LANES``)   ``tre_lane``            Twiddle table, phase unit, two 16 x 16
+                                                 multipliers, two 24-bit accumulators
+Projection               ``tre_projection``      Runs the clip list through the lanes and
+                                                 fills the coefficient file
+Update                   ``tre_update``          Scales and subtracts the correction,
+                                                 saturates, writes the next clip list and
+                                                 adapts the step
+Iteration control        ``tre_iteration``       Sequences the passes and counts the
+                                                 iterations
+Egress streamer          ``tre_egress``          Drains a finished symbol
+Memory BIST              ``tre_mbist``           One March C- sequencer, one comparator per
+                                                 macro
+Test access port         ``tre_tap``             IEEE 1149.1 controller and data registers
+=======================  ======================  ==========================================
+
+An iteration has a projection pass and a correction pass. In the projection
+pass the lanes work on tones. Lane l holds tones l, l + ``LANES`` and so on,
+and each clip entry (index n, error e) is broadcast to every lane, one entry a
+cycle. Each lane forms the phase k·n mod 1024, reads the cosine and sine from
+its own table and accumulates e·cos and e·sin. At the end of a slot the lane
+sums are scaled by the port's reciprocal 1/T into a coefficient file of 16
+tone pairs. With this scaling the correction at an isolated peak equals its
+clip error, so a step of 1.0 cancels it.
+
+In the correction pass the lanes work on samples. Lane l holds sample
+g·``LANES`` + l of group g, the coefficients of one tone are broadcast each
+cycle and each lane accumulates a·cos + b·sin over the tones. The update unit
+reads the word of samples 2j and 2j + 1 while their lanes accumulate, takes
+the two lane results one a cycle, scales each by the step, subtracts,
+saturates and writes the word once. No word is read while its write is
+pending. ``LANES`` is even, so a group always covers whole words. Each new
+sample is compared with the threshold, every clipped sample adds its squared
+error to the clipped energy, and the first 64 clipped samples in sample order
+form the clip list of the next iteration.
+
+3. Number formats and rounding
+==============================
+
+Every operation below is exact in the RTL and the model. The operator >>> is
+an arithmetic shift right, which rounds toward minus infinity. sat16 clamps
+to the range -32768 to 32767.
+
+The formats are listed below.
+
+====================  ===========================  ==========================
+Quantity              Format                       Range or scale
+====================  ===========================  ==========================
+Sample x, y           signed, 16 bits              -32768 to 32767
+Threshold th          unsigned, 15 bits            0 to 32767
+Step mu               unsigned, 16 bits, Q2.14     16384 is 1.0
+Clip error e          signed, 16 bits              -32768 to 32767
+Clipped energy E      unsigned, 40 bits            sum of e·e, modulo 2^40
+Tone index k          unsigned, 9 bits             1 to 511
+Tone count T          unsigned, 5 bits             0 to 16
+Reciprocal recip(T)   unsigned, 17 bits            65536 / T
+Sums A, B, acc        signed, 24 bits              never wrap
+Coefficients a, b     signed, 16 bits              saturated
+Twiddle C[i], S[i]    16 bits, two's complement    nominally 0 to 32767
+====================  ===========================  ==========================
+
+3.1 Clip test
+-------------
+
+A sample is clipped when x > th, with e = x - th, or when x < -th, with
+e = x + th. Other samples are not clipped. The clipped energy E is the sum of
+e·e over every clipped sample of the symbol. It wraps modulo 2^40, which
+happens only when all 1,024 samples are -32768 and th is 0. The clip list
+holds the first 64 clipped samples in sample order. An entry holds the index
+n in bits 25:16 and e in bits 15:0, and bits 31:26 are zero.
+
+3.2 Twiddle lookup
+------------------
+
+The phase is p = (k·n) mod 1024 for tone k and sample n. Its bits 9:8 give
+the quadrant q and bits 7:0 the table address i. The table word holds C[i] in
+bits 15:0 and S[i] in bits 31:16, and both are used as 16-bit two's
+complement values. The lookup gives (cos, sin) as follows:
+
+- q = 0 gives (C, S)
+- q = 1 gives (-S, C)
+- q = 2 gives (-C, -S)
+- q = 3 gives (S, -C)
+
+Negation is taken modulo 2^16, so a field of -32768 negates to itself. The
+nominal table holds C[i] = round(32767 cos(2πi/1024)) and
+S[i] = round(32767 sin(2πi/1024)), but the engine uses whatever the host
+loads.
+
+3.3 Projection
+--------------
+
+The reciprocal of the tone count is recip(T) = floor((65536 + floor(T/2)) / T)
+for T of 1 or more, so T = 1 gives 65536. For each tone t with index k_t, over
+the clip entries (n_j, e_j), with cos_j and sin_j looked up at the phase
+k_t·n_j:
+
+- A_t = sum over j of ((e_j · cos_j) >>> 15)
+- B_t = sum over j of ((e_j · sin_j) >>> 15)
+- a_t = sat16((A_t · recip(T)) >>> 16)
+- b_t = sat16((B_t · recip(T)) >>> 16)
+
+Each product term is at most 2^15 in magnitude and a list holds 64 entries,
+so the 24-bit sums never wrap.
+
+3.4 Correction
+--------------
+
+For each sample n, with cos_t(n) and sin_t(n) looked up at the phase k_t·n:
+
+- acc(n) = sum over t of (((a_t · cos_t(n)) >>> 15) + ((b_t · sin_t(n)) >>> 15))
+- y(n) = sat16(x(n) - ((acc(n) · mu) >>> 14))
+
+Sixteen tones give 32 terms of at most 2^15, so the 24-bit accumulator never
+wraps. Each term is rounded down, so an isolated peak 1,000 over the
+threshold with 16 tones and a step of 1.0 is left about 15 LSB above the
+threshold after one iteration. The model's self-test
+(``python3 model/listowel_tre_model.py --self-test``) checks that the residue
+is at most T + 4 LSB.
+
+3.5 Iteration schedule
+----------------------
+
+A symbol passes unchanged (bypass) when its port has T = 0, an iteration
+count N = 0, or when the twiddle tables are not loaded. Otherwise the work
+side runs the schedule below, starting from the clip list and the clipped
+energy E built by the ingress:
+
+1. Set mu to the initial step and E_prev to E.
+2. Stop if N iterations have run or the clip list is empty. An empty list
+   would leave the symbol unchanged, so stopping early saves time and gives
+   the same result.
+3. Project the clip list into the coefficients a and b.
+4. Correct every sample, test the new samples against the threshold and
+   build the next clip list and its energy E_new.
+5. When E_new is not below E_prev, halve mu (mu >>> 1) and raise it to the
+   minimum step if it falls below.
+6. Set E_prev to E_new and return to step 2.
+
+4. Iteration schedule and cycle counts
+======================================
+
+An iteration with T tones, C clip entries and L = ``LANES`` lanes takes
+about ceil(T/L)·(C + L) cycles of projection and ceil(1024/L)·max(T, L)
+cycles of correction, plus pipeline fill. The work buffer then sees L
+accesses in every max(T, L) cycles, which its single port can serve.
+
+The budget at L = 8, T = 16 and C = 64 is given below. The fill and hand-off
+figures are estimates until the workload run measures them.
+
+================================  =============================  ===========
+Item                              Derivation                     Cycles
+================================  =============================  ===========
+Projection                        ceil(16/8)·(64 + 8)            144
+Correction                        ceil(1024/8)·max(16, 8)        2,048
+Pipeline fill (estimate)          lane, update and list stages   30
+One iteration                     sum of the above               2,222
+Iteration limit                                                  2,300
+Three iterations                  3 × 2,222                      6,666
+Hand-offs (estimate)              clip FIFO, job start, egress   30
+Latency, last in to first out     6,666 + 30                     6,696
+Latency limit                                                    7,200
+================================  =============================  ===========
+
+The line sends 1,088 samples a symbol at 4.416 MS/s, so each port delivers
+4,058.8 symbols per second. Four ports need one symbol every
+120·10^6 / (4 × 4,058.8) = 7,391 cycles, and the project holds itself to
+7,390. Loading and draining a symbol take 512 cycles each and overlap the
+work on other symbols, because three buffers are in the pool. The symbol
+period is therefore set by the work side at about 6,700 cycles, a margin of
+about 690 cycles (9%) on 7,390. With fewer than 8 lanes an iteration would
+exceed 2,300 cycles and the third iteration would no longer fit, which is why
+``LANES`` is never below 8.
+
+5. Symbol buffers and clip list
+===============================
+
+Every memory is a single-port IHP SG13G2 macro behind a wrapper that
+registers its read data beside the pins and exposes a BIST port. The access
+times below are read from the kit's Liberty at the slow corner (1.08 V,
+125 C) for a light load.
+
+==================================  =====  ====================================  ========
+Macro                               Count  Role                                  Access
+==================================  =====  ====================================  ========
+RM_IHPSG13_1P_512x32_c2_bm_bist     3      symbol buffers, 1,024 samples each    6.4 ns
+RM_IHPSG13_1P_256x32_c2_bm_bist     8      quarter-wave cosine and sine, one     5.2 ns
+                                           table per lane
+RM_IHPSG13_1P_64x64_c2_bm_bist      1      clip list, two banks of 64 entries    5.2 ns
+==================================  =====  ====================================  ========
+
+The three symbol buffers form a pool. Each buffer carries a state (free,
+loading, loaded, working, done, draining) and a port tag. The ingress takes a
+free buffer, the work side takes the oldest loaded buffer and the egress the
+oldest done buffer, so a finished symbol drains at once and never waits for
+the next arrival. A bypassed symbol passes through the work side like any
+other, so it keeps its place in the output order.
+
+The clip list holds two banks in bits 31:0 and 63:32, written with the bit
+mask. The ingress builds the first list of the symbol it loads in one bank
+while the working symbol uses the other. The ingress holds its entries in a
+short FIFO, since the work side has priority on the clip-list port. A buffer
+becomes loaded only when that FIFO has drained, and the bank keeps the entry
+count and the clipped energy with its list. A symbol starts loading only when
+a buffer and a bank are free, so at most one symbol waits loaded.
+
+6. Clocks, resets and modes
+===========================
+
+The two clocks are asynchronous to each other and are listed below.
+
+=========  =============  =============================  ==============================
+Clock      Port           Period                         Domain
+=========  =============  =============================  ==============================
+clk_core   ``clk_core``   8.33 ns, 20 ns in scan shift   everything but the TAP
+tck        ``jtag_tck``   40 ns                          TAP controller and its
+                                                         registers
+=========  =============  =============================  ==============================
+
+Every crossing between the domains goes through a two-flop synchronizer
+behind the ``tre_sync`` wrapper and is bounded by one clk_core period. The
+BIST request and its done status cross on a four-phase level handshake, with
+the status held stable while it is qualified by the acknowledge. ``rst_n`` is
+asserted asynchronously and released through the ``tre_reset_sync`` wrapper
+in clk_core, which ``test_mode`` bypasses so that scan controls the reset.
+``jtag_trst_n`` resets the TAP asynchronously. The reset lengths and the
+effect of each reset alone are given in the Listowel-TRE Interface.
+
+The timing modes are listed below. Their names are used by the constraints
+and the sign-off limits.
+
+=========  =========  ===============================================================
+Mode       clk_core   Held by case analysis
+=========  =========  ===============================================================
+func       8.33 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active register = 0
+shift      20 ns      ``test_mode`` = 1, with ``scan_en`` left free so that the
+                      enable tree and the clock-gate test pins are timed
+capture    8.33 ns    ``test_mode`` = 1, ``scan_en`` = 0
+mbist      8.33 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active register = 1
+=========  =========  ===============================================================
+
+tck is 40 ns in every mode. The mbist mode sets the BIST-active state at the
+register that drives it. No case analysis is placed on the macros' A_BIST_EN
+pins, because no arc of the macros' Liberty depends on them.
+
+7. Test
+=======
+
+Every flop is a scan flop. Chains 0 to 6 hold the clk_core flops, balanced in
+length and stitched by location. Chain 7 holds the tck flops. No chain ends
+on the first stage of a synchronizer. ``scan_out`` is tied low in the RTL
+and carries the chains once they are stitched.
+
+Clock gates are instances of the ``tre_clock_gate`` wrapper around
+``sg13g2_slgcp_1``, with the test enable tied to ``scan_en``. There is one
+per lane, one per configuration port, one for the coefficient file, one for
+the ingress and one for the egress.
+
+Memory BIST runs March C- on all twelve macros in parallel through their BIST
+ports, clocked by clk_core. One sequencer walks 512 addresses and the smaller
+macros take no access above their depth, so a run takes 10 × 512 = 5,120
+accesses plus a few cycles of set-up. The kit forbids any access in the cycle
+before and the cycle after A_BIST_EN changes, so ``tre_mbist`` holds A_MEN
+and A_BIST_MEN low across each change. A_DLY is tied to 1, as the kit's
+datasheet requires. The BIST is started and read through the TAP, whose
+instructions and registers are given in the Listowel-TRE Interface.
+
+8. Floorplan
+============
+
+The outline is an L. The IFFT engine takes a notch at the upper-right corner
+of 40% of the width and 45% of the height, so the L keeps 82% of its bounding
+box. The macro areas below follow from the kit's LEF files.
+
+==================================  =====  ==================  ===========
+Macro                               Count  Size (um)           Area (um2)
+==================================  =====  ==================  ===========
+RM_IHPSG13_1P_512x32_c2_bm_bist     3      416.64 x 191.34     239,160
+RM_IHPSG13_1P_256x32_c2_bm_bist     8      416.64 x 118.78     395,908
+RM_IHPSG13_1P_64x64_c2_bm_bist      1      784.48 x 64.36      50,489
+Total                               12                         685,556
+==================================  =====  ==================  ===========
+
+With an estimated 600,000 um2 of standard cells, the core needs
+(600,000 + 685,556) / 0.52 = 2.47 mm2 at the utilization of 52%.
+Utilization counts standard-cell and macro area over the L-shaped core,
+without fill. A core bounding box of about 1,910 x 1,610 um keeps 2.52 mm2
+inside the L, and a margin of about 15 um for the rings gives the trial
+outline of 1,940 x 1,640 um. The notch is then 776 x 738 um. These figures
+are estimates. The outline is recomputed from the measured area at RTL
+freeze, and the die is drawn as a rectilinear area whose rows, pins and grid
+follow the L.
+
+The regions follow the data flow and the power entry. The lane array sits in
+the lower-left corner against the bottom and left edges, where the supply
+enters, so the densest switching lies nearest the feeds. Its eight twiddle
+macros stand in two columns of four, with each lane on the pin edge of its
+own macro and a channel between the columns for the broadcast buses. The
+symbol-buffer pool lies under the notch, between the ingress pins on the
+notch edge and the egress pins on the bottom edge, with the buffer manager on
+the macros' pin edges. The update unit, the projection, the coefficient file,
+the configuration and the clip list use the left leg above the lane array and
+the space between the two groups. The TAP and the BIST sequencer lie near the
+test pins on the left edge.
+
+Macros are placed in R0 or MX only, so that their Metal2 pins face vertical
+routing, and each has a halo of about 40 um. All pins of a macro lie on one
+long edge, and that edge faces the logic that uses it.
+
+The pins are placed by side as listed below.
+
+=================  ========================================  =====================
+Group              Ports                                     Edge
+=================  ========================================  =====================
+Ingress            ``in_*``                                  notch inner vertical
+                                                             edge, lower part
+Egress             ``out_*``                                 bottom, under the
+                                                             symbol buffers
+Clock and reset    ``clk_core``, ``rst_n``                   bottom, left of the
+                                                             egress group
+Test access port   ``jtag_*``                                left
+Scan               ``scan_en``, ``test_mode``, ``scan_in``,  left
+                   ``scan_out``
+=================  ========================================  =====================
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins,
+horizontal Metal5 straps and vertical TopMetal1 straps, with a ring on both
+layers and Metal5 straps across each macro's Metal4 supply pins. Straps are
+denser over the lane array. TopMetal2 belongs to the chip and is not drawn.
+Each rail enters at five via arrays from the chip's TopMetal2 grid, three
+along the bottom edge and two along the left edge, and none on the notch.
+They are block pins on TopMetal1 and the only feeds given to the IR
+analysis.
+
+9. Timing budgets
+=================
+
+The clk_core period of 8.33 ns less the setup uncertainty of 0.25 ns leaves
+8.08 ns for logic and wire. Hold is checked with an uncertainty of 50 ps at
+the slow and fast corners, and on-chip variation is 5%. The budgets below
+follow.
+
+===============================  =================================  ==========
+Path                             Derivation                         Budget
+===============================  =================================  ==========
+512x32 read data to register     8.08 - 6.4 × 1.05                  1.36 ns
+Other macros' read data          8.08 - 5.2 × 1.05                  2.62 ns
+Ingress input to first flop      8.08 - 3.3                         4.78 ns
+Egress flop to output            8.08 - 4.2                         3.88 ns
+TAP pins                         40% of 40 ns                       16 ns
+Scan pins in shift               40% of the tck period              16 ns
+Scan pins in other modes         40% of 8.33 ns                     3.33 ns
+Crossings and async resets       one clk_core period                8.33 ns
+Skew within clk_core             all clk_core sinks, macros         0.6 ns
+                                 included
+===============================  =================================  ==========
+
+A budget of 1.36 ns leaves no room for logic, so the read data of every
+macro is registered beside its pins with no logic ahead of the register. The
+pool's read mux follows that register, and the twiddle data is registered
+again before the quadrant mapping. The broadcast buses and the lane results
+are registered at both ends, so each long wire gets a whole cycle. Each lane
+accumulator is a 24-bit add with clear that closes in one cycle, and the
+multipliers may take two stages. Every port is registered and no path runs
+from an input to an output, since 3.3 ns and 4.2 ns of the period are spent
+outside. Ingress inputs and egress outputs are timed against the mean clock
+arrival, and the ready signals follow the same rule. The clock tree treats
+the macros' clock pins as ordinary sinks of the register tree.
+
+10. Power and IR drop
+=====================
+
+The static IR drop is at most 2% per rail at 1.25 times the power of the
+power virus. Static drop scales with current, so the limit is 1.6% at the
+virus power itself. The power virus is a testbench run of about 28,000
+cycles with full-scale alternating samples on all four ports, tones 496 to
+511, a threshold of 64 and a small step. Every sample stays above the
+threshold, so every clip list is full, three iterations run back to back and
+every twiddle table is read on every cycle. The tones lie near 511 so that
+the phases and products change on every cycle and every multiplier toggles.
+The run prints the start and end of its back-to-back iterations, and the
+power window uses them so that reset and loading do not dilute the activity.
+
+11. Sizing
+==========
+
+The kit has no full-adder cell, so a 16 x 16 multiplier costs about 900
+cells and a lane about 2,800. The rest of the engine is estimated at 14,000
+cells, so 8 lanes give about 36,000 cells and 10 lanes about 42,000. These
+figures are estimates until the first synthesis counts the cells. The macro
+count is ``LANES`` + 4, which is 12 at 8 lanes. ``LANES`` is 8 and stays at
+8 unless 10 lanes bring the engine nearer 33,000 cells as placed. Fewer than
+8 lanes would cost the third iteration, which is function, so where 8 lanes
+stay above 33,000 cells the planned size is corrected instead.
