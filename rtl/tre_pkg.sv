@@ -1,0 +1,69 @@
+// ============================================================================
+// tre_pkg.sv
+// Shared parameters of the tone-reservation engine
+// ============================================================================
+
+package tre_pkg;
+
+  // --------------------------------------------------------------------------
+  // Sizing
+  // --------------------------------------------------------------------------
+
+  localparam int LANES               = 8;
+  localparam int PORTS               = 4;
+  localparam int SAMPLES_PER_SYMBOL  = 1024;
+  localparam int BEATS_PER_SYMBOL    = 512;
+  localparam int MAX_TONES           = 16;
+  localparam int MAX_ITERATIONS      = 3;
+  localparam int CLIP_LIST_DEPTH     = 64;
+  localparam int TWIDDLE_WORDS       = 256;
+
+  // --------------------------------------------------------------------------
+  // Memories
+  // --------------------------------------------------------------------------
+
+  localparam int SYMBOL_BUFFERS      = 3;
+  localparam int MACROS              = SYMBOL_BUFFERS + LANES + 1;
+  localparam int BIST_ADDRESS_WIDTH  = 9;
+
+  // Positions in the BIST fail vector
+  localparam int FAIL_SYMBOL_BUFFER  = 0;
+  localparam int FAIL_LANE_TABLE     = SYMBOL_BUFFERS;
+  localparam int FAIL_CLIP_LIST      = SYMBOL_BUFFERS + LANES;
+
+  // --------------------------------------------------------------------------
+  // Configuration packets
+  // --------------------------------------------------------------------------
+
+  localparam logic [3:0] PACKET_THRESHOLD   = 4'd1;
+  localparam logic [3:0] PACKET_TONES       = 4'd2;
+  localparam logic [3:0] PACKET_ITERATIONS  = 4'd3;
+  localparam logic [3:0] PACKET_STEP_LIMITS = 4'd4;
+  localparam logic [3:0] PACKET_TWIDDLE     = 4'd5;
+
+  localparam logic [14:0] RESET_THRESHOLD    = 15'd32767;
+  localparam logic [15:0] RESET_STEP_INITIAL = 16'd16384;
+  localparam logic [15:0] RESET_STEP_MINIMUM = 16'd1024;
+
+  // --------------------------------------------------------------------------
+  // Status flags
+  // --------------------------------------------------------------------------
+
+  localparam int STATUS_FLAGS          = 8;
+  localparam int FLAG_SHORT_SYMBOL     = 0;
+  localparam int FLAG_LONG_SYMBOL      = 1;
+  localparam int FLAG_PORT_CHANGE      = 2;
+  localparam int FLAG_UNKNOWN_PACKET   = 3;
+  localparam int FLAG_SHORT_PACKET     = 4;
+  localparam int FLAG_LONG_PACKET      = 5;
+  localparam int FLAG_NO_TABLES        = 6;
+  localparam int FLAG_BAD_VALUE        = 7;
+
+  // --------------------------------------------------------------------------
+  // Test access port
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] IDCODE           = 32'h0A17_5001;
+  localparam int          ITERATION_WIDTH  = 12;
+
+endpackage
