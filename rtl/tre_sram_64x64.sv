@@ -103,10 +103,21 @@ module tre_sram_64x64 (
   // Kit rule on A_BIST_EN
   // --------------------------------------------------------------------------
 
-  // The macro allows no access in the cycle before or after A_BIST_EN changes
+  // The macro allows no access in the cycle before or after A_BIST_EN changes.
+  // A gated clock can leave its last edge before a reset, so the check starts
+  // one edge after reset.
+  logic history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      history_valid <= 1'b0;
+    else
+      history_valid <= 1'b1;
+  end
+
   bist_enable_change_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $changed(bist_enable) |-> !mem_enable && !bist_access && !$past(mem_enable) && !$past(bist_access)
+    history_valid && $changed(bist_enable) |-> !mem_enable && !bist_access && !$past(mem_enable) && !$past(bist_access)
   );
 
 endmodule

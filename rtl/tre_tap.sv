@@ -165,8 +165,10 @@ module tre_tap
       jtag_tdo <= 1'b0;
     else if (state == SHIFT_IR)
       jtag_tdo <= instruction_shift[0];
-    else
+    else if (state == SHIFT_DR)
       jtag_tdo <= data_shift[0];
+    else
+      jtag_tdo <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
