@@ -86,6 +86,7 @@ module tre_projection #(
 
   state_t                 state;
 
+  logic [8:0]             beat_tone;
   logic [4:0]             even_tone_count;
   logic [4:0]             group_period;
   logic [SLOT_BITS-1:0]   slot_count;
@@ -300,11 +301,21 @@ module tre_projection #(
         phase_valid        <= 1'b1;
         phase_correction   <= 1'b1;
         phase_index        <= group_base;
-        phase_tone         <= cfg_tones[9*beat[3:0] +: 9];
+        phase_tone         <= beat_tone;
         bus_end            <= beat == cfg_tone_count - 5'd1;
         bus_end_correction <= 1'b1;
       end
     end
+  end
+
+  // Tone of the current beat. Written as a select tree, since a variable
+  // part-select of the tone bus reads back wrongly in the simulator once
+  // synthesis has turned it into a shift.
+  always_comb begin
+    beat_tone = '0;
+    for (int tone = 0; tone < 16; tone++)
+      if (beat[3:0] == 4'(tone))
+        beat_tone = cfg_tones[9*tone +: 9];
   end
 
   // Slot tones follow the bus register, so each lane takes its tone together

@@ -1,0 +1,51 @@
+# =============================================================================
+# listowel_tre.toml    Sign-off configuration of listowel_tre
+# =============================================================================
+
+include = "signoff/listowel_tre.limits.toml"
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Built files
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/synth/listowel_tre.v"
+def   = "build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+# One constraint file; the mode selects the clock period and case analysis.
+[[mode]]
+name = "func"
+sdc  = ["constraints/listowel_tre.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/listowel_tre.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/listowel_tre.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/listowel_tre.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The window is the virus's back-to-back iterations.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
