@@ -61,10 +61,13 @@ module tre_config
 
   // A tones packet is collected here and copied to its port only once it has
   // arrived whole, so a short or bad packet leaves the port unchanged.
+  // Slots are written through a decoder, since a variable part-select comes
+  // back from synthesis's reading as a shift that the simulator misreads.
   always_comb begin
     written_tones = staged_tones;
-    if (write_tone)
-      written_tones[write_tone_slot*9 +: 9] = write_data[8:0];
+    for (int slot = 0; slot < MAX_TONES; slot++)
+      if (write_tone && write_tone_slot == 4'(slot))
+        written_tones[slot*9 +: 9] = write_data[8:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

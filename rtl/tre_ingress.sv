@@ -524,7 +524,12 @@ module tre_ingress
   // Threshold compare
   // --------------------------------------------------------------------------
 
-  assign head_threshold = port_thresholds[head_port*15 +: 15];
+  always_comb begin
+    head_threshold = '0;
+    for (int port = 0; port < 4; port++)
+      if (head_port == 2'(port))
+        head_threshold = port_thresholds[port*15 +: 15];
+  end
 
   for (genvar sample = 0; sample < 2; sample++) begin : compare
 
