@@ -1,0 +1,41 @@
+# =============================================================================
+# tools.mk    Commands of the team's tools
+# =============================================================================
+# gatesyn synthesizes, laypnr places and routes, poppy simulates and eqcheck
+# proves equivalence. The Makefile calls only the variables below.
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The Makefile's SLOW_LIBERTY has the standard cells first, as gatesyn takes
+# its units from the first library.
+SYNTHESIZE = SYNTH_LIBERTY="$(SLOW_LIBERTY)" SYNTH_LEF="$(TECH_LEFS)" \
+             gatesyn --run-record $(1)/run.json tools/synth.tcl $(1)
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# The layout flow runs on laypnr in place of openroad. Project scripts that
+# read its databases run in it too, since openroad can't read them.
+LAYOUT_EXE   = /usr/local/bin/laypnr
+LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -no_splash -threads 8 -exit
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+SIMULATE = poppy sim
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The reference is the RTL as read, without the scan outputs. eqcheck refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. Only exit 0 passes.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+REFERENCE       = gatesyn ref --top listowel_tre --threads 8 --remove-port scan_out \
+                  $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) -o $(1)/in/reference.v
+EQUIVALENCE_JOB = sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))|' tools/eqcheck.yaml > $(1)/job.yaml
+EQUIVALENCE     = cd $(1) && eqcheck --config job.yaml
