@@ -1,0 +1,9 @@
+# =============================================================================
+# capture.sdc    Scan capture mode, case analysis
+# =============================================================================
+
+# Test mode: the reset synchronizer is bypassed, so scan controls the reset.
+set_case_analysis 1 [get_ports test_mode]
+
+# Capture: every flop loads its functional data at the full clock.
+set_case_analysis 0 [get_ports scan_en]
