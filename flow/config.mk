@@ -1,0 +1,80 @@
+# =============================================================================
+# config.mk    Layout flow settings for listowel_tre
+# =============================================================================
+
+export DESIGN_NAME     = listowel_tre
+export DESIGN_NICKNAME = listowel_tre
+export PLATFORM        = ihp-sg13g2
+
+FLOW_DIR        := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR     := $(abspath $(FLOW_DIR)/..)
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/listowel_tre.v
+export SDC_FILE             = $(CONSTRAINTS_DIR)/listowel_tre.sdc
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   = RM_IHPSG13_1P_512x32_c2_bm_bist \
+           RM_IHPSG13_1P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS       = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+export CORNERS = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# An L of 2130 x 1800 um, which puts the placed cells and macros at 52% of
+# the L-shaped core. The notch for the IFFT engine takes the upper right 40%
+# of the width and 45% of the height. The core keeps 35 um inside the die for
+# the supply ring.
+export DIE_AREA  = 0 0   2130 0   2130 990   1278 990   1278 1800   0 1800
+export CORE_AREA = 35 35 2095 35  2095 955   1243 955   1243 1765   35 1765
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 40 40
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/repair.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+# Signals stay on Metal1 to Metal5. Metal1 holds the cells' pins and rails, so
+# the router starts its wires on Metal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1

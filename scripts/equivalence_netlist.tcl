@@ -1,0 +1,16 @@
+# =============================================================================
+# equivalence_netlist.tcl    Netlist of a layout for the equivalence check
+# =============================================================================
+# LAYOUT_DB=placed.odb NETLIST=placed.v
+
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+# The scan outputs carry the chains once they are stitched, which the RTL
+# does not model, so the check leaves them out.
+foreach terminal [$block getBTerms] {
+    if {[string match scan_out* [$terminal getName]]} {
+        odb::dbBTerm_destroy $terminal
+    }
+}
+write_verilog $::env(NETLIST)
