@@ -27,12 +27,33 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci synth synth-units floorplan place checks check-constraints check-floorplan eqcheck early picture clean
+.PHONY: ci function synth synth-units floorplan place checks check-constraints check-floorplan eqcheck early picture clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: checks early
+# Every step runs even after one fails, and the last line counts them.
+CI_STEPS = function checks early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Sign-off checks of the sources
+# -----------------------------------------------------------------------------
+# The lock, the design description, the bench runs, coverage and mutants need
+# no layout, so every landing runs them.
+SIGNOFF_CONFIG = signoff/listowel_tre.toml
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -123,7 +144,7 @@ eqcheck: place
 
 # Constraints and taps of the placed design, in every mode and corner
 early: place
-	signoff run signoff/listowel_tre.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # -----------------------------------------------------------------------------
 # Picture
