@@ -1,0 +1,37 @@
+.. ============================================================================
+.. README.rst    Table of runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. A run is
+named by its number and by the commit that it built. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty.
+Before the clock tree, clocks are ideal, so setup and hold are estimates.
+
+The table lists the runs so far.
+
+===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
+Run   Commit           Stage reached        WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Util % Std cells
+===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
+r01   e0c09b9 + edits  synthesis            n/a      n/a      n/a       n/a      n/a   n/a    47,706
+r02   e0c09b9 + edits  detailed placement   +0.718   0.00     -0.506    n/a      n/a   52.1   n/a
+r03   9834022          detailed placement   +0.744   0.00     -0.504    n/a      n/a   52.3   52,355
+===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
+
+WNS and TNS are the functional mode's setup. Utilization counts standard
+cells and macros over the L-shaped core, without fill. Std cells counts the
+synthesized netlist in r01 and the placed design, buffers included, in r03.
+Runs r01 and r02 built the RTL of commit e0c09b9 with uncommitted edits that
+later commits hold, so they cannot be repeated exactly. Shift mode is left
+out of the table: it misses by over 9 ns in r02 and r03 (see r02).
+
+The records are listed below.
+
+- r01_first_synthesis.rst: the first cell count and the choice of ``LANES``.
+- r02_first_placement.rst: the outline, placed timing and the shift-mode
+  conflict.
+- r03_continuous_integration.rst: the first complete CI run, and the
+  unmutated RTL that failed the mutant check's own run.
