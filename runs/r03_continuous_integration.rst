@@ -39,3 +39,15 @@ term of the ingress BIST hold, a lane table's BIST read enable, the ingress
 idle flag, a register of the update unit never reset, a lane's phase-ready
 term, port 2's minimum-step write and a lane's clock-enable extension. They
 get better tests next.
+
+The project's own checks in CI were each run once on a bad input before this
+run, and each failed with exit 1:
+
+- The floorplan check, on a copy of the placed database with the clip list
+  turned R90 and moved into the notch and one cell's VDD pin cut, failed six
+  items: orientation, grid, inside the L, supply pins, and the power grid of
+  both rails.
+- The constraint check, with an SDC holding a misspelt port, reported one
+  name that matches nothing.
+- The constraint check, with an SDC missing the test-pin budgets, listed 13
+  inputs without a delay and 6,048 unconstrained endpoints.
