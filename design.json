@@ -5,6 +5,7 @@
     "rtl/tre_sync.sv",
     "rtl/tre_reset_sync.sv",
     "rtl/tre_clock_gate.sv",
+    "rtl/tre_clock_mux.sv",
     "rtl/tre_sram_512x32.sv",
     "rtl/tre_sram_256x32.sv",
     "rtl/tre_sram_64x64.sv",

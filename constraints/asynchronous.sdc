@@ -7,7 +7,8 @@
 # -----------------------------------------------------------------------------
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer
 # or carries data held stable by a handshake, so each path is bounded to one
-# clk_core period rather than timed between unrelated edges.
+# clk_core period rather than timed between unrelated edges. In shift and
+# capture the TAP runs on clk_core, and no path crosses.
 set_max_delay 8.33 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_max_delay 8.33 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 

@@ -19,6 +19,26 @@ create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name tck -period 40.0 [get_ports jtag_tck]
 
 # -----------------------------------------------------------------------------
+# TAP clock
+# -----------------------------------------------------------------------------
+# test_mode selects the TAP's clock in u_tap_clock: tck in func and mbist,
+# clk_core in shift and capture, so that chain 7 shifts on the core tree. The
+# case analysis of each mode picks one branch, and the mux output needs no
+# clock of its own.
+if {$case_analysis && $mode in {shift capture}} {
+    set tap_clock clk_core
+} else {
+    set tap_clock tck
+}
+
+# The layout flow leaves test_mode free, which would pass both clocks to the
+# TAP. Its select is held on tck there, so that the flow sees the TAP as in
+# mission mode. The shift and capture modes time the scan-test branch.
+if {!$case_analysis} {
+    set_case_analysis 0 [get_pins {u_tap_clock.mux/S}]
+}
+
+# -----------------------------------------------------------------------------
 # Uncertainty
 # -----------------------------------------------------------------------------
 set_clock_uncertainty -setup 0.25 [all_clocks]

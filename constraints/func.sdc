@@ -2,7 +2,7 @@
 # func.sdc    Functional mode, case analysis
 # =============================================================================
 
-# Mission mode: the reset synchronizer is in use and scan is off.
+# Mission mode: the reset synchronizer is in use and the TAP runs on tck.
 set_case_analysis 0 [get_ports test_mode]
 
 # Mission mode: every flop loads its functional data.

@@ -7,7 +7,8 @@
 # -----------------------------------------------------------------------------
 # Sign-off names the mode. Without one the layout flow reads the functional
 # clocks and budgets with test_mode, scan_en and the BIST-active register left
-# free, so that shift paths and the test logic are repaired as well.
+# free, so that shift paths and the test logic are repaired as well. Only the
+# TAP's clock select is held there (clocks.sdc).
 set mode          func
 set case_analysis 0
 if {[info exists ::SIGNOFF_MODE]} {

@@ -2,7 +2,7 @@
 # mbist.sdc    Memory BIST mode, case analysis
 # =============================================================================
 
-# Mission clocking with the reset synchronizer in use and scan off.
+# Mission clocking: the reset synchronizer is in use and the TAP runs on tck.
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan off while the BIST runs.

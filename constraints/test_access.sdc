@@ -4,20 +4,6 @@
 
 set tck_edge [at_mean_arrival tck]
 
-# -----------------------------------------------------------------------------
-# Test access port
-# -----------------------------------------------------------------------------
-# jtag_trst_n resets the TAP alone and is released while TMS holds the
-# controller in Test-Logic-Reset, so it is timed like the other TAP inputs.
-set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
-set_input_delay  {*}$tck_edge -max 16.0 $jtag_inputs
-set_input_delay  {*}$tck_edge -min 0.0  $jtag_inputs
-set_output_delay {*}$tck_edge -max 16.0 [get_ports jtag_tdo]
-set_output_delay {*}$tck_edge -min 0.0  [get_ports jtag_tdo]
-
-# -----------------------------------------------------------------------------
-# Scan chains on clk_core
-# -----------------------------------------------------------------------------
 # Shift gives the scan pins 40% of the tck period. That exceeds the 8.33 ns
 # clock of the other modes, which give them 40% of clk_core instead.
 if {$mode eq "shift"} {
@@ -25,6 +11,52 @@ if {$mode eq "shift"} {
 } else {
     set scan_budget [expr {0.4 * $clk_core_period}]
 }
+
+# -----------------------------------------------------------------------------
+# Test access port
+# -----------------------------------------------------------------------------
+# The TAP pins get 40% of the period of the TAP's clock, and chain 7's pins
+# on clk_core get the budget of the other scan pins.
+if {$tap_clock eq "tck"} {
+    set tap_edge     $tck_edge
+    set tdo_edge     $tck_edge
+    set tap_budget   16.0
+    set chain_budget 16.0
+} else {
+    set tap_edge     $core_edge
+    set tdo_edge     [concat $core_edge -clock_fall]
+    set tap_budget   [expr {0.4 * $clk_core_period}]
+    set chain_budget $scan_budget
+}
+
+# jtag_trst_n resets the TAP alone and is released while TMS holds the
+# controller in Test-Logic-Reset, so it is timed like the other TAP inputs.
+set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_input_delay {*}$tap_edge -max $tap_budget $jtag_inputs
+set_input_delay {*}$tap_edge -min 0.0         $jtag_inputs
+
+# On clk_core the budget of jtag_tdo counts from the falling edge, on which
+# it leaves. From the rising edge, half of the 8.33 ns capture cycle less the
+# 3.33 ns outside and the uncertainty would leave 0.6 ns for the flop and
+# the port buffer.
+set_output_delay {*}$tdo_edge -max $tap_budget [get_ports jtag_tdo]
+set_output_delay {*}$tdo_edge -min 0.0         [get_ports jtag_tdo]
+
+# On clk_core the TDO flop takes scan_en and jtag_trst_n on the falling
+# edge. In shift scan_en may change up to 16 ns after a rising edge, after
+# the falling edge at 10 ns, and the budget of jtag_trst_n leaves 1.5 ns in
+# shift and 0.4 ns in capture for its path to the flop. Both are timed to
+# the falling edge a period later, so the flop can see such a change one
+# edge late, and the patterns must not rely on its value in that cycle.
+if {$tap_clock eq "clk_core"} {
+    set tdo_flop [get_cells {u_tap.jtag_tdo*}]
+    set_multicycle_path -setup 2 -from [get_ports {scan_en jtag_trst_n}] -to $tdo_flop
+    set_multicycle_path -hold  1 -from [get_ports {scan_en jtag_trst_n}] -to $tdo_flop
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains on clk_core
+# -----------------------------------------------------------------------------
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max $scan_budget $core_scan_inputs
@@ -37,13 +69,14 @@ set_input_delay {*}$core_edge -max $test_mode_budget [get_ports test_mode]
 set_input_delay {*}$core_edge -min 0.0               [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
-# Scan chain on tck
+# Scan chain on the TAP clock
 # -----------------------------------------------------------------------------
-set_input_delay  {*}$tck_edge -max 16.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$tck_edge -min 0.0  [get_ports {scan_in[7]}]
-set_output_delay {*}$tck_edge -max 16.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$tck_edge -min 0.0  [get_ports {scan_out[7]}]
-
-# scan_en also drives the SE pins of the tck chain, with no delay against tck.
-# Those paths are a crossing under the bound in asynchronous.sdc, which the
-# 16 ns shift budget cannot meet.
+# Chain 7 holds the TAP's flops and shifts on clk_core in scan test, like
+# the other chains. It ends on the TDO flop, so scan_out[7] leaves on the
+# falling edge and is timed like jtag_tdo.
+set tap_scan_input  [get_ports {scan_in[7]}]
+set tap_scan_output [get_ports {scan_out[7]}]
+set_input_delay  {*}$tap_edge -max $chain_budget $tap_scan_input
+set_input_delay  {*}$tap_edge -min 0.0           $tap_scan_input
+set_output_delay {*}$tdo_edge -max $chain_budget $tap_scan_output
+set_output_delay {*}$tdo_edge -min 0.0           $tap_scan_output

@@ -154,3 +154,21 @@ argument. A cover marked planned has not run yet.
      - The request synchronizer resets to 1, so a request must be seen low
        after ``rst_n`` before it acts.
      - ``+test=reset_core`` and ``+test=reset_both`` (planned).
+   * - R16
+     - In shift, ``scan_en`` is budgeted 16 ns of the 20 ns clk_core period
+       and also drives the SE pins of the 76 TAP flops on tck. Those paths
+       cross from clk_core to tck, which the limits bound to 8.33 ns, so
+       shift setup missed by 9.485 ns at placement, and a false path there
+       would leave a crossing without a bound.
+     - serious
+     - In ``test_mode`` the TAP's flops are clocked from clk_core through
+       the ``tre_clock_mux`` wrapper around ``sg13g2_mux2_2``, so chain 7
+       shifts on the core tree and ``scan_en`` reaches only clk_core flops.
+       The TDO flop stays on the falling edge. In scan test ``jtag_tdo`` and
+       ``scan_out[7]`` are timed from that edge, and the paths from
+       ``scan_en`` and ``jtag_trst_n`` into it to the falling edge a period
+       later.
+     - Shift-mode timing of the placed layout (run, setup WNS +0.686 ns,
+       other modes met as before) and the early sign-off (run, constrained
+       and exceptions pass). The multicycle paths into the TDO flop are not
+       proved.

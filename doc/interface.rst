@@ -56,6 +56,14 @@ other state. ``scan_out`` is low in the RTL and carries chains 0 to 7 once
 they are stitched. ``scan_en`` and ``test_mode`` must be low in functional
 operation.
 
+``test_mode`` selects the clock of the TAP. While it is high the TAP runs on
+``clk_core`` for scan test, and its pins are timed against ``clk_core``, with
+``jtag_tdo`` and ``scan_out[7]`` changing on its falling edge. The clock
+select has no glitch protection, so a change of ``test_mode`` while the
+clocks run can cut a pulse of the TAP's clock. After ``test_mode`` returns
+low, the TAP must therefore be reset through ``jtag_trst_n`` before it is
+used.
+
 3. Streams
 ==========
 
@@ -247,11 +255,12 @@ that is cut short has already overwritten the table words before the cut.
 7.1 Controller
 --------------
 
-The TAP follows IEEE 1149.1 and is clocked by ``jtag_tck``. ``jtag_tms`` and
-``jtag_tdi`` are sampled on the rising edge. The instruction register has 4
-bits, captures 0001 in Capture-IR and holds IDCODE after Test-Logic-Reset.
-Registers shift least significant bit first, from ``jtag_tdi`` toward
-``jtag_tdo``. The block has no pads, so it has no boundary-scan register.
+The TAP follows IEEE 1149.1 and is clocked by ``jtag_tck`` while
+``test_mode`` is low (section 2). ``jtag_tms`` and ``jtag_tdi`` are sampled
+on the rising edge. The instruction register has 4 bits, captures 0001 in
+Capture-IR and holds IDCODE after Test-Logic-Reset. Registers shift least
+significant bit first, from ``jtag_tdi`` toward ``jtag_tdo``. The block has
+no pads, so it has no boundary-scan register.
 
 7.2 Instructions
 ----------------

@@ -262,44 +262,69 @@ The two clocks are asynchronous to each other and are listed below.
 =========  =============  =============================  ==============================
 Clock      Port           Period                         Domain
 =========  =============  =============================  ==============================
-clk_core   ``clk_core``   8.33 ns, 20 ns in scan shift   everything but the TAP
+clk_core   ``clk_core``   8.33 ns, 20 ns in scan shift   everything but the TAP, and the
+                                                         TAP in scan test
 tck        ``jtag_tck``   40 ns                          TAP controller and its
-                                                         registers
+                                                         registers in mission mode
 =========  =============  =============================  ==============================
 
+The TAP's flops are clocked through the ``tre_clock_mux`` wrapper around
+``sg13g2_mux2_2``, whose select is ``test_mode``. They run on tck while
+``test_mode`` is low and on clk_core while it is high, so that in scan test
+chain 7 shifts on the core tree like the other chains and ``scan_en``
+reaches no flop on tck. The TDO flop takes the falling edge of the selected
+clock. ``test_mode`` is static in every mode, so a plain mux serves. The
+rule for changing it is given in the Listowel-TRE Interface.
+
 Every crossing between the domains goes through a two-flop synchronizer
-behind the ``tre_sync`` wrapper and is bounded by one clk_core period. The
-BIST request and its done status cross on a four-phase level handshake, with
-the status held stable while it is qualified by the acknowledge. ``rst_n`` is
-asserted asynchronously and released through the ``tre_reset_sync`` wrapper
-in clk_core, which ``test_mode`` bypasses so that scan controls the reset.
-``jtag_trst_n`` resets the TAP asynchronously. The reset lengths and the
-effect of each reset alone are given in the Listowel-TRE Interface.
+behind the ``tre_sync`` wrapper and is bounded by one clk_core period. In
+scan test the TAP runs on clk_core, and these paths are timed as ordinary
+clk_core paths. The BIST request and its done status cross on a four-phase
+level handshake, with the status held stable while it is qualified by the
+acknowledge. ``rst_n`` is asserted asynchronously and released through the
+``tre_reset_sync`` wrapper in clk_core, which ``test_mode`` bypasses so that
+scan controls the reset. ``jtag_trst_n`` resets the TAP asynchronously.
+The reset lengths and the effect of each reset alone are given in the
+Listowel-TRE Interface.
 
 The timing modes are listed below. Their names are used by the constraints
 and the sign-off limits.
 
-=========  =========  ===============================================================
-Mode       clk_core   Held by case analysis
-=========  =========  ===============================================================
-func       8.33 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active register = 0
-shift      20 ns      ``test_mode`` = 1, with ``scan_en`` left free so that the
-                      enable tree and the clock-gate test pins are timed
-capture    8.33 ns    ``test_mode`` = 1, ``scan_en`` = 0
-mbist      8.33 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active register = 1
-=========  =========  ===============================================================
+=========  =========  =========  =====================================================
+Mode       clk_core   TAP clock  Held by case analysis
+=========  =========  =========  =====================================================
+func       8.33 ns    tck        ``test_mode`` = 0, ``scan_en`` = 0, BIST-active
+                                 register = 0
+shift      20 ns      clk_core   ``test_mode`` = 1, with ``scan_en`` left free so
+                                 that the enable tree and the clock-gate test pins
+                                 are timed
+capture    8.33 ns    clk_core   ``test_mode`` = 1, ``scan_en`` = 0
+mbist      8.33 ns    tck        ``test_mode`` = 0, ``scan_en`` = 0, BIST-active
+                                 register = 1
+=========  =========  =========  =====================================================
 
-tck is 40 ns in every mode. The mbist mode sets the BIST-active state at the
-register that drives it. No case analysis is placed on the macros' A_BIST_EN
-pins, because no arc of the macros' Liberty depends on them.
+tck is 40 ns in every mode. The case analysis on ``test_mode`` selects the
+TAP's clock, so the mux output carries no clock of its own. The mbist mode
+sets the BIST-active state at the register that drives it. No case analysis
+is placed on the macros' A_BIST_EN pins, because no arc of the macros'
+Liberty depends on them.
 
 7. Test
 =======
 
 Every flop is a scan flop. Chains 0 to 6 hold the clk_core flops, balanced in
-length and stitched by location. Chain 7 holds the tck flops. No chain ends
-on the first stage of a synchronizer. ``scan_out`` is tied low in the RTL
-and carries the chains once they are stitched.
+length and stitched by location. Chain 7 holds the TAP's flops, which run on
+clk_core in scan test, so every chain shifts at 50 MHz on the core tree.
+Chain 7 ends on the TDO flop, which changes on the falling edge, so
+``scan_out[7]`` changes on the falling edge of clk_core. No chain ends on the
+first stage of a synchronizer. ``scan_out`` is tied low in the RTL and
+carries the chains once they are stitched.
+
+In scan test the TDO flop takes ``scan_en`` and ``jtag_trst_n`` on the
+falling edge of clk_core, which their budgets leave too little time to
+reach (section 9). The flop can therefore see a change of either input one
+edge late, and scan patterns must treat its value as unknown in the cycle
+in which either input changes.
 
 Clock gates are instances of the ``tre_clock_gate`` wrapper around
 ``sg13g2_slgcp_1``, with the test enable tied to ``scan_en``. There is one
@@ -397,9 +422,11 @@ Path                             Derivation                         Budget
 Other macros' read data          8.08 - 5.2 × 1.05                  2.62 ns
 Ingress input to first flop      8.08 - 3.3                         4.78 ns
 Egress flop to output            8.08 - 4.2                         3.88 ns
-TAP pins                         40% of 40 ns                       16 ns
+TAP pins on tck                  40% of 40 ns                       16 ns
 Scan pins in shift               40% of the tck period              16 ns
 Scan pins in other modes         40% of 8.33 ns                     3.33 ns
+TAP pins in shift                40% of 20 ns                       8 ns
+TAP pins in capture              40% of 8.33 ns                     3.33 ns
 Crossings and async resets       one clk_core period                8.33 ns
 Skew within clk_core             all clk_core sinks, macros         0.6 ns
                                  included
@@ -416,6 +443,18 @@ from an input to an output, since 3.3 ns and 4.2 ns of the period are spent
 outside. Ingress inputs and egress outputs are timed against the mean clock
 arrival, and the ready signals follow the same rule. The clock tree treats
 the macros' clock pins as ordinary sinks of the register tree.
+
+The TAP pins get 40% of the period of the TAP's clock, and in scan test
+``scan_in[7]`` and ``scan_out[7]`` get the budget of the other scan pins.
+On clk_core ``jtag_tdo`` and ``scan_out[7]`` leave on the falling edge, and
+their budget counts from that edge, because from the rising edge half of
+the 8.33 ns capture cycle less 3.33 ns outside and 0.25 ns of uncertainty
+would leave 0.6 ns for the flop and the port buffer. The paths from
+``scan_en`` and ``jtag_trst_n`` to the TDO flop are timed to the falling
+edge one period later (section 7). In shift ``scan_en`` may change up to
+16 ns after a rising edge, after the falling edge at 10 ns, and the budget
+of ``jtag_trst_n`` leaves 1.5 ns in shift and 0.4 ns in capture for its
+path to that flop.
 
 10. Power and IR drop
 =====================

@@ -120,6 +120,9 @@ module listowel_tre
   logic [31:0]                 drain_read_data;
   logic                        drain_done;
 
+  // Test access port
+  logic                        tap_clk;
+
   // Memory BIST
   logic                        bist_request;
   logic                        bist_ack;
@@ -406,8 +409,17 @@ module listowel_tre
   // Test access port
   // --------------------------------------------------------------------------
 
+  // Scan test runs the TAP from the core tree, so that its chain shifts with
+  // the others and scan_en reaches no flop on tck.
+  tre_clock_mux u_tap_clock (
+    .clk_0        (jtag_tck),
+    .clk_1        (clk_core),
+    .select       (test_mode),
+    .selected_clk (tap_clk)
+  );
+
   tre_tap u_tap (
-    .jtag_tck         (jtag_tck),
+    .clk              (tap_clk),
     .jtag_trst_n      (jtag_trst_n),
     .jtag_tms         (jtag_tms),
     .jtag_tdi         (jtag_tdi),

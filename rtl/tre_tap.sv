@@ -6,7 +6,7 @@
 module tre_tap
   import tre_pkg::*;
 (
-  input  logic                       jtag_tck,
+  input  logic                       clk,
   input  logic                       jtag_trst_n,
   input  logic                       jtag_tms,
   input  logic                       jtag_tdi,
@@ -88,7 +88,7 @@ module tre_tap
     endcase
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       state <= TEST_LOGIC_RESET;
     else
@@ -103,7 +103,7 @@ module tre_tap
   // half a cycle after the standard's falling edge. No state or pin can tell
   // the two apart, and it keeps the test port free of falling-edge flops
   // except the output.
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       instruction_shift <= 4'b0001;
       instruction       <= INSTRUCTION_IDCODE;
@@ -147,7 +147,7 @@ module tre_tap
     endcase
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       data_shift <= '0;
     else if (state == CAPTURE_DR)
@@ -160,7 +160,7 @@ module tre_tap
   // Output
   // --------------------------------------------------------------------------
 
-  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       jtag_tdo <= 1'b0;
     else if (state == SHIFT_IR)
@@ -175,7 +175,7 @@ module tre_tap
   // BIST control and status
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       bist_request <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
@@ -185,7 +185,7 @@ module tre_tap
   end
 
   tre_sync ack_sync (
-    .clk   (jtag_tck),
+    .clk   (clk),
     .rst_n (jtag_trst_n),
     .d     (bist_ack),
     .q     (ack)
@@ -193,7 +193,7 @@ module tre_tap
 
   // The fail vector is held by the core while its acknowledge is high, so it
   // is sampled only then. A new request clears the previous result.
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       fail_capture <= '0;
     else if (ack)
@@ -208,7 +208,7 @@ module tre_tap
 
   for (genvar flag = 0; flag < STATUS_FLAGS; flag++) begin : status_sync
     tre_sync flag_sync (
-      .clk   (jtag_tck),
+      .clk   (clk),
       .rst_n (jtag_trst_n),
       .d     (status_flags[flag]),
       .q     (status_synchronized[flag])
