@@ -165,8 +165,11 @@ beat until the work side has finished it. It is loading until its last beat
 has been written and the ingress clip FIFO has drained, and then loaded until
 the work side takes it. The hold rules are the following:
 
-- A configuration packet for port p is held at its header beat, with
-  ``in_ready`` low, until no symbol of port p is loading, loaded or working.
+- A configuration packet for port p is held at its header beat until no
+  symbol of port p is loading, loaded or working. The header and at most one
+  beat behind it can be accepted into the ingress's two-entry input buffer
+  before ``in_ready`` falls, so the hold acts on processing, not on
+  acceptance.
 - A twiddle load is held in the same way until no symbol of any port is
   loading, loaded or working.
 - Symbols that are done or draining hold nothing.
@@ -260,7 +263,12 @@ The TAP follows IEEE 1149.1 and is clocked by ``jtag_tck`` while
 on the rising edge. The instruction register has 4 bits, captures 0001 in
 Capture-IR and holds IDCODE after Test-Logic-Reset. Registers shift least
 significant bit first, from ``jtag_tdi`` toward ``jtag_tdo``. The block has
-no pads, so it has no boundary-scan register.
+no pads, so it has no boundary-scan register, and the standard's EXTEST and
+SAMPLE/PRELOAD opcodes select BYPASS here. The instruction and BIST_CONTROL
+registers take their new value on the rising edge that leaves Update-IR or
+Update-DR, half a cycle after the falling edge that the standard names. No
+pin can see the difference, since the new value is used only from the next
+rising edge on.
 
 7.2 Instructions
 ----------------
@@ -302,8 +310,8 @@ BIST_STATUS        3:1     fail, symbol buffers 0 to 2
 BIST_STATUS        11:4    fail, lane twiddle tables 0 to 7
 BIST_STATUS        12      fail, clip list
 STATUS             7:0     bit n is flag n of section 6
-ITERATION_CYCLES   11:0    clk_core cycles from the start of projection to the last
-                           clip-list write, largest since ``rst_n``
+ITERATION_CYCLES   11:0    clk_core cycles from the start of projection to the
+                           clip test of the last sample, largest since ``rst_n``
 =================  ======  ======================================================
 
 The fail bits are valid while done is 1 and read 0 otherwise. Each STATUS bit
@@ -340,8 +348,9 @@ rise, so the result is never reported.
 =============================
 
 A BIST request that arrives during traffic is held until the engine is idle
-at a frame boundary. Idle means that no symbol is loading, loaded, working or
-draining and that the ingress is between frames. A frame that has started,
+at a frame boundary. Idle means that every symbol buffer is free, so no
+symbol is loading, loaded, working, done or draining, and that the ingress is
+between frames. A frame that has started,
 configuration packets included, is completed first, and no new frame starts
 while the BIST is pending or running (``in_ready`` is low at frame starts).
 Symbols in flight are worked and drained normally, so ``out_ready`` must
