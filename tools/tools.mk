@@ -25,6 +25,10 @@ LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -no_splash -threads 8 -exit
 # -----------------------------------------------------------------------------
 SIMULATE = poppy sim
 
+# A testbench on the kit's cell and SRAM models, $(1) its top. The models run
+# without their timing, which the SRAM models take only with FUNCTIONAL.
+SIMULATE_TOP = $(SIMULATE) --top $(1) -nospecify +define+FUNCTIONAL
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
