@@ -49,3 +49,10 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
+
+# The five TopMetal1 feeds of each rail, where the chip's TopMetal2 grid
+# drops its via arrays: three along the bottom edge, two along the left.
+sources.VDD = [["TopMetal1",  337.44,   21.80], ["TopMetal1", 1074.54,   21.80], ["TopMetal1", 1754.94,   21.80],
+               ["TopMetal1",   14.04,  450.00], ["TopMetal1",   14.04, 1350.00]]
+sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1036.74,   34.80], ["TopMetal1", 1792.74,   34.80],
+               ["TopMetal1",   27.04,  450.00], ["TopMetal1",   27.04, 1350.00]]
