@@ -29,7 +29,7 @@ argument. A cover marked planned has not run yet.
      - Coefficients are scaled by 1/T through a per-port reciprocal, so a step
        of 1.0 cancels an isolated peak.
      - Model self-test (run, residue 15 LSB). ``+test=peaks`` and the peak
-       check of ``+test=workload`` (planned).
+       check of ``+test=workload`` (run r03, pass).
    * - R2
      - 8 lanes and 16 tones with a read and a write per sample need 16
        accesses in 16 cycles on one port. Samples 2w and 2w + 1 share a word,
@@ -38,15 +38,15 @@ argument. A cover marked planned has not run yet.
      - The update unit reads each word once while its two lanes accumulate
        and writes it once. ``LANES`` is even.
      - RTL assertion that no word is read while its write is pending, and
-       clips on samples 600 and 601 in ``+test=peaks`` (planned).
+       clips on samples 600 and 601 in ``+test=peaks`` (run r03, pass).
    * - R3
      - At 2,800 cells a lane the rule "nearest 33,000 cells" picks 6 or 7
        lanes, whose iterations take 2,976 and 2,595 cycles against 2,300.
      - serious
      - ``LANES`` is 8, or 10 if that comes nearer 33,000 cells. The planned
        size is corrected rather than dropping below 8 lanes.
-     - Cell count of the first placement run and the lane choice, recorded
-       in the run table (planned).
+     - Cell count of the first synthesis and placement and the lane choice,
+       recorded in runs r01 and r03.
    * - R4
      - After a completed BIST the request stays high. A reset of one domain
        alone made the other side see a new request, so March C- started in
@@ -55,7 +55,7 @@ argument. A cover marked planned has not run yet.
      - A four-phase level handshake whose sides each return to idle on their
        own reset. The core acts only on a request seen low since its reset.
      - ``+test=reset_core``, ``+test=reset_tap`` and ``+test=reset_both``
-       (planned).
+       (run r03, pass).
    * - R5
      - ``scan_en`` held by case analysis in every mode, so its fall between
        the last shift edge and the capture edge is timed nowhere.
@@ -68,7 +68,7 @@ argument. A cover marked planned has not run yet.
        behind a line that needs a symbol every 7,391 cycles on four ports.
      - minor
      - The goal is 7,390 cycles a symbol.
-     - ``FIGURE symbol_cycles`` of ``+test=workload`` (planned).
+     - ``FIGURE symbol_cycles`` of ``+test=workload`` (run r03, 6,373).
    * - R7
      - Clips on the last beat's samples reach the bank after the buffer is
        marked loaded, and the projection reads the bank's old entries.
@@ -76,13 +76,13 @@ argument. A cover marked planned has not run yet.
      - A buffer becomes loaded only when the ingress clip FIFO has drained,
        and the bank keeps its entry count and energy.
      - Clips on samples 1022 and 1023 with the work side idle in
-       ``+test=peaks`` (planned).
+       ``+test=peaks`` (run r03, pass).
    * - R8
      - Only the workload printed the iteration length, but the longest
        iteration (64 clips, 16 tones) occurs in the virus.
      - minor
      - Every run that iterates reports the longest iteration.
-     - ``FIGURE iteration_cycles`` of ``+test=virus`` (planned).
+     - ``FIGURE iteration_cycles`` of ``+test=virus`` (run r03, 2,219).
    * - R9
      - Scan pins held to 40% of the clk_core period in shift, where the test
        pins get 40% of the tck period (16 ns).
@@ -105,14 +105,14 @@ argument. A cover marked planned has not run yet.
      - minor
      - The mbist mode sets the BIST-active register. ``tre_mbist`` holds
        A_MEN and A_BIST_MEN low across each change.
-     - RTL assertion of the kit's rule during ``+test=mbist`` (planned).
+     - RTL assertion of the kit's rule in every bench run (run r03, pass).
    * - N1
      - A limit of 44,000 cells reads as a relaxed size target.
      - not taken
      - The figure is a ceiling on synthesized logic. The target of 33,000
        cells as placed is counted by the project's own script and decides
        ``LANES``.
-     - Cell count of the placement run (planned).
+     - Cell count of the placement run (run r03, 52,355 cells).
    * - N2
      - The sign-off limits give no skew goal.
      - not taken
@@ -128,7 +128,9 @@ argument. A cover marked planned has not run yet.
      - A symbol counts as loading until its clip FIFO has drained, and
        loading holds configuration packets and twiddle loads like loaded and
        working.
-     - ``+test=config`` (planned).
+     - ``+test=config`` (run r03, pass). The run places each packet right
+       behind a clipping symbol, but does not force the overlap with
+       another port's projection pass.
    * - R13
      - Full-scale alternating samples carry their energy at tone 512. On
        tones that are multiples of 16 their coefficients come out within
@@ -138,14 +140,14 @@ argument. A cover marked planned has not run yet.
        Every output sample stays above the threshold and the correction is
        not zero.
      - Checks in the case generator (run, largest coefficient 32768,
-       smallest output sample 26612). ``+test=virus`` (planned).
+       smallest output sample 26612). ``+test=virus`` (run r03, pass).
    * - R14
      - Memory BIST overwrites the twiddle tables while they still count as
        loaded, so later symbols are corrected with test patterns.
      - serious
      - The end of a BIST marks the tables not loaded and the host reloads
        them. Symbols bypassed for lack of tables set flag 6.
-     - ``+test=bist_reload`` (planned).
+     - ``+test=bist_reload`` (run r03, pass).
    * - R15
      - ``rst_n`` alone with the request held high resets the request
        synchronizer to 0, which then reads 1 as a new request and restarts
@@ -153,7 +155,7 @@ argument. A cover marked planned has not run yet.
      - serious
      - The request synchronizer resets to 1, so a request must be seen low
        after ``rst_n`` before it acts.
-     - ``+test=reset_core`` and ``+test=reset_both`` (planned).
+     - ``+test=reset_core`` and ``+test=reset_both`` (run r03, pass).
    * - R16
      - In shift, ``scan_en`` is budgeted 16 ns of the 20 ns clk_core period
        and also drives the SE pins of the 76 TAP flops on tck. Those paths
