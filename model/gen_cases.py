@@ -250,6 +250,21 @@ def case_config(directory):
     sensitive.append(differs(samples, 0, config, table, None, table_scaled))
     beats += tre.symbol_beats(symbol(), 1)
 
+    # Port 2 halves its step down to the minimum
+    tones_third = spread_tones(rng)
+    config = tre.PortConfig(6000, tones_third, 3, 16384, 2048)
+    beats += tre.configure_port(2, config.threshold, tones_third, config.iterations, config.step_initial,
+                                config.step_minimum)
+    beats += tre.symbol_beats(peaky_multitone(rng, tones_third, 3000, 3.4), 2)
+    beats += tre.steps_packet(2, 16384, 12288)
+    samples = peaky_multitone(rng, tones_third, 3000, 3.4)
+    beats += tre.symbol_beats(samples, 2)
+    updated = config.copy()
+    updated.step_minimum = 12288
+    sensitive.append(differs(samples, 2, config, table_scaled, updated))
+    steps = tre.run_symbol(samples, updated, table_scaled, True, 2).steps
+    require(steps[-1] == 12288, f"port 2 step {steps} never reaches its minimum")
+
     write_case(directory, "config", beats)
     require(all(sensitive), f"a configuration change leaves its symbol unchanged {sensitive}")
 
@@ -373,6 +388,12 @@ def case_reload(directory):
     results, state = write_case(directory, "reload_after", beats, state)
     require(results[0].bypass == "no tables" and results[1].iterations_run == 1, "reload outcome")
     require(state.flags == 1 << tre.FLAG_NO_TABLES, "reload flags")
+
+    # The testbench requests a BIST halfway through this symbol. It clips on
+    # its last beat too, so its clip entries are still draining at its end.
+    beats = tre.symbol_beats(quiet_symbol(rng, 600, {150: 4900, 700: -5300, 1023: 4600}), 1)
+    results, state = write_case(directory, "bist_hold", beats, state)
+    require(results[0].iterations_run == 1, "bist_hold symbol not processed")
 
 
 # -----------------------------------------------------------------------------
