@@ -185,9 +185,9 @@ its port.
 ---------------
 
 The three symbol buffers each carry a state (free, loading, loaded, working,
-done, draining). A symbol frame starts, meaning that its first beat is
-accepted, only when a buffer and a clip-list bank are free, and ``in_ready``
-stays low at the frame start until then. The work side takes the oldest
+done, draining). A symbol frame starts only when a buffer and a clip-list
+bank are free. Until then its first two beats can wait in the ingress input
+buffer, and ``in_ready`` stays low after them. The work side takes the oldest
 loaded buffer and the egress the oldest done buffer. Each state has one
 owner, so two units never claim one buffer. Which free buffer a symbol
 takes is not visible at the ports. A buffer freed in a cycle can be taken in
@@ -328,14 +328,16 @@ A memory BIST is started and read as follows:
 
 1. The host writes BIST_CONTROL with the request set.
 2. The core domain sees the request through a synchronizer and marks the
-   BIST pending. From then on no frame starts.
+   BIST pending. From then on no frame is processed. The first two beats
+   of a frame offered meanwhile can wait in the ingress input buffer.
 3. When the engine is idle, the BIST-active register is set and March C- runs
    on all twelve macros (section 8).
 4. At the end, the tables are marked not loaded, the fail flags are held and
    the acknowledge rises. BIST_STATUS then reads done = 1 with the fail
    flags.
-5. The host writes BIST_CONTROL with the request clear. The acknowledge
-   falls, done returns to 0 and frames start again.
+5. Frames start again as soon as March C- ends, with the request still set.
+   The host then writes BIST_CONTROL with the request clear, the
+   acknowledge falls and done returns to 0.
 
 The core domain acts on a request only after it has seen the request low
 since its own reset. A second BIST therefore needs the request to be written
@@ -352,7 +354,9 @@ at a frame boundary. Idle means that every symbol buffer is free, so no
 symbol is loading, loaded, working, done or draining, and that the ingress is
 between frames. A frame that has started,
 configuration packets included, is completed first, and no new frame starts
-while the BIST is pending or running (``in_ready`` is low at frame starts).
+while the BIST is pending or running. The first two beats of a frame offered
+meanwhile are taken into the ingress input buffer, and ``in_ready`` stays low
+after them until the BIST ends.
 Symbols in flight are worked and drained normally, so ``out_ready`` must
 accept them before the BIST can start.
 
