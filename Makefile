@@ -27,7 +27,8 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function synth synth-units floorplan place checks check-constraints check-floorplan eqcheck early picture clean
+.PHONY: ci function synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+        check-floorplan eqcheck early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -77,8 +78,8 @@ synth-units:
 # -----------------------------------------------------------------------------
 # The flow starts from the synthesized netlist, copied in as the flow's own
 # synthesis result, which make is told to take as up to date. A new netlist,
-# new constraints or new flow scripts start the flow afresh, since the flow
-# then sees no change in its own first result.
+# new constraints, new settings or new placement scripts start the flow
+# afresh, since the flow then sees no change in its own first result.
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) \
@@ -86,24 +87,71 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FILES) $(wildcard flow/*)
+PLACE_HOOKS = flow/config.mk flow/tracks.tcl flow/scan.tcl flow/macros.tcl flow/rows.tcl \
+              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/scan_chains.tcl flow/repair.tcl
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FILES) $(PLACE_HOOKS)
 	rm -rf $(FLOW_RUN)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/listowel_tre.sdc $(RESULTS)/1_2_yosys.sdc
 
-# A DEF beside each saved stage, for the early sign-off and the picture
+# A DEF beside each saved stage, for the early sign-off, the pictures and a
+# restart elsewhere
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYOUT_SHELL) scripts/write_def.tcl
+
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
-	LAYOUT_DB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(RESULTS)/2_floorplan.def \
-	    $(LAYOUT_SHELL) scripts/write_def.tcl
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def
 
 place: $(RESULTS)/1_2_yosys.v
 	$(FLOW) place
-	for stage in 2_floorplan 3_3_place_gp 3_place; do \
-	    LAYOUT_DB=$(RESULTS)/$$stage.odb LAYOUT_DEF=$(RESULTS)/$$stage.def \
-	        $(LAYOUT_SHELL) scripts/write_def.tcl || exit 1; \
-	done
+	$(MAKE) --no-print-directory $(foreach stage,2_floorplan 3_3_place_gp 3_place,$(RESULTS)/$(stage).def)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# These stages run outside CI. Each saves its database and a DEF. A hook
+# that is newer than its stage's database removes that database, so the flow
+# redoes the stage and every later one.
+CLOCK_HOOKS  = flow/macro_clocks.tcl flow/clock.tcl
+ROUTE_HOOKS  = flow/route.tcl flow/route_repair.tcl
+FINAL_DEF    = $(RESULTS)/6_final.def
+
+restart = for hook in $(2); do \
+              if [ $$hook -nt $(RESULTS)/$(1).odb ]; then rm -f $(RESULTS)/$(1).odb; fi; \
+          done
+
+cts: place
+	$(call restart,4_1_cts,$(CLOCK_HOOKS))
+	$(FLOW) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
+
+route: cts
+	$(call restart,5_1_grt,$(ROUTE_HOOKS))
+	$(FLOW) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def $(RESULTS)/5_route.def
+
+finish: route
+	$(FLOW) finish
+
+# Timing, size, congestion and routing violations of every saved stage
+STAGES       = 3_place 4_cts 5_1_grt 5_route 6_final
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/listowel_tre/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/listowel_tre/base
+
+stage-report: finish
+	mkdir -p $(BUILD)/stages
+	for stage in $(STAGES); do \
+	    STAGE=$$stage RESULTS=$(RESULTS) LOGS=$(FLOW_LOGS) REPORTS=$(FLOW_REPORTS) SPEF=$(BUILD)/stages/$$stage.spef \
+	    SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
+	        $(LAYOUT_SHELL) scripts/report_stage.tcl > $(BUILD)/stages/$$stage.log 2>&1 \
+	        || { cat $(BUILD)/stages/$$stage.log; exit 1; }; \
+	    grep ^STAGE $(BUILD)/stages/$$stage.log; \
+	done | tee $(BUILD)/stages/summary.txt
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -153,8 +201,12 @@ picture: place
 	LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/listowel_tre_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl
 
+picture-routed: finish
+	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/listowel_tre_routed.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl
+
 # -----------------------------------------------------------------------------
 # Clean
 # -----------------------------------------------------------------------------
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(FLOW_RUN) $(BUILD)/checks $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(FLOW_RUN) $(BUILD)/checks $(BUILD)/eqcheck $(BUILD)/stages

@@ -8,9 +8,8 @@ Listowel-TRE integration notes
 
 Listowel-TRE is one hardened block, ``listowel_tre``, placed beside its IFFT
 engine in the central-office DSP. The block is an L, and the IFFT engine
-fills the notch at its upper right. This note gives the outline, the pins,
-the supply feeds, the clocks and the timing modes as the layout flow builds
-them at placement.
+fills the notch at its upper right. The figures below are measured on the
+layout that the flow builds, from placement to the routed GDS.
 
 1. Outline
 ==========
@@ -68,7 +67,7 @@ Twiddle tables of lanes 1 and 5   R0     (35.0, 456.6)     lane band 1
                                          (591.4, 456.6)
 Twiddle tables of lanes 2 and 6   MX     (35.0, 615.4)     lane band 2
                                          (591.4, 615.4)
-Twiddle tables of lanes 3 and 7   R0     (35.0, 1034.1)    lane band 2
+Twiddle tables of lanes 3 and 7   MX     (35.0, 1034.1)    upper leg
                                          (591.4, 1034.1)
 Symbol buffer 0                   R0     (1678.1, 170.1)   egress band
 Symbol buffer 1                   MX     (1678.1, 401.4)   manager band
@@ -77,10 +76,17 @@ Clip list                         R0     (457.9, 1697.1)   update logic
 ================================= ====== ================= =================
 
 The lane array stands in two columns in the lower left corner, against the
-left and bottom edges where the supply enters. In each column the pins of two
-tables face one band of 300 um, which holds the logic of those two lanes, and
-back-to-back tables stand one halo apart. The columns are 140 um apart, which
-leaves a channel of 60 um between their halos for the broadcast buses.
+left and bottom edges where the supply enters. In each column the pins of the
+two lower tables face lane band 1, and the pins of the third face lane band 2.
+Each band is 300 um high, and back-to-back tables stand one halo apart. The
+columns are 140 um apart, which leaves a channel of 60 um between their halos
+for the broadcast buses.
+
+The top tables, of lanes 3 and 7, face up. Their lanes do not fit lane band 2
+beside lanes 2 and 6, and the placer puts them above the top row. With the
+pins facing down, the tables' buses then crossed the row through the channel
+and overflowed global routing there. Facing up, every table has its lane on
+its pin edge.
 
 The symbol buffers form one column under the notch against the right edge,
 between the ingress pins on the notch edge and the egress pins on the bottom
@@ -97,11 +103,11 @@ edges. The table gives the spans as built, in um.
 ================================= ============================ ==========================
 Group                             Edge                         Span
 ================================= ============================ ==========================
-Ingress ``in_*``                  notch vertical edge, x 1278  y 1009.9 to 1196.4
-Egress ``out_*``                  bottom                       x 1698.8 to 1729.0
-``clk_core``, ``rst_n``           bottom, left of the egress   x 1103.2 to 1127.6
-Test access port ``jtag_*``       left                         y 1212.9 to 1216.7
-``scan_*``, ``test_mode``         left                         y 1217.7 to 1739.9
+Ingress ``in_*``                  notch vertical edge, x 1278  y 1009.9 to 1196.6
+Egress ``out_*``                  bottom                       x 1698.6 to 1733.4
+``clk_core``, ``rst_n``           bottom, left of the egress   x 1126.5 to 1127.6
+Test access port ``jtag_*``       left                         y 1215.0 to 1219.4
+``scan_*``, ``test_mode``         left                         y 1213.3 to 1739.3
 ================================= ============================ ==========================
 
 The ingress pins are set one by one in name order at a pitch of 5.04 um,
@@ -158,13 +164,14 @@ TopMetal1       ring   10.0                    vertical sides of the L
 Metal5          straps 2.0         20.0        across each SRAM
 =============== ====== =========== =========== ==============================
 
-The rails reach TopMetal1 through stacked vias. Each Metal5 strap lies on a
-rail of its own net and is tied to it by one short via, so that no strap
-blocks the stacked vias of the rails beside it. Over each SRAM, Metal5 straps
-cross the macro's VDD!, VDDARRAY! and VSS! pins on Metal4, with two pairs over
-its 39 um of periphery supply, and join the TopMetal1 straps above. The
-pitches are whole numbers of rows, so that the strap pattern stays on its
-rails across the core.
+The rails reach TopMetal1 through stacked vias of at most four columns, so
+that the stacks under each TopMetal1 strap leave most vertical routing tracks
+free. Each Metal5 strap lies on a rail of its own net and is tied to it by one
+short via, so that no strap blocks the stacked vias of the rails beside it.
+Over each SRAM, Metal5 straps cross the macro's VDD!, VDDARRAY! and VSS! pins
+on Metal4, with two pairs over its 39 um of periphery supply, and join the
+TopMetal1 straps above. The pitches are whole numbers of rows, so that the
+strap pattern stays on its rails across the core.
 
 5. Clocks
 =========
@@ -178,6 +185,11 @@ Clock        Port         Period                   Uncertainty
 ``clk_core`` ``clk_core`` 8.33 ns, 20 ns in shift  setup 0.25 ns, hold 0.05 ns
 ``tck``      ``jtag_tck`` 40 ns                    setup 0.25 ns, hold 0.05 ns
 ============ ============ ======================== ==========================
+
+The TAP takes its clock through a clock multiplexer, ``u_tap_clock``, which
+``test_mode`` switches from ``tck`` in the functional and BIST modes to
+``clk_core`` in scan shift and capture, so that chain 7 shifts on the core
+tree. The layout flow holds the multiplexer on ``tck``.
 
 Cells and nets carry derates of 5%, early and late. Paths between the two
 clocks are bounded to 8.33 ns by ``set_max_delay -ignore_clock_latency`` and
@@ -214,50 +226,168 @@ Ports                                         Clock      Budget
 ``in_data``, ``in_port``, ``out_ready``
 ``out_valid``, ``out_last``, ``out_data``,    clk_core   output 4.2
 ``out_port``, ``in_ready``
-``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``,  tck        16, 40% of the period
+``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``,  TAP clock  40% of the period
 ``jtag_tdo``
 ``scan_in[6:0]``, ``scan_out[6:0]``,          clk_core   16 in shift, else 40% of
 ``scan_en``                                              the period
 ``test_mode``                                 clk_core   40% of the period
-``scan_in[7]``, ``scan_out[7]``               tck        16
+``scan_in[7]``, ``scan_out[7]``               TAP clock  16, in capture 40% of the
+                                                         period
 ``rst_n``                                     clk_core   bounded to 8.33
 ============================================= ========== ===========================
 
-Inputs are driven by ``sg13g2_buf_4`` and the clock ports by
-``sg13g2_buf_8``. Every output drives 20 fF.
+The TAP clock is ``tck`` in the functional and BIST modes and ``clk_core``
+in shift and capture. On ``clk_core``, ``jtag_tdo`` and ``scan_out[7]`` count
+from the falling edge, on which the TDO flop changes. Inputs are driven by
+``sg13g2_buf_4`` and the clock ports by ``sg13g2_buf_8``. Every output drives
+20 fF.
 
 7. Scan
 =======
 
 After the floorplan and before the power grid, every flop is rebuilt as its
 scan twin under the same name (``sg13g2_dfrbpq_1`` as ``sg13g2_sdfrbpq_1``,
-and so on), with SE on ``scan_en``. The chains are stitched after the first
-global placement, in a later step. Until then each SD pin is looped back from
-the flop's own Q, so that every flop holds its value in shift and no input
-floats, and ``scan_out`` stays tied low as in the RTL.
+and so on), with SE on ``scan_en``. Until the chains are stitched, each SD pin
+is looped back from the flop's own Q.
 
-8. Results at placement
-=======================
+The chains are stitched by location after global placement, and the flow
+writes their order to ``scan_chains.txt`` beside its results. Each line of
+that file gives the chain, the position from ``scan_in`` (0 first), the
+active clock edge and the instance. The chains are listed below.
 
-The placed design is timed at the slow corner (1.08 V, 125 C) with the
-derates and uncertainties above, ideal clocks and wires estimated from the
-placement (``make check-constraints``). The results are listed below.
+===== ======= ========================== ========================================
+Chain Flops   Flops of                   Order
+===== ======= ========================== ========================================
+0-6   861-862 all but the TAP            one horizontal strip each, out along its
+                                         lower half and back along its upper half
+7     76      the TAP (``u_tap``)        by location, the TDO flop last
+===== ======= ========================== ========================================
 
-========== ============ ============ ============ ============
-Mode       Setup WNS    Setup TNS    Hold WNS     Hold TNS
-========== ============ ============ ============ ============
-flow       +0.718 ns    0            -0.506 ns    -58.4 ns
-func       +0.718 ns    0            -0.506 ns    -58.4 ns
-shift      -9.485 ns    -705.2 ns    -0.506 ns    -58.4 ns
-capture    +0.718 ns    0            -0.506 ns    -58.4 ns
-mbist      +0.718 ns    0            -0.506 ns    -58.4 ns
-========== ============ ============ ============ ============
+The seven strips hold equal counts of flops, and the strip nearest each
+``scan_in`` pin goes to that chain, so every chain starts and ends on the
+side of the test pins. The TDO flop changes on the falling edge and ends
+chain 7, so the chain needs no lockup latch. No chain ends on a flop of a
+synchronizer. Each ``scan_in`` pin drives its chain through a buffer, and
+the last flop of each chain drives its ``scan_out`` pin through a buffer in
+place of the RTL's tie cell.
 
-The hold misses are the SRAMs' input pins, whose hold time of 0.76 ns at the
-slow corner exceeds a register's clock-to-output. Hold is repaired after the
-clock tree.
+``scan_en`` enters through two branches. One feeds the SE pins of all 6,108
+flops through a buffer tree of 1,101 cells and 16 levels. The other feeds
+the test enables of the 15 clock gates directly from the port, since the
+gates take their clock about 1.2 ns ahead of the registers and miss setup in
+shift behind the deep tree.
 
-The shift misses are the SE pins of the 76 flops on tck. In shift,
-``scan_en`` arrives 16 ns after ``clk_core``, and its paths to the tck flops
-are a crossing, bounded to 8.33 ns. No delay on the one port meets both
-bounds, so the tck chain needs a scan clock or an enable of its own.
+8. Clock tree
+=============
+
+The clock tree is built for ``clk_core`` from its port near the middle of
+the bottom edge. It takes in the TAP's flops below the clock multiplexer, so
+the same branch serves the TAP on either clock, and ``jtag_tck`` reaches the
+multiplexer through one buffer. The settings are listed below.
+
+========================= ============ ==========================================
+Setting                   Value        Reason
+========================= ============ ==========================================
+Sinks per leaf            7            one below the kit's fanout limit of 8, for
+                                       a macro clock pin
+Distance between buffers  160 um       above the tree builder's least, 40 rows
+Skew bound                0.3 ns       half the 0.6 ns limit, the rest for routing
+Hold margin               0.1 ns       hold into the SRAMs' input pins
+========================= ============ ==========================================
+
+The SRAMs' clock pins are taken off before the tree is built, since the tree
+builder would give them a short branch of their own about 2 ns ahead of the
+registers. Each is then joined to the nearest leaf below its own clock or
+clock gate that still has room, so every macro is clocked like the registers
+beside it. After the tree the constraints are read again with
+``clock_tree_built`` set, so the port budgets count from the built tree's
+mean arrival, and setup and hold are repaired at both corners.
+
+The tree of the routed layout is summarized below, at the slow corner
+(1.08 V, 125 C) unless noted.
+
+=================================== ================
+Figure                              Value
+=================================== ================
+Tree cells of ``clk_core``          1,803
+Levels from port to register        30 to 38
+Mean arrival, slow and fast         2.72 ns, 1.18 ns
+Skew over registers and macros      0.24 ns
+Skew at the port registers          0.14 ns
+Largest clock slew, typical corner  89 ps
+=================================== ================
+
+9. Routing and fill
+===================
+
+The routing tracks follow the cell grid, 0.48 um in x and 0.42 um in y on
+Metal1 to Metal5. Global routing keeps the share of each layer's capacity
+listed below for pin access and the detailed router.
+
+========== ================ ============================================
+Layers     Capacity held    Reason
+========== ================ ============================================
+Metal2     50%              pin access, vertical wires past the tables
+Metal3     50%              pin access, long horizontal wires
+Metal4     10%              vertical tracks closed under TopMetal1 straps
+Metal5     10%
+========== ================ ============================================
+
+Antennas are repaired on the global routes with a margin of 30% below the
+allowed ratios, and again after detailed routing. Fill is plain
+``sg13g2_fill_1`` to ``sg13g2_fill_8`` with no decap cells, because the
+decap cells break the Metal1 spacing rule M1.b. The GDS carries each signal
+and supply pin on the pin datatype (2) over drawn metal on datatype 0, with
+its label on datatype 25.
+
+The router's own check marks the 38 ingress pins, which touch the notch edge
+that it counts as an obstruction. Those markers stand at the die outline,
+where no wire passes. OpenROAD's checker on the final DEF finds none there.
+
+10. Results
+===========
+
+The final layout is written to ``build/flow/results/ihp-sg13g2/listowel_tre/base/``
+as ``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and
+``6_final.spef``. Every earlier stage keeps its database and a DEF there
+(``3_place``, ``4_cts``, ``5_1_grt``, ``5_route``), so the flow restarts from
+the stage whose scripts changed.
+
+The results of each stage are listed below (``make stage-report``). Timing
+uses the derates and uncertainties above, ideal clocks at placement, wires
+estimated from placement and global routes, and extracted wires after
+detailed routing. Slacks are in ns, worst slack with total negative slack
+after the slash.
+
+========= ============ ============ ============ ============ ======== ======== ======== ======= ======
+Stage     Setup slow   Hold slow    Setup fast   Hold fast    Cells    Area um2 Overflow Markers Time s
+========= ============ ============ ============ ============ ======== ======== ======== ======= ======
+3_place   +0.781 / 0   -0.446 / -58 +3.042 / 0   -0.193 / -26 52,510   808,281                   14
+4_cts     +0.468 / 0   +0.208 / 0   +2.962 / 0   +0.100 / 0   54,548   837,329                   17
+5_1_grt   +0.532 / 0   +0.234 / 0   +3.037 / 0   +0.100 / 0   55,311   843,549  0                12
+5_route   +0.531 / 0   +0.191 / 0   +3.152 / 0   +0.064 / 0   55,311   843,549           38      4
+6_final   +0.531 / 0   +0.191 / 0   +3.152 / 0   +0.064 / 0   55,311   843,549           38      10
+========= ============ ============ ============ ============ ======== ======== ======== ======= ======
+
+Cells and area count standard cells without fill and macros. Overflow is
+that of global routing over the capacity held above, in tracks. Markers are
+those of the router's check, all of them at the notch edge (section 9). The
+hold misses at placement are the SRAMs' input pins, whose hold time of
+0.76 ns at the slow corner exceeds a register's clock-to-output, and are
+repaired after the tree. The routed block has 2.79 m of wire and 407,556
+vias.
+
+The sign-off command's timing of the routed layout in every mode is listed
+below, with its own extraction at each corner.
+
+======== ============ ============ ============ ============
+Mode     Setup slow   Setup fast   Hold slow    Hold fast
+======== ============ ============ ============ ============
+func     +0.501       +3.341       +0.196       +0.051
+shift    +0.434       +2.359       +0.151       +0.027
+capture  +0.501       +2.821       +0.151       +0.027
+mbist    +0.501       +3.341       +0.196       +0.051
+======== ============ ============ ============ ============
+
+The electrical checks (slew, capacitance, fanout and a buffer at every port
+that switches) and the clock checks pass in that run.

@@ -45,6 +45,7 @@ export CORNERS = slow fast
 export DIE_AREA  = 0 0   2130 0   2130 990   1278 990   1278 1800   0 1800
 export CORE_AREA = 35 35 2095 35  2095 955   1243 955   1243 1765   35 1765
 
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 40 40
@@ -60,18 +61,49 @@ export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
 # Placement
 # -----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/repair.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # -----------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# -----------------------------------------------------------------------------
+# Leaves take 7 sinks, one below the kit's fanout limit of 8, so that an SRAM
+# clock pin can join any leaf once the tree is built. The bound on skew is an
+# option of the tool's own, so CTS_TOOL_ARGS brings it from the tool layer.
+export CTS_CLUSTER_SIZE       = 7
+export CTS_BUF_DISTANCE       = 160
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/macro_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+
+# Hold into the SRAMs' address and data pins needs a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# -----------------------------------------------------------------------------
+# Routing
 # -----------------------------------------------------------------------------
 # Signals stay on Metal1 to Metal5. Metal1 holds the cells' pins and rails, so
 # the router starts its wires on Metal2.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The stock antenna repair gives way to the one in route_repair.tcl, which
+# keeps a margin below the allowed ratios.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Plain fill only, since the decap cells break the Metal1 spacing rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # -----------------------------------------------------------------------------
 # Run

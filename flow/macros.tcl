@@ -62,7 +62,9 @@ set clips   [macros_of $block RM_IHPSG13_1P_64x64_c2_bm_bist]
 # -----------------------------------------------------------------------------
 # Lane array
 # -----------------------------------------------------------------------------
-# Two columns, each table facing its lane band
+# Two columns of four tables. The lower three face the two lane bands. The
+# top one faces up, because its lane does not fit the upper band beside the
+# other two and is placed above it, where its pins face the upper leg.
 set master       [[lindex $tables 0] getMaster]
 set table_width  [expr {[$master getWidth]  / $micron}]
 set table_height [expr {[$master getHeight] / $micron}]
@@ -72,7 +74,7 @@ set lane_channel 140.0
 foreach column {0 1} {
     set x [expr {$left + $column * ($table_width + $lane_channel)}]
     set y $bottom
-    foreach {orientation step} [list MX $lane_band R0 $halo MX $lane_band R0 0] index {0 1 2 3} {
+    foreach {orientation step} [list MX $lane_band R0 $halo MX $lane_band MX 0] index {0 1 2 3} {
         place_fixed [lindex $tables [expr {4 * $column + $index}]] $x $y $orientation
         set y [expr {$y + $table_height + $step}]
     }

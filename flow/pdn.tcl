@@ -61,8 +61,10 @@ add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch $m5_pitch -offset $m5_
 add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch $m5_pitch -offset [expr {$m5_offset + 6 * $row_height}] \
     -extend_to_core_ring -number_of_straps [expr {int(ceil($lane_height / $m5_pitch))}]
 
-# Vias
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Vias. A stack as wide as a TopMetal1 strap closes all but two or three of
+# the vertical tracks beneath it on every row, which overflowed global
+# routing there, so the stacks from the rails keep to four columns.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

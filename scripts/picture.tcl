@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl    Layout picture of a placed design
+# picture.tcl    Layout picture from a DEF
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -11,5 +11,6 @@ foreach macro {512x32 256x32 64x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros and pins, without the supply grid
-save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# Cells, macros, pins and wires, without the supply grid
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 700}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -8,10 +8,14 @@ design  = "design.json"
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
+[vars]
+results = "build/flow/results/ihp-sg13g2/listowel_tre/base"
+synth   = "build/synth"
+
 [files]
-synth = "build/synth/listowel_tre.v"
-def   = "build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.gds"
+synth = "$synth/listowel_tre.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

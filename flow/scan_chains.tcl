@@ -1,0 +1,212 @@
+# =============================================================================
+# scan_chains.tcl    Scan chains stitched by location
+# =============================================================================
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# -----------------------------------------------------------------------------
+# Core and TAP flops
+# -----------------------------------------------------------------------------
+set core_flops {}
+set tap_flops  {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box  [$inst getBBox]
+    set flop [list $inst [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
+    if {[string match u_tap.* [$inst getName]]} {
+        lappend tap_flops $flop
+    } else {
+        lappend core_flops $flop
+    }
+}
+
+# TDO flop, traced back from the port through its buffers
+set net [[$block findBTerm jtag_tdo] getNet]
+while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {} || [string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+        break
+    }
+    set net [[$driver findITerm A] getNet]
+}
+set tdo_flop $driver
+
+# -----------------------------------------------------------------------------
+# Ordering
+# -----------------------------------------------------------------------------
+# Columns about two flops wide, walked up and down in turn, from left to
+# right (direction 1) or right to left (direction -1).
+proc serpentine {flops direction} {
+    if {[llength $flops] < 2} {
+        return $flops
+    }
+    set xs [lmap flop $flops { lindex $flop 1 }]
+    set ys [lmap flop $flops { lindex $flop 2 }]
+    set left   [tcl::mathfunc::min {*}$xs]
+    set right  [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top    [tcl::mathfunc::max {*}$ys]
+    set area   [expr {max(($right - $left) * ($top - $bottom), 1.0)}]
+    set width  [expr {2.0 * sqrt($area / [llength $flops])}]
+
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set column [expr {int(floor(($x - $left) / $width))}]
+        if {$direction < 0} {
+            set column [expr {int(floor(($right - $x) / $width))}]
+        }
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height $flop]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    lmap entry $keyed { lindex $entry 2 }
+}
+
+# A chain never ends on a synchroniser flop, because the crossing check
+# fails a path from a first stage to a port. The last other flop moves there.
+proc is_synchroniser {inst} {
+    regexp {\.(first|second)_stage\$} [$inst getName]
+}
+
+proc end_off_synchronisers {chain} {
+    set last [expr {[llength $chain] - 1}]
+    if {![is_synchroniser [lindex $chain $last 0]]} {
+        return $chain
+    }
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![is_synchroniser [lindex $chain $index 0]]} {
+            set flop [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $flop]]
+        }
+    }
+    error "scan_chains.tcl: a chain holds only synchroniser flops"
+}
+
+# -----------------------------------------------------------------------------
+# Core chains
+# -----------------------------------------------------------------------------
+# Seven horizontal strips of equal count. Each chain runs out along the lower
+# half of its strip and back along the upper half, so both ends face the test
+# pins on the left edge. The strips go to the chains in the order of their
+# scan_in pins.
+set core_chains 7
+set core_flops  [lsort -real -index 2 $core_flops]
+set count       [llength $core_flops]
+
+set pin_order {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    lappend pin_order [list $chain [$box yCenter]]
+}
+set pin_order [lmap entry [lsort -integer -index 1 $pin_order] { lindex $entry 0 }]
+
+for {set strip 0} {$strip < $core_chains} {incr strip} {
+    set first [expr {$strip * $count / $core_chains}]
+    set last  [expr {($strip + 1) * $count / $core_chains - 1}]
+    set flops [lrange $core_flops $first $last]
+    set half  [expr {([llength $flops] + 1) / 2}]
+
+    set outward [serpentine [lrange $flops 0 [expr {$half - 1}]] 1]
+    set inward  [serpentine [lrange $flops $half end] -1]
+    set order([lindex $pin_order $strip]) [end_off_synchronisers [concat $outward $inward]]
+}
+
+# -----------------------------------------------------------------------------
+# TAP chain
+# -----------------------------------------------------------------------------
+# The TDO flop changes on the falling edge, so it goes last and the chain
+# shifts without a lockup latch.
+set tap_flops  [lsearch -all -inline -not -index 0 $tap_flops $tdo_flop]
+set box        [$tdo_flop getBBox]
+set tdo_entry  [list $tdo_flop [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
+set order(7)   [concat [serpentine $tap_flops 1] [list $tdo_entry]]
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+# Buffer beside a scan pin
+set buffer_master [$db findMaster sg13g2_buf_2]
+
+proc buffer_at_pin {block master name terminal} {
+    set core [$block getCoreArea]
+    set box  [$terminal getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $order_file [format "%-5s %-8s %-4s %s" chain position edge instance]
+
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    set input_port  [$block findBTerm "scan_in\[$chain\]"]
+    set output_port [$block findBTerm "scan_out\[$chain\]"]
+
+    # Input buffer
+    set buffer [buffer_at_pin $block $buffer_master scan_in_buffer_$chain $input_port]
+    [$buffer findITerm A] connect [$input_port getNet]
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm X] connect $net
+
+    # Flops in order, each SD from the previous Q
+    set position 0
+    foreach flop $order($chain) {
+        set inst [lindex $flop 0]
+        [$inst findITerm SCD] disconnect
+        [$inst findITerm SCD] connect $net
+        set net [[$inst findITerm Q] getNet]
+        set edge [expr {$inst eq $tdo_flop ? "fall" : "rise"}]
+        puts $order_file [format "%-5d %-8d %-4s %s" $chain $position $edge [string map {\\ {}} [$inst getName]]]
+        incr position
+    }
+
+    # Output buffer in place of the RTL's tie cell
+    set port_net [$output_port getNet]
+    foreach iterm [$port_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    set buffer [buffer_at_pin $block $buffer_master scan_out_buffer_$chain $output_port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+
+    puts [format "scan_chains.tcl: chain %d holds %4d flops, ends on %s" $chain $position \
+        [[lindex $order($chain) end 0] getName]]
+}
+close $order_file
+
+# -----------------------------------------------------------------------------
+# Clock gate test enables
+# -----------------------------------------------------------------------------
+# The clock gates take their clock about 1.2 ns ahead of the registers, which
+# the 4 ns left to scan_en in shift does not cover behind the registers' deep
+# enable tree. Their test enables get a branch of their own from the port.
+set port_net [[$block findBTerm scan_en] getNet]
+set buffer   [buffer_at_pin $block [$db findMaster sg13g2_buf_8] scan_en_gate_buffer [$block findBTerm scan_en]]
+set net      [odb::dbNet_create $block scan_en_gates]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $net
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] disconnect
+        [$inst findITerm SCE] connect $net
+        incr gates
+    }
+}
+puts "scan_chains.tcl: $gates clock gates on scan_en_gates"
+
+global_connect
