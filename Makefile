@@ -27,7 +27,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan eqcheck early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -193,6 +193,77 @@ eqcheck: place
 # Constraints and taps of the placed design, in every mode and corner
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The whole sign-off of the layout, rebuilt to GDS, then the project's own
+# checks of what the command does not measure. Both run even if the first
+# fails, and make signoff fails if either does.
+SIGNOFF_OUT = $(BUILD)/signoff/listowel_tre
+
+signoff: finish
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	$(MAKE) --no-print-directory signoff-own || failed=1; \
+	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Own sign-off checks
+# -----------------------------------------------------------------------------
+# The checks read the final layout and the command's own parasitics and drop
+# files, so make signoff runs them after the command. Every check runs even
+# after one fails.
+OWN           = $(BUILD)/own
+FINAL_DB      = $(RESULTS)/6_final.odb
+FINAL_GDS     = $(RESULTS)/6_final.gds
+FINAL_NETLIST = $(RESULTS)/6_final.v
+SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+OWN_CHECKS    = check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state
+
+signoff-own:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "=== $$check failed"; }; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-skew:
+	@mkdir -p $(OWN)
+	@failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	    SKEW_CORNER=$$corner LAYOUT_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    FLOW_SPEF=$(RESULTS)/6_final.spef SKEW_REPORT=$(OWN)/skew_$$corner.txt \
+	        $(LAYOUT_SHELL) scripts/check_skew.tcl > $(OWN)/skew_$$corner.log 2>&1 || failed=1; \
+	    grep -A4 -E '^(PASS|FAIL) skew' $(OWN)/skew_$$corner.log || tail -n 5 $(OWN)/skew_$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Utilization over the L-shaped core, with the rest of the floorplan checks
+check-utilization:
+	LAYOUT_DB=$(FINAL_DB) FLOW_CONFIG=flow/config.mk \
+	    $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+check-feeds:
+	LAYOUT_DB=$(FINAL_DB) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    $(LAYOUT_SHELL) scripts/check_feeds.tcl
+
+check-topmetal2:
+	LAYOUT_DB=$(FINAL_DB) GDS=$(FINAL_GDS) \
+	    $(LAYOUT_SHELL) scripts/check_topmetal2.tcl
+
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(FINAL_DEF) $(BUILD)/listowel_tre_ir.png
+
+scan-shift:
+	SIMULATE="$(call SIMULATE_TOP,scan_shift_tb)" \
+	    scripts/scan_shift.sh $(FINAL_NETLIST) $(RESULTS)/scan_chains.txt $(OWN)/scan_shift
+
+four-state:
+	SIMULATE="$(call SIMULATE_TOP,four_state_tb)" \
+	    scripts/four_state.sh $(OWN)/four_state $(FINAL_NETLIST)
 
 # -----------------------------------------------------------------------------
 # Picture
