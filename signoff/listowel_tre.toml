@@ -60,3 +60,37 @@ sources.VDD = [["TopMetal1",  337.44,   21.80], ["TopMetal1", 1074.54,   21.80],
                ["TopMetal1",   14.04,  450.00], ["TopMetal1",   14.04, 1350.00]]
 sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1036.74,   34.80], ["TopMetal1", 1792.74,   34.80],
                ["TopMetal1",   27.04,  450.00], ["TopMetal1",   27.04, 1350.00]]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# In test mode the reset bypasses its synchroniser and reaches every flop
+# from the tester, so the test modes list it first.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the tester drives the core reset through the bypass of the reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.status", "u_mbist.bist_ack", "u_tap.bist_request"]
+reason = "sticky status flags and the two levels of the BIST handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.bist_fail"]
+to     = ["u_tap.fail_capture"]
+reason = "the fail flags are held while the acknowledge is high, and the TAP captures them only while its synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_work.u_iteration.iteration_cycles_max"]
+to     = ["u_tap.data_shift"]
+reason = "the longest iteration changes only when an iteration ends, and the interface requires it to be read while no symbol is working"
