@@ -10,6 +10,8 @@ Each run that decided something has a record beside this table. A run is
 named by its number and by the commit that it built. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty.
 Before the clock tree, clocks are ideal, so setup and hold are estimates.
+From r04 on, setup is the worst mode at the slow corner and hold the worst
+mode at the fast corner, from the sign-off command on extracted parasitics.
 
 The table lists the runs so far.
 
@@ -19,9 +21,10 @@ Run   Commit           Stage reached        WNS (ns) TNS (ns) Hold (ns) Overflow
 r01   e0c09b9 + edits  synthesis            n/a      n/a      n/a       n/a      n/a   n/a    47,706
 r02   e0c09b9 + edits  detailed placement   +0.718   0.00     -0.506    n/a      n/a   52.1   n/a
 r03   9834022          detailed placement   +0.744   0.00     -0.504    n/a      n/a   52.3   52,355
+r04   8a15e89          GDS, whole sign-off  +0.434   0.00     +0.027    0        0     53.4   55,311
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
-WNS and TNS are the functional mode's setup. Utilization counts standard
+In r01 to r03, WNS and TNS are the functional mode's setup. Utilization counts standard
 cells and macros over the L-shaped core, without fill. Std cells counts the
 synthesized netlist in r01 and the placed design, buffers included, in r03.
 Runs r01 and r02 built the RTL of commit e0c09b9 with uncommitted edits that
@@ -35,3 +38,4 @@ The records are listed below.
   conflict.
 - r03_continuous_integration.rst: the first complete CI run, and the
   unmutated RTL that failed the mutant check's own run.
+- r04_first_signoff.rst: the first whole sign-off run on the routed GDS.
