@@ -24,8 +24,8 @@ r03   9834022          detailed placement   +0.744   0.00     -0.504    n/a     
 r04   8a15e89          GDS, whole sign-off  +0.434   0.00     +0.027    0        0     53.4   55,311
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
-In r01 to r03, WNS and TNS are the functional mode's setup. Utilization counts standard
-cells and macros over the L-shaped core, without fill. Std cells counts the
+In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
+counts standard cells and macros over the L-shaped core, without fill. Std cells counts the
 synthesized netlist in r01 and the placed design, buffers included, in r03.
 Runs r01 and r02 built the RTL of commit e0c09b9 with uncommitted edits that
 later commits hold, so they cannot be repeated exactly. Shift mode is left

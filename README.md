@@ -9,37 +9,39 @@ with eight MAC lanes and twelve SRAM macros, laid out as an L beside the IFFT
 engine. The specification is in [doc/specification.rst](doc/specification.rst)
 and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
-<img src="doc/images/listowel_tre_placed.png" width="360" alt="Placed layout">
+<img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The placed layout of run r03 (commit 9834022): lane tables in two columns at
+*The routed layout of run r04 (commit 8a15e89): lane tables in two columns at
 the lower left, symbol buffers under the notch, clip list at the top left.*
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes its bench,
-coverage and mutant checks, and the layout is built through detailed
-placement. The clock tree, routing, GDS and the whole sign-off run are not
-done yet, and shift mode misses timing (runs/r02_first_placement.rst). The
-figures below come from run r03 on commit 9834022 unless the table says
-otherwise, and the runs are recorded in [runs/](runs/README.rst).
+The design is **not signed off**. The whole sign-off run on the routed GDS
+(run r04) passes every check but the static IR drop, which is 2.98% on VDD
+and 3.39% on VSS against 1.6%, and the record check, which needs its first
+row. The crossings failed in that run for want of entries and pass with the
+entries now listed. The open items stand in [signoff/pending](signoff/pending),
+and the runs are recorded in [runs/](runs/README.rst). Figures below come
+from run r04 unless the table names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV | 8.33 ns, 0.25 ns uncertainty | +0.744 ns WNS, placed, ideal clocks | r03 |
-| Hold, slow and fast | 0.05 ns uncertainty | -0.504 ns at slow, placed (SRAM pins); fast not run | r03 |
-| Scan shift on the core tree | 50 MHz | -9.075 ns, open | r03 |
-| tck | 25 MHz, asynchronous | constrained; crossings bounded to 8.33 ns | r03 |
-| Modes | func, shift, capture, mbist | all four constrained; early sign-off passes | r03 |
-| Ingress input, egress output delay | 3.3 ns, 4.2 ns | constrained against the mean clock arrival | r03 |
-| Test pins | 40% of the tck period | constrained | r03 |
-| Skew within clk_core | 0.6 ns | not measured (no clock tree yet) | |
-| Utilization on the L-shaped core | 52% | 52.3% | r03 |
-| Static IR drop at 1.25 x virus power | 2% per rail | not measured | |
-| Iteration | at most 2,300 cycles | 2,219 cycles (virus) | r03 bench |
-| Latency at three iterations | at most 7,200 cycles | 6,384 cycles | r03 bench |
-| Cycles per symbol, four ports | at most 7,390 | 6,373 | r03 bench |
-| Memory BIST in simulation | passes on the final netlist | passes on RTL; final netlist not built | r03 bench |
-| Size | about 33,000 cells planned | 52,355 placed, 47,571 synthesized; planned size corrected (r01) | r03 |
+| clk_core setup, slow corner, OCV | 8.33 ns, 0.25 ns uncertainty | +0.501 ns func, +0.434 ns worst mode (shift) | r04 |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.027 ns worst (fast, shift and capture) | r04 |
+| Scan shift on the core tree | 50 MHz | setup +0.434 ns, hold +0.027 ns | r04 |
+| tck | 25 MHz, asynchronous | crossings listed and bounded to 8.33 ns | r04 |
+| Modes | func, shift, capture, mbist | all four timed at slow, typical and fast | r04 |
+| Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | r04 |
+| Test pins | 40% of the tck period | met | r04 |
+| Skew within clk_core, macro clock pins included | 0.6 ns | 0.225 ns slow, 0.114 ns fast (own script) | r04 |
+| Utilization on the L-shaped core | 52% | 53.4% (own script) | r04 |
+| Static IR drop at 1.25 x virus power | 2% per rail (1.6% at virus power) | 2.98% VDD, 3.39% VSS at 76.5 mW, **open** | r04 |
+| Iteration | at most 2,300 cycles | 2,219 cycles (virus) | r04 bench |
+| Latency at three iterations | at most 7,200 cycles | 6,384 cycles | r04 bench |
+| Cycles per symbol, four ports | at most 7,390 | 6,373 | r04 bench |
+| Memory BIST in simulation | passes on the final netlist | passes on the final netlist | r04 gatesim |
+| DRC, LVS | clean | clean | r04 |
+| Size | about 33,000 cells planned | 55,311 placed, 47,584 synthesized; planned size corrected (r01) | r04 |
 
 ## Building and testing
 
@@ -56,6 +58,8 @@ ends with a count of its steps and takes about eleven minutes.
 | `make checks` | constraint, floorplan and equivalence checks of the placed design |
 | `make early` | early sign-off of the constraints on the placed DEF |
 | `make function` | sign-off checks that need only the sources |
+| `make finish` | layout through routing, fill and GDS |
+| `make signoff` | layout to GDS, the whole sign-off run and the own checks |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
