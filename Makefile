@@ -204,7 +204,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/listowel_tre
 
 signoff: finish
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D synth=$(BUILD)/synth --out $(SIGNOFF_OUT) -j 8 || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	[ $$failed -eq 0 ]
 

@@ -157,7 +157,7 @@ chip and is not drawn. The layers are listed below.
 Layer           Use    Width (um)  Pitch (um)  Extent
 =============== ====== =========== =========== ==============================
 Metal1          rails  0.44        3.78        every row
-Metal5          straps 3.0         98.28       core, doubled over the lanes
+Metal5          straps 2.4         98.28       core, doubled over the lanes
 TopMetal1       straps 6.0         75.6        core, doubled over the lanes
 Metal5          ring   10.0                    horizontal sides of the L
 TopMetal1       ring   10.0                    vertical sides of the L
@@ -166,12 +166,13 @@ Metal5          straps 2.0         20.0        across each SRAM
 
 The rails reach TopMetal1 through stacked vias of at most four columns, so
 that the stacks under each TopMetal1 strap leave most vertical routing tracks
-free. Each Metal5 strap lies on a rail of its own net and is tied to it by one
-short via, so that no strap blocks the stacked vias of the rails beside it.
-Over each SRAM, Metal5 straps cross the macro's VDD!, VDDARRAY! and VSS! pins
+free. Each Metal5 strap runs half a row off the rails, between a VDD and a
+VSS rail, so that every rail gets its stack at each TopMetal1 strap that it
+crosses. A strap laid over a rail left that rail tied to the grid at one point
+only (runs/r05_power_grid.rst). Over each SRAM, Metal5 straps cross the macro's VDD!, VDDARRAY! and VSS! pins
 on Metal4, with two pairs over its 39 um of periphery supply, and join the
 TopMetal1 straps above. The pitches are whole numbers of rows, so that the
-strap pattern stays on its rails across the core.
+strap pattern keeps its place between the rails across the core.
 
 5. Clocks
 =========

@@ -49,23 +49,20 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 18.9 
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 37.8 -extend_to_core_ring \
     -number_of_straps [expr {int(ceil($lane_width / 75.6))}]
 
-# Each Metal5 strap lies on a rail of its own net, VSS on even row boundaries
-# and VDD on odd ones. pdngen starts each set with VSS and counts the offset
-# to the strap's centre. One short via ties each rail to the strap above it.
-# Without that via pdngen takes the rails beside every strap for unfed and
-# stops.
+# Metal5 straps run half a row off the rails. A strap over a rail kept
+# pdngen from stacking that rail up to TopMetal1, and left it tied at one
+# point only. At 2.4 um a strap keeps its spacing to the stacks either side.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $micron}]
 set m5_pitch   [expr {26 * $row_height}]
-set m5_offset  [expr {12 * $row_height}]
-add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch $m5_pitch -offset $m5_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5 -width 3.0 -pitch $m5_pitch -offset [expr {$m5_offset + 6 * $row_height}] \
+set m5_offset  [expr {12.5 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch $m5_pitch -offset $m5_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch $m5_pitch -offset [expr {$m5_offset + 6 * $row_height}] \
     -extend_to_core_ring -number_of_straps [expr {int(ceil($lane_height / $m5_pitch))}]
 
 # Vias. A stack as wide as a TopMetal1 strap closes all but two or three of
 # the vertical tracks beneath it on every row, which overflowed global
 # routing there, so the stacks from the rails keep to four columns.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------
