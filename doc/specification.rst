@@ -16,10 +16,10 @@ scaled by an adaptive step. Only the reserved tones change, so the data tones
 leave the engine as they entered.
 
 The engine is built in the IHP SG13G2 process at 120 MHz as one hardened
-level with the top module ``listowel_tre``. It is planned at about 33,000
-standard cells and holds 12 single-port SRAM macros. Symbols are worked one
-at a time in arrival order, so they leave in the order they arrived. The ports, packets
-and registers are specified in the Listowel-TRE Interface. The reference
+level with the top module ``listowel_tre``. It was planned at about 33,000
+standard cells, holds about 55,000 as routed (section 11) and 12 single-port
+SRAM macros. Symbols are worked one at a time in arrival order, so they
+leave in the order they arrived. The ports, packets and registers are specified in the Listowel-TRE Interface. The reference
 model ``model/listowel_tre_model.py`` implements section 3 exactly, and the
 RTL must match it bit for bit.
 
@@ -356,15 +356,28 @@ RM_IHPSG13_1P_64x64_c2_bm_bist      1      784.48 x 64.36      50,489
 Total                               12                         685,556
 ==================================  =====  ==================  ===========
 
-With an estimated 600,000 um2 of standard cells, the core needs
-(600,000 + 685,556) / 0.52 = 2.47 mm2 at the utilization of 52%.
+The plan estimated 600,000 um2 of standard cells, which gave a trial outline
+of 1,940 x 1,640 um. The complete RTL placed with about 808,000 um2 of
+standard cells, scan flops and repair buffers included, and filled 63.5% of
+that outline. The outline was therefore recomputed from the measured area at
+the plan's aspect ratio, and it is fixed at RTL freeze as listed below.
 Utilization counts standard-cell and macro area over the L-shaped core,
-without fill. A core bounding box of about 1,910 x 1,610 um keeps 2.52 mm2
-inside the L, and a margin of about 15 um for the rings gives the trial
-outline of 1,940 x 1,640 um. The notch is then 776 x 738 um. These figures
-are estimates. The outline is recomputed from the measured area at RTL
-freeze, and the die is drawn as a rectilinear area whose rows, pins and grid
-follow the L.
+without fill, and the project measures it with its own script.
+
+========================  ==============================================
+Quantity                  Value
+========================  ==============================================
+Die                       2,130 x 1,800 um, an L
+Notch, upper right        852 x 810 um, from corner (1,278, 990)
+Core margin               35 um on every edge, for the rings
+L-shaped core             2,863,334 um2 of rows
+Macros                    685,557 um2
+Standard cells, placed    about 808,000 um2 (52.2%, run r05)
+Standard cells, routed    about 844,000 um2 (53.4%, run r04)
+========================  ==============================================
+
+The die is drawn as a rectilinear area whose rows, pins and grid follow the
+L.
 
 The regions follow the data flow and the power entry. The lane array sits in
 the lower-left corner against the bottom and left edges, where the supply
@@ -474,10 +487,12 @@ power window uses them so that reset and loading do not dilute the activity.
 ==========
 
 The kit has no full-adder cell, so a 16 x 16 multiplier costs about 900
-cells and a lane about 2,800. The rest of the engine is estimated at 14,000
-cells, so 8 lanes give about 36,000 cells and 10 lanes about 42,000. These
-figures are estimates until the first synthesis counts the cells. The macro
-count is ``LANES`` + 4, which is 12 at 8 lanes. ``LANES`` is 8 and stays at
-8 unless 10 lanes bring the engine nearer 33,000 cells as placed. Fewer than
-8 lanes would cost the third iteration, which is function, so where 8 lanes
-stay above 33,000 cells the planned size is corrected instead.
+cells. The plan estimated a lane at about 2,800 cells and the rest of the
+engine at 14,000, so 36,000 cells at 8 lanes. The first synthesis counted
+3,286 to 3,334 cells a lane and 47,706 cells in all, and the routed layout
+holds about 55,300 cells with its tree and repair buffers. Ten lanes would
+move the engine further from 33,000 cells and fewer than 8 would cost the
+third iteration, which is function. ``LANES`` is therefore 8, with 12
+macros, and the planned size is corrected to the measured count. The
+sign-off ceiling of 44,000 cells allows 66,000 synthesized cells, buffers
+and ties aside.
