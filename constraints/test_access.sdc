@@ -47,7 +47,8 @@ set_output_delay {*}$tdo_edge -min 0.0         [get_ports jtag_tdo]
 # the falling edge at 10 ns, and the budget of jtag_trst_n leaves 1.5 ns in
 # shift and 0.4 ns in capture for its path to the flop. Both are timed to
 # the falling edge a period later, so the flop can see such a change one
-# edge late, and the patterns must not rely on its value in that cycle.
+# edge late, and the patterns must not rely on its value in that cycle. The
+# assertion tdo_one_cycle of tb/scan_shift_tb.sv holds the netlist to that.
 if {$tap_clock eq "clk_core"} {
     set tdo_flop [get_cells {u_tap.jtag_tdo*}]
     set_multicycle_path -setup 2 -from [get_ports {scan_en jtag_trst_n}] -to $tdo_flop

@@ -172,5 +172,7 @@ argument. A cover marked planned has not run yet.
        later.
      - Shift-mode timing of the placed layout (run, setup WNS +0.686 ns,
        other modes met as before) and the early sign-off (run, constrained
-       and exceptions pass). The multicycle paths into the TDO flop are not
-       proved.
+       and exceptions pass). The multicycle paths into the TDO flop rest on
+       the assertion ``tdo_one_cycle`` of the scan shift simulation on the
+       final netlist, which changes ``scan_en`` and ``jtag_trst_n`` at the
+       latest times their budgets allow (run, pass).
