@@ -22,6 +22,8 @@ r01   e0c09b9 + edits  synthesis            n/a      n/a      n/a       n/a     
 r02   e0c09b9 + edits  detailed placement   +0.718   0.00     -0.506    n/a      n/a   52.1   n/a
 r03   9834022          detailed placement   +0.744   0.00     -0.504    n/a      n/a   52.3   52,355
 r04   8a15e89          GDS, whole sign-off  +0.434   0.00     +0.027    0        0     53.4   55,311
+r05   b8c0a76 + grid   GDS, power and ir    +0.615   0.00     +0.067    0        n/a   52.2   55,258
+r06   1804052          GDS, whole sign-off  +0.035   0.00     +0.054    0        0     53.4   55,258
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -39,3 +41,5 @@ The records are listed below.
 - r03_continuous_integration.rst: the first complete CI run, and the
   unmutated RTL that failed the mutant check's own run.
 - r04_first_signoff.rst: the first whole sign-off run on the routed GDS.
+- r05_power_grid.rst: the rails tied to the grid, and the static drop.
+- r06_signoff_pass.rst: the whole sign-off run after the grid fix.
