@@ -11,37 +11,48 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The routed layout of run r04 (commit 8a15e89): lane tables in two columns at
+*The routed layout of run r06 (commit 1804052): lane tables in two columns at
 the lower left, symbol buffers under the notch, clip list at the top left.*
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the routed GDS
-(run r04) passes every check but the static IR drop, which is 2.98% on VDD
-and 3.39% on VSS against 1.6%, and the record check, which needs its first
-row. The crossings failed in that run for want of entries and pass with the
-entries now listed. The open items stand in [signoff/pending](signoff/pending),
-and the runs are recorded in [runs/](runs/README.rst). Figures below come
-from run r04 unless the table names another run.
+The whole sign-off run on the routed GDS of commit 1804052 (run r06) gives
+**SIGNOFF PASS**, and the project's own checks pass on the same layout.
+During that run the flow rebuilt the same layout once, so the run is being
+repeated with `make signoff` from a clean checkout (runs/r06_signoff_pass.rst).
+[signoff/pending](signoff/pending) is empty. The runs are recorded in
+[runs/](runs/README.rst), and the figures below come from run r06.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV | 8.33 ns, 0.25 ns uncertainty | +0.501 ns func, +0.434 ns worst mode (shift) | r04 |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.027 ns worst (fast, shift and capture) | r04 |
-| Scan shift on the core tree | 50 MHz | setup +0.434 ns, hold +0.027 ns | r04 |
-| tck | 25 MHz, asynchronous | crossings listed and bounded to 8.33 ns | r04 |
-| Modes | func, shift, capture, mbist | all four timed at slow, typical and fast | r04 |
-| Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | r04 |
-| Test pins | 40% of the tck period | met | r04 |
-| Skew within clk_core, macro clock pins included | 0.6 ns | 0.225 ns slow, 0.114 ns fast (own script) | r04 |
-| Utilization on the L-shaped core | 52% | 53.4% (own script) | r04 |
-| Static IR drop at 1.25 x virus power | 2% per rail (1.6% at virus power) | 2.98% VDD, 3.39% VSS at 76.5 mW, **open** | r04 |
-| Iteration | at most 2,300 cycles | 2,219 cycles (virus) | r04 bench |
-| Latency at three iterations | at most 7,200 cycles | 6,384 cycles | r04 bench |
-| Cycles per symbol, four ports | at most 7,390 | 6,373 | r04 bench |
-| Memory BIST in simulation | passes on the final netlist | passes on the final netlist | r04 gatesim |
-| DRC, LVS | clean | clean | r04 |
-| Size | about 33,000 cells planned | 55,311 placed, 47,584 synthesized; planned size corrected (r01) | r04 |
+| clk_core setup, slow corner, 5% OCV | 8.33 ns, 0.25 ns uncertainty | +0.609 ns (func, capture, mbist) | r06 |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.054 ns worst (fast) | r06 |
+| Scan shift on the core tree | 50 MHz | setup +0.035 ns, hold +0.054 ns | r06 |
+| tck | 25 MHz, asynchronous | crossings listed, bounded to 8.33 ns | r06 |
+| Modes | func, shift, capture, mbist | all four met at slow, typical and fast | r06 |
+| Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | r06 |
+| Test pins | 40% of the tck period | met | r06 |
+| Skew within clk_core, macro clock pins included | 0.6 ns | 0.154 ns slow, 0.071 ns fast (own script) | r06 |
+| Utilization on the L-shaped core | 52% | 52.2% placed, 53.4% routed (own script) | r05, r06 |
+| Static IR drop at 1.25 x virus power | 2% per rail (1.6% at virus power) | 0.73% VDD, 0.69% VSS at 76.6 mW | r06 |
+| Iteration | at most 2,300 cycles | 2,219 cycles (virus) | r06 bench |
+| Latency at three iterations | at most 7,200 cycles | 6,384 cycles | r06 bench |
+| Cycles per symbol, four ports | at most 7,390 | 6,373 | r06 bench |
+| Memory BIST in simulation | passes on the final netlist | passes on the final netlist | r06 gatesim |
+| DRC, LVS | clean | clean | r06 |
+| Size | about 33,000 cells planned | 55,258 placed, 47,584 synthesized; planned size corrected (r01) | r06 |
+
+The static drop of the virus is drawn in
+[doc/images/listowel_tre_ir_virus.png](doc/images/listowel_tre_ir_virus.png).
+
+## RTL freeze
+
+The RTL is frozen at commit 7beb6f3, and rtl/ has not changed since. The
+outline that it fixes is a die of 2,130 x 1,800 um with a notch of
+852 x 810 um at the upper right, which holds 685,557 um2 of macros and about
+808,000 um2 of placed standard cells (843,000 um2 routed) on an L-shaped core
+of 2,863,334 um2. An RTL change after the freeze names the report, review
+finding or failing test that needs it.
 
 ## Building and testing
 
@@ -49,7 +60,9 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, synthesis and the layout flow through
 placement, the project's constraint and floorplan checks, equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed DEF. It
-ends with a count of its steps and takes about eleven minutes.
+ends with a count of its steps and takes about eleven minutes. `make
+signoff` rebuilds the layout from a clean checkout to GDS and runs the whole
+sign-off and the project's own checks, in about 30 minutes on 8 cores.
 
 | Command | Result |
 |---|---|
