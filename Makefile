@@ -27,7 +27,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff views signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan eqcheck early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -198,15 +198,51 @@ early: place
 # Sign-off
 # -----------------------------------------------------------------------------
 # The whole sign-off of the layout, rebuilt to GDS, then the project's own
-# checks of what the command does not measure. Both run even if the first
-# fails, and make signoff fails if either does.
+# checks of what the command does not measure and the hand-off views. All
+# run even if one fails, and make signoff fails if any does.
 SIGNOFF_OUT = $(BUILD)/signoff/listowel_tre
 
 signoff: finish
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D synth=$(BUILD)/synth --out $(SIGNOFF_OUT) -j 8 || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	[ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, abstract, a timing view for each corner, netlist, parasitics and the
+# constraints, for the chip top. The timing views read the sign-off run's
+# parasitics, so make signoff comes first. Each corner's view is written in a
+# session of its own.
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TYP_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/constraints
+	for corner in $(VIEW_CORNERS); do \
+	    case $$corner in \
+	        slow*) liberty="$(SLOW_LIBERTY)" ;; \
+	        typ*)  liberty="$(TYP_LIBERTY)" ;; \
+	        fast*) liberty="$(FAST_LIBERTY)" ;; \
+	    esac; \
+	    lef=""; [ $$corner = slow_1p08V_125C ] && lef=$(VIEWS)/abstract.lef; \
+	    LAYOUT_DB=$(FINAL_DB) LIBERTY="$$liberty" SDC=constraints/listowel_tre.sdc CORNER=$$corner \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef VIEW_LIB=$(VIEWS)/listowel_tre_$$corner.lib VIEW_LEF=$$lef \
+	        $(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(VIEWS)/listowel_tre_$$corner.spef; \
+	done
+	python3 scripts/abstract_outline.py $(VIEWS)/abstract.lef $(FINAL_DEF) $(VIEWS)/listowel_tre.lef
+	rm $(VIEWS)/abstract.lef
+	cp $(FINAL_GDS) $(VIEWS)/listowel_tre.gds
+	cp $(FINAL_NETLIST) $(VIEWS)/listowel_tre.v
+	cp constraints/*.sdc $(VIEWS)/constraints/
+	ls -l $(VIEWS)
 
 # -----------------------------------------------------------------------------
 # Own sign-off checks

@@ -47,7 +47,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # -----------------------------------------------------------------------------
 # Clock roots
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core jtag_tck}]
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core jtag_tck}]
+}
 
 # -----------------------------------------------------------------------------
 # On-chip variation

@@ -33,7 +33,11 @@ if {![file exists $constraints/clocks.sdc] && [info exists ::env(CONSTRAINTS_DIR
 # -----------------------------------------------------------------------------
 # Set ahead of the port budgets, which read the clock arrival under them. The
 # clock roots get stronger drivers in clocks.sdc.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view for the chip top is written without the drivers, which the
+# top's own cells replace; each arc would count them otherwise.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # -----------------------------------------------------------------------------
