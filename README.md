@@ -72,7 +72,8 @@ sign-off and the project's own checks, in about 30 minutes on 8 cores.
 | `make early` | early sign-off of the constraints on the placed DEF |
 | `make function` | sign-off checks that need only the sources |
 | `make finish` | layout through routing, fill and GDS |
-| `make signoff` | layout to GDS, the whole sign-off run and the own checks |
+| `make signoff` | layout to GDS, the whole sign-off run, the own checks and the hand-off views |
+| `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty and SPEF by corner, netlist, SDC |
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
