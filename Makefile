@@ -28,7 +28,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: ci function signoff views signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state synth synth-units floorplan place cts route finish stage-report checks check-constraints \
-        check-floorplan eqcheck early picture picture-routed clean
+        check-floorplan equivalence early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -156,7 +156,7 @@ stage-report: finish
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-checks: check-constraints check-floorplan eqcheck
+checks: check-constraints check-floorplan equivalence
 
 # Each mode reads the constraints in a session of its own. "flow" is the
 # layout flow's reading, with the test inputs left free.
@@ -178,9 +178,9 @@ check-floorplan: place
 	    $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 
 # The placed netlist against the RTL, with the synthesis stages as hints
-EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
+EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
 
-eqcheck: place
+equivalence: place
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call REFERENCE,$(EQUIVALENCE_DIR)) $(RTL_FILES)
@@ -316,4 +316,4 @@ picture-routed: finish
 # Clean
 # -----------------------------------------------------------------------------
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(FLOW_RUN) $(BUILD)/checks $(BUILD)/eqcheck $(BUILD)/stages
+	rm -rf $(BUILD)/synth $(BUILD)/synth_units $(FLOW_RUN) $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/stages
