@@ -24,6 +24,7 @@ r03   9834022          detailed placement   +0.744   0.00     -0.504    n/a     
 r04   8a15e89          GDS, whole sign-off  +0.434   0.00     +0.027    0        0     53.4   55,311
 r05   b8c0a76 + grid   GDS, power and ir    +0.615   0.00     +0.067    0        n/a   52.2   55,258
 r06   1804052          GDS, whole sign-off  +0.035   0.00     +0.054    0        0     53.4   55,258
+r07   b0c7ec3          make signoff, clean  +0.035   0.00     +0.054    0        0     53.4   55,258
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -43,3 +44,4 @@ The records are listed below.
 - r04_first_signoff.rst: the first whole sign-off run on the routed GDS.
 - r05_power_grid.rst: the rails tied to the grid, and the static drop.
 - r06_signoff_pass.rst: the whole sign-off run after the grid fix.
+- r07_clean_signoff.rst: ``make signoff`` from a clean checkout.

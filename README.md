@@ -11,17 +11,17 @@ and the ports and registers in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The routed layout of run r06 (commit 1804052): lane tables in two columns at
+*The routed layout of runs r06 and r07 (commit 1804052): lane tables in two columns at
 the lower left, symbol buffers under the notch, clip list at the top left.*
 
 ## Status
 
-The whole sign-off run on the routed GDS of commit 1804052 (run r06) gives
-**SIGNOFF PASS**, and the project's own checks pass on the same layout.
-During that run the flow rebuilt the same layout once, so the run is being
-repeated with `make signoff` from a clean checkout (runs/r06_signoff_pass.rst).
-[signoff/pending](signoff/pending) is empty. The runs are recorded in
-[runs/](runs/README.rst), and the figures below come from run r06.
+The design is **signed off**. `make signoff` from a clean checkout of
+commit b0c7ec3 (run r07) gives SIGNOFF PASS, with 30 checks passed and the
+record within 2% of run r06, and the project's own checks all pass on the
+same layout. [signoff/pending](signoff/pending) is empty. The runs are
+recorded in [runs/](runs/README.rst), and the figures below come from runs
+r06 and r07, which built the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
