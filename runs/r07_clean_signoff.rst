@@ -8,7 +8,7 @@ r07: make signoff from a clean checkout
 
 ``make signoff`` ran on a fresh clone of commit b0c7ec3 with an empty build
 folder. It synthesized the RTL, built the layout to GDS, ran the whole
-sign-off command and then the project's own checks, in 34 minutes on 8
+sign-off command and then the project's own checks, in 24 minutes on 8
 cores. The command compared the project with the locked limits, and its
 verdict was:
 

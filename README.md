@@ -62,7 +62,7 @@ placement, the project's constraint and floorplan checks, equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed DEF. It
 ends with a count of its steps and takes about eleven minutes. `make
 signoff` rebuilds the layout from a clean checkout to GDS and runs the whole
-sign-off and the project's own checks, in about 30 minutes on 8 cores.
+sign-off and the project's own checks, in about 25 minutes on 8 cores.
 
 | Command | Result |
 |---|---|
