@@ -62,7 +62,8 @@ argument. A cover marked planned has not run yet.
      - serious
      - ``scan_en`` is left free in the shift mode and timed as an input with
        the test-pin budget.
-     - Shift-mode timing in the sign-off run (planned).
+     - Shift-mode timing in the sign-off run (run r07, pass, setup
+       +0.035 ns with ``scan_en`` timed into every SE pin).
    * - R6
      - A throughput goal of 7,500 cycles passes a design at 7,450, which falls
        behind a line that needs a symbol every 7,391 cycles on four ports.
@@ -89,7 +90,7 @@ argument. A cover marked planned has not run yet.
      - minor
      - 16 ns in shift for ``scan_in``, ``scan_out`` and ``scan_en``, and 40%
        of the clk_core period in the other modes.
-     - Port budgets in the sign-off run (planned).
+     - Port budgets in the sign-off run (run r07, pass).
    * - R10
      - Reset, loads and coefficient collection leave the tables idle on
        about 7% of the virus cycles, which dilutes its power.
@@ -97,7 +98,7 @@ argument. A cover marked planned has not run yet.
      - The virus prints the start and end of its back-to-back iterations,
        and the power window uses them.
      - ``+test=virus`` and the power and IR checks of the sign-off run
-       (planned).
+       (run r07, pass, window 7,767 to 230,137 ns).
    * - R11
      - Case analysis on A_BIST_EN changes no timed path, and the kit's rule
        of no access in the cycle before and after A_BIST_EN changes is
@@ -119,7 +120,8 @@ argument. A cover marked planned has not run yet.
      - The command's skew figure counts registers only. The 0.6 ns skew
        within clk_core is measured by the project's own script over every
        clk_core sink, macro clock pins included.
-     - Skew script in the sign-off run (planned).
+     - Skew script in the sign-off run (run r07, 0.154 ns at the slow
+       corner).
    * - R12
      - A configuration packet right behind a symbol whose last beats clip
        passed the hold while the symbol was still loading, so the symbol was
