@@ -2,9 +2,9 @@
 .. r07_clean_signoff.rst    make signoff from a clean checkout
 .. ============================================================================
 
-=====================================
+=======================================
 r07: make signoff from a clean checkout
-=====================================
+=======================================
 
 ``make signoff`` ran on a fresh clone of commit b0c7ec3 with an empty build
 folder. It synthesized the RTL, built the layout to GDS, ran the whole
