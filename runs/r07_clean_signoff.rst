@@ -38,9 +38,11 @@ as in r06:
    SCAN SHIFT PASS 8 chains, chain 7 with late edges
    netlist: FOUR STATE PASS after 1098 cycles
 
-The hand-off views (``make views``) came after this commit and were not part
-of the run. Built on the same layout, they give an abstract clipped to the L
-with TopMetal2 left free, and a timing view for each corner. The clipping
+The hand-off views (``make views``) came after this commit. ``make signoff``
+was repeated on a fresh clone of commit 7d70c5b, which builds them, in 22
+minutes: SIGNOFF PASS with 30 checks passed and the record 21 of 21, the own
+checks all passed, and the views were written, with an abstract clipped to
+the L, TopMetal2 left free, and a timing view for each corner. The clipping
 script stops on a DEF without a die area, which was tried once.
 
 Not checked by this run: the density rules of the DRC deck, current density

@@ -17,9 +17,10 @@ the lower left, symbol buffers under the notch, clip list at the top left.*
 ## Status
 
 The design is **signed off**. `make signoff` from a clean checkout of
-commit b0c7ec3 (run r07) gives SIGNOFF PASS, with 30 checks passed and the
-record within 2% of run r06, and the project's own checks all pass on the
-same layout. [signoff/pending](signoff/pending) is empty. The runs are
+commit b0c7ec3 (run r07), and again of commit 7d70c5b with the hand-off
+views, gives SIGNOFF PASS, with 30 checks passed and the record within 2% of
+run r06, and the project's own checks all pass on the same layout. Later
+commits change documents only. [signoff/pending](signoff/pending) is empty. The runs are
 recorded in [runs/](runs/README.rst), and the figures below come from runs
 r06 and r07, which built the same layout.
 
