@@ -41,12 +41,33 @@ foreach inst [$block getInsts] {
 # Lower part of the notch edge, in name order. The pin placer takes only the
 # edges of the die's bounding box, so these pins are set one by one, each
 # drawn wholly inside the die.
+#
+# The router takes the notch as an obstruction, so a pin that touches the
+# notch edge counts as a short against it, and one nearer than the Metal3
+# spacing as a spacing violation. Each pin keeps that spacing from the edge
+# and sits on a Metal3 track.
+set metal3   [[ord::get_db_tech] findLayer Metal3]
+set tracks   [$block findTrackGrid $metal3]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+set spacing  [expr {[$metal3 getSpacing] / $micron}]
+set grid     [expr {[[ord::get_db_tech] getManufacturingGrid] / $micron}]
+set edge_gap [expr {ceil($spacing / $grid - 1e-6) * $grid}]
+
+set pin_width  0.72
+set pin_height [expr {[$metal3 getWidth] / $micron}]
+set pin_x      [expr {$notch_x - $edge_gap - $pin_width / 2.0}]
+set pin_step   [expr {12 * $track_step / $micron}]
+set first_y    [expr {$notch_y + 20.0}]
+set track      [expr {int(ceil(($first_y * $micron - $track_origin) / double($track_step)))}]
+set y          [expr {($track_origin + $track * $track_step) / $micron}]
+
 set ingress [get_ports {in_valid in_ready in_cfg in_last in_port[*] in_data[*]}]
-set y [expr {$notch_y + 20.0}]
 foreach port [lsort -dictionary [lmap port $ingress { get_name $port }]] {
-    place_pin -pin_name $port -layer Metal3 -location [list [expr {$notch_x - 0.36}] $y] -pin_size {0.72 0.20}
-    set y [expr {$y + 5.04}]
+    place_pin -pin_name $port -layer Metal3 -location [list $pin_x $y] -pin_size [list $pin_width $pin_height]
+    set y [expr {$y + $pin_step}]
 }
+puts [format "ingress: %d pins on Metal3 from y %.2f um, %.3f um inside the notch edge" \
+          [llength $ingress] [expr {($track_origin + $track * $track_step) / $micron}] $edge_gap]
 
 # -----------------------------------------------------------------------------
 # Egress, clock and reset

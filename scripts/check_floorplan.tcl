@@ -199,6 +199,10 @@ foreach inst $macros {
         set buffer_left [expr {min($buffer_left, [[$inst getBBox] xMin])}]
     }
 }
+# Ingress pins keep up to one Metal3 spacing from the notch edge, which the
+# router takes as an obstruction.
+set edge_gap_limit [[[ord::get_db_tech] findLayer Metal3] getSpacing]
+
 set misplaced {}
 foreach terminal [$block getBTerms] {
     if {[[$terminal getNet] getSigType] in {POWER GROUND}} {
@@ -207,7 +211,8 @@ foreach terminal [$block getBTerms] {
     set name [$terminal getName]
     set box  [$terminal getBBox]
     if {[string match in_* $name]} {
-        set ok [expr {[$box xMax] == $die_notch_x && [$box yMin] > $die_notch_y &&
+        set ok [expr {[$box xMax] <= $die_notch_x && [$box xMax] >= $die_notch_x - $edge_gap_limit &&
+                      [$box yMin] > $die_notch_y &&
                       [$box yMax] < ($die_notch_y + [$die yMax]) / 2}]
     } elseif {[string match out_* $name]} {
         set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $buffer_left}]
