@@ -88,7 +88,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 PLACE_HOOKS = flow/config.mk flow/tracks.tcl flow/scan.tcl flow/macros.tcl flow/rows.tcl \
-              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/scan_chains.tcl flow/repair.tcl
+              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
+              flow/repair.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FILES) $(PLACE_HOOKS)
 	rm -rf $(FLOW_RUN)

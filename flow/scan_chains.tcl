@@ -189,24 +189,8 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
 close $order_file
 
 # -----------------------------------------------------------------------------
-# Clock gate test enables
+# Scan-enable tree
 # -----------------------------------------------------------------------------
-# The clock gates take their clock about 1.2 ns ahead of the registers, which
-# the 4 ns left to scan_en in shift does not cover behind the registers' deep
-# enable tree. Their test enables get a branch of their own from the port.
-set port_net [[$block findBTerm scan_en] getNet]
-set buffer   [buffer_at_pin $block [$db findMaster sg13g2_buf_8] scan_en_gate_buffer [$block findBTerm scan_en]]
-set net      [odb::dbNet_create $block scan_en_gates]
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm X] connect $net
-set gates 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        [$inst findITerm SCE] disconnect
-        [$inst findITerm SCE] connect $net
-        incr gates
-    }
-}
-puts "scan_chains.tcl: $gates clock gates on scan_en_gates"
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 global_connect
