@@ -79,7 +79,7 @@ proc scan_enable_buffer {tree level loads} {
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
 
-    set inst [odb::dbInst_create $block $master scan_en_${tree}_${level}_$index]
+    set inst [odb::dbInst_create $block $master scan_en_buffer_${tree}_${level}_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block scan_en_${tree}_${level}_$index]
@@ -130,7 +130,7 @@ proc scan_enable_tree {tree loads} {
 
     set master [[ord::get_db] findMaster sg13g2_buf_16]
     set box    [$port getBBox]
-    set inst   [odb::dbInst_create $block $master scan_en_${tree}_root]
+    set inst   [odb::dbInst_create $block $master scan_en_buffer_${tree}_root]
     $inst setLocation [expr {max([$box xCenter], [$core xMin])}] \
                       [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setPlacementStatus PLACED
@@ -169,14 +169,14 @@ foreach inst $::scan_enable_old_buffers {
 # buffers.
 foreach inst $::scan_enable_buffers {
     $inst setDoNotTouch 1
-    if {![string match scan_en_*_0_* [$inst getName]]} {
+    if {![string match scan_en_buffer_*_0_* [$inst getName]]} {
         [[$inst findITerm X] getNet] setDoNotTouch 1
     }
 }
 
 set levels {}
 foreach inst $::scan_enable_buffers {
-    dict incr levels [join [lrange [split [$inst getName] _] 2 3] _]
+    dict incr levels [join [lrange [split [$inst getName] _] 3 4] _]
 }
 puts "scan_enable.tcl: [llength $::scan_enable_flop_loads] flops and [llength $::scan_enable_gate_loads] clock gates,\
     [llength $::scan_enable_old_buffers] buffers removed, [llength $::scan_enable_buffers] placed: $levels"
