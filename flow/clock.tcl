@@ -12,15 +12,14 @@ proc is_tree_cell {inst} {
 # -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
-# Each SRAM joins the nearest leaf below its former net that clocks flops and
-# drives fewer than 8 pins, the kit's fanout limit.
-foreach entry $::macro_clocks {
-    lassign $entry name pin root
-    set iterm [[$block findInst $name] findITerm $pin]
-    set box   [$iterm getBBox]
-
-    # Leaf nets below the root, through buffers and inverters only
-    set pending [list [$block findNet $root]]
+# Each SRAM takes the nearest leaf below its former net that clocks flops.
+# Hung on that leaf, a macro's clock pin arrived up to 0.4 ns after the
+# flops that register its read data, which the read path paid for. So the
+# macro gets a driver of its own, of the leaf driver's kind, on the leaf
+# driver's input net, and arrives with the flops. Where that net already
+# drives 8 pins, the kit's fanout limit, the macro joins the leaf itself.
+proc leaf_nets {root} {
+    set pending [list $root]
     set leaves  {}
     while {[llength $pending]} {
         set net     [lindex $pending 0]
@@ -41,18 +40,69 @@ foreach entry $::macro_clocks {
                 incr flops
             }
         }
-        if {$flops && $driver ne {} && [llength [$net getITerms]] <= 8} {
-            set place [$driver getBBox]
-            set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter])}]
-            lappend leaves [list $distance $net]
+        if {$flops && $driver ne {} && [is_tree_cell $driver] && [llength [$net getITerms]] <= 8} {
+            lappend leaves [list $net $driver]
         }
+    }
+    return $leaves
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set macro_pins {}
+foreach entry $::macro_clocks {
+    lassign $entry name pin root
+    dict lappend macro_pins $name [list $pin $root]
+}
+
+dict for {name pins} $macro_pins {
+    set inst [$block findInst $name]
+    lassign [lindex $pins 0] pin root
+    set box [[$inst findITerm $pin] getBBox]
+
+    set leaves {}
+    foreach leaf [leaf_nets [$block findNet $root]] {
+        lassign $leaf net driver
+        set place [$driver getBBox]
+        set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter])}]
+        lappend leaves [list $distance $net $driver]
     }
     if {![llength $leaves]} {
         error "clock.tcl: no leaf below $root for $name"
     }
-    lassign [lindex [lsort -real -index 0 $leaves] 0] distance net
-    $iterm connect $net
-    puts [format "clock.tcl: %s/%s on %s, %.0f um from its driver" $name $pin [$net getName] [expr {$distance / $micron}]]
+    lassign [lindex [lsort -real -index 0 $leaves] 0] distance net driver
+
+    # Own driver beside the clock pins
+    set parent [[$driver findITerm A] getNet]
+    if {[load_count $parent] < 8} {
+        set master [$driver getMaster]
+        set buffer [odb::dbInst_create $block $master clock_macro_driver_[llength [$block getInsts]]]
+        set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [[$block getCoreArea] xMin]), \
+                         [[$block getCoreArea] xMax] - [$master getWidth])}]
+        set y [expr {max([$box yCenter], [[$block getCoreArea] yMin])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set output [odb::dbNet_create $block [$buffer getName]_clock]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
+        }
+        set net $output
+    }
+    foreach entry $pins {
+        [$inst findITerm [lindex $entry 0]] connect $net
+    }
+    puts [format "clock.tcl: %s on %s, %.0f um from the leaf driver" $name [$net getName] [expr {$distance / $micron}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -102,5 +152,6 @@ read_sdc $::env(CONSTRAINTS_DIR)/listowel_tre.sdc
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing_helper
+
 detailed_placement
 check_placement -verbose
