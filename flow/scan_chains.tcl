@@ -162,6 +162,18 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set net [odb::dbNet_create $block scan_in_buffered_$chain]
     [$buffer findITerm X] connect $net
 
+    # Chain 7's TAP flops take clk_core through the TAP clock mux, later than
+    # the mean arrival that the port budget counts from. The flow reads the
+    # TAP on tck and never sees this hold check, so a delay cell behind the
+    # port buffer keeps the margin.
+    if {$chain == 7} {
+        set delay [buffer_at_pin $block [$db findMaster sg13g2_dlygate4sd3_1] scan_in_delay_$chain $input_port]
+        [$delay findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_in_delayed_$chain]
+        [$delay findITerm X] connect $net
+        $delay setDoNotTouch 1
+    }
+
     # Flops in order, each SD from the previous Q
     set position 0
     foreach flop $order($chain) {
