@@ -6,8 +6,8 @@
 # distribution about 3.5 ns. Fanout repair alone built it 13 buffers deep.
 # Here the loads are split into equal halves by location, again and again,
 # and one buffer stands at the centre of its loads every few halvings: up to
-# eight loads at the leaves, four at each level above. A strong buffer beside
-# the port drives the top of each tree.
+# eight flops or four clock gates at the leaves, four loads at each level
+# above. A strong buffer beside the port drives the top of each tree.
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -65,7 +65,8 @@ set ::scan_enable_buffers {}
 proc scan_enable_buffer {tree level loads} {
     set block  [ord::get_db_block]
     set core   [$block getCoreArea]
-    set master [[ord::get_db] findMaster [lindex $::scan_enable_masters [expr {min($level, [llength $::scan_enable_masters] - 1)}]]]
+    set masters $::scan_enable_masters($tree)
+    set master  [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set index  [llength $::scan_enable_buffers]
 
     set x 0.0
@@ -117,15 +118,17 @@ proc scan_enable_split {tree depth loads halvings} {
     return $upper
 }
 
-# Buffer of each level, counted from the leaves
-set ::scan_enable_masters {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+# Buffer of each level, counted from the leaves. The clock gates lie far
+# apart, so their leaves are strong.
+set ::scan_enable_masters(flops) {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set ::scan_enable_masters(gates) {sg13g2_buf_8 sg13g2_buf_16}
 
 # A strong buffer beside the port drives the top of a tree.
-proc scan_enable_tree {tree loads} {
+proc scan_enable_tree {tree leaf_size loads} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set port  [$block findBTerm scan_en]
-    set depth [expr {max(1, int(ceil(log([llength $loads] / 8.0) / log(2.0))))}]
+    set depth [expr {max(1, int(ceil(log([llength $loads] / double($leaf_size)) / log(2.0))))}]
     set top   [scan_enable_split $tree $depth $loads 0]
 
     set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -144,8 +147,8 @@ proc scan_enable_tree {tree loads} {
     lappend ::scan_enable_buffers $inst
 }
 
-scan_enable_tree flops $::scan_enable_flop_loads
-scan_enable_tree gates $::scan_enable_gate_loads
+scan_enable_tree flops 8 $::scan_enable_flop_loads
+scan_enable_tree gates 4 $::scan_enable_gate_loads
 
 # -----------------------------------------------------------------------------
 # Old buffers
@@ -165,8 +168,9 @@ foreach inst $::scan_enable_old_buffers {
     }
 }
 
-# The repairs keep this structure. Only the leaf nets stay free for hold
-# buffers.
+# The repairs keep this structure, from the port on. Only the leaf nets stay
+# free for hold buffers.
+$port_net setDoNotTouch 1
 foreach inst $::scan_enable_buffers {
     $inst setDoNotTouch 1
     if {![string match scan_en_buffer_*_0_* [$inst getName]]} {
