@@ -152,6 +152,5 @@ read_sdc $::env(CONSTRAINTS_DIR)/listowel_tre.sdc
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing_helper
-
 detailed_placement
 check_placement -verbose

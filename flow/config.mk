@@ -57,6 +57,12 @@ export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/feeds.tcl
 
+# Hot-spot straps, each one a setting, so that a layout without it can be
+# built for comparison: the second TopMetal1 and Metal5 straps over the lane
+# array, and the second TopMetal1 straps from there to the notch corner.
+export GRID_LANE_STRAPS  ?= 1
+export GRID_NOTCH_STRAPS ?= 1
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------

@@ -43,11 +43,34 @@ define_pdn_grid -name core -voltage_domains CORE
 # Ring on both layers
 add_pdn_ring   -grid core -layers {Metal5 TopMetal1} -widths 10.0 -spacings 3.0 -core_offsets 3.0
 
-# Rails and TopMetal1 straps, doubled over the lanes
+# Rails and TopMetal1 straps
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 18.9 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 37.8 -extend_to_core_ring \
-    -number_of_straps [expr {int(ceil($lane_width / 75.6))}]
+
+# Second straps over the lanes, where the sixteen multipliers switch together
+if {$::env(GRID_LANE_STRAPS)} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 37.8 -extend_to_core_ring \
+        -number_of_straps [expr {int(ceil($lane_width / 75.6))}]
+}
+
+# Second straps beside the notch. The upper leg next to the notch corner is
+# farthest from every feed, and its drop was the block's worst. The second
+# set goes on from the lane array's right edge towards the notch corner, and
+# keeps one pitch clear of the ring on the notch edge.
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [[$block getDieArea] xMin] && $x < [[$block getDieArea] xMax] &&
+        $y > [[$block getDieArea] yMin] && $y < [[$block getDieArea] yMax]} {
+        set notch_x $x
+    }
+}
+set notch_core_x [expr {($notch_x - ([[$block getDieArea] xMax] - [$core xMax])) / $micron}]
+set lane_straps  [expr {int(ceil($lane_width / 75.6))}]
+set notch_straps [expr {int(floor(($notch_core_x - $lane_right / $micron) / 75.6)) - 1}]
+if {$::env(GRID_NOTCH_STRAPS) && $notch_straps > 0} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset [expr {37.8 + 75.6 * $lane_straps}] \
+        -extend_to_core_ring -number_of_straps $notch_straps
+}
 
 # Metal5 straps run half a row off the rails. A strap over a rail kept
 # pdngen from stacking that rail up to TopMetal1, and left it tied at one
@@ -56,8 +79,10 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $micro
 set m5_pitch   [expr {26 * $row_height}]
 set m5_offset  [expr {12.5 * $row_height}]
 add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch $m5_pitch -offset $m5_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch $m5_pitch -offset [expr {$m5_offset + 6 * $row_height}] \
-    -extend_to_core_ring -number_of_straps [expr {int(ceil($lane_height / $m5_pitch))}]
+if {$::env(GRID_LANE_STRAPS)} {
+    add_pdn_stripe -grid core -layer Metal5 -width 2.4 -pitch $m5_pitch -offset [expr {$m5_offset + 6 * $row_height}] \
+        -extend_to_core_ring -number_of_straps [expr {int(ceil($lane_height / $m5_pitch))}]
+}
 
 # Vias. A stack as wide as a TopMetal1 strap closes all but two or three of
 # the vertical tracks beneath it on every row, which overflowed global
