@@ -27,7 +27,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff views signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan equivalence early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -201,13 +201,17 @@ early: place
 # The whole sign-off of the layout, rebuilt to GDS, then the project's own
 # checks of what the command does not measure and the hand-off views. All
 # run even if one fails, and make signoff fails if any does.
-SIGNOFF_OUT = $(BUILD)/signoff/listowel_tre
+SIGNOFF_OUT   = $(BUILD)/signoff/listowel_tre
+SIGNOFF_FLAGS =
 
+# make signoff SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
 signoff: finish
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) -D synth=$(BUILD)/synth --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(RESULTS) -D synth=$(BUILD)/synth --out $(SIGNOFF_OUT) -j 8 || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory views-readback || failed=1; \
 	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
@@ -244,6 +248,20 @@ views:
 	cp $(FINAL_NETLIST) $(VIEWS)/listowel_tre.v
 	cp constraints/*.sdc $(VIEWS)/constraints/
 	ls -l $(VIEWS)
+
+# The views read back as the chip top reads them, in a session a corner: the
+# technology LEF and the abstract, then the timing view under a small top.
+READBACK = $(BUILD)/views_readback
+
+views-readback:
+	@mkdir -p $(READBACK)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS=$(VIEWS) CORNER=$$corner TECH_LEF=$(firstword $(TECH_LEFS)) READBACK=$(READBACK) \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/read_views.tcl > $(READBACK)/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(ABSTRACT|LIBERTY|ARCS|TIMING|PASS|FAIL)' $(READBACK)/$$corner.log || tail -n 5 $(READBACK)/$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Own sign-off checks
@@ -291,8 +309,11 @@ check-topmetal2:
 	LAYOUT_DB=$(FINAL_DB) GDS=$(FINAL_GDS) \
 	    $(LAYOUT_SHELL) scripts/check_topmetal2.tcl
 
+# One picture a rail, build/listowel_tre_ir_VDD.png and _VSS.png. RUN_NAME
+# names the run in the pictures (make ir-map RUN_NAME=r08).
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(FINAL_DEF) $(BUILD)/listowel_tre_ir.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/listowel_tre_ir \
+	    $(if $(RUN_NAME),--run $(RUN_NAME))
 
 scan-shift:
 	SIMULATE="$(call SIMULATE_TOP,scan_shift_tb)" \
@@ -301,6 +322,12 @@ scan-shift:
 four-state:
 	SIMULATE="$(call SIMULATE_TOP,four_state_tb)" \
 	    scripts/four_state.sh $(OWN)/four_state $(FINAL_NETLIST)
+
+# Depth and insertion delay of the scan-enable trees at the slow corner, on
+# the sign-off run's parasitics
+scan-enable-report:
+	LAYOUT_DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SLOW_LIBERTY="$(SLOW_LIBERTY)" \
+	    $(LAYOUT_SHELL) scripts/report_scan_enable.tcl | grep ^SCAN_ENABLE
 
 # -----------------------------------------------------------------------------
 # Picture

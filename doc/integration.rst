@@ -2,119 +2,215 @@
 .. integration.rst    Integration notes for the chip top
 .. ============================================================================
 
-===============================
-Listowel-TRE integration notes
-===============================
+==============================
+Listowel-TRE Integration Notes
+==============================
 
-Listowel-TRE is one hardened block, ``listowel_tre``, placed beside its IFFT
-engine in the central-office DSP. The block is an L, and the IFFT engine
-fills the notch at its upper right. The figures below are measured on the
-layout that the flow builds, from placement to the routed GDS.
-
-1. Outline
-==========
-
-The die is an L whose notch takes the upper right 40% of the width and 45% of
-the height. It is drawn as a rectilinear die area, so the rows, the pins and
-the supply ring follow the L, and nothing of the block lies in the notch. The
-core keeps 35 um inside every edge of the die for the supply ring.
-
-The corners of the die and of the core are listed below in um,
-counter-clockwise from the origin.
-
-====== ====================================================================
-Shape  Corners
-====== ====================================================================
-Die    (0, 0), (2130, 0), (2130, 990), (1278, 990), (1278, 1800), (0, 1800)
-Core   (35, 35), (2095, 35), (2095, 955), (1243, 955), (1243, 1765), (35, 1765)
-====== ====================================================================
-
-The rows move the core's lower edge to 37.8 um, which leaves the L-shaped
-core 2,863,334 um² of area.
-
-1.1 Size
---------
-
-The outline is set so that standard cells and macros fill 52% of the
-L-shaped core, without fill. For a die of width W and height H with a margin
-m of 35 um, the core's area is
-
-.. math::
-
-   A_{core} = (W - 2m)(H - 2m) - 0.4\,W \cdot 0.45\,H
-
-The first complete RTL placed with 806,443 um² of cells, scan flops and
-repair buffers included, and 685,557 um² of macros. That asks for 2.87 mm² of
-core, and at the plan's aspect ratio of 1640/1940 for a die of 2130 x 1800 um.
-The placed design fills 52.1% of it. The trial outline of 1940 x 1640 um had
-been sized from 600,000 um² of cells and measured 63.5% with this netlist.
-The outline is recomputed in the same way at RTL freeze.
-
-2. Macros
+1. Design
 =========
 
-Every macro is placed by the flow from its kind, in R0 or MX only, so that
-its Metal2 pins, all on one long edge, face the logic that uses them. Each
-keeps a halo of 40 um free of cells. The table lists the lower left corner
-of each macro's outline in um.
+Listowel-TRE is one hardened block, ``listowel_tre``, that lowers the crest
+factor of four ADSL2+ transmit ports. The central-office DSP places four of
+these blocks, each beside its own IFFT engine, which fills a notch at the
+block's upper right. Samples arrive from the IFFT on the ingress stream at
+the notch edge and leave on the egress stream at the bottom edge, toward the
+interpolation filters. The function is given in the Listowel-TRE
+Specification and the ports and registers in the Listowel-TRE Interface.
+These notes give what the chip top needs to place, supply, time and test
+the block.
 
-================================= ====== ================= =================
-Macros                            Orient Lower left        Pins face
-================================= ====== ================= =================
-Twiddle tables of lanes 0 and 4   MX     (35.0, 37.8)      lane band 1
-                                         (591.4, 37.8)
-Twiddle tables of lanes 1 and 5   R0     (35.0, 456.6)     lane band 1
-                                         (591.4, 456.6)
-Twiddle tables of lanes 2 and 6   MX     (35.0, 615.4)     lane band 2
-                                         (591.4, 615.4)
-Twiddle tables of lanes 3 and 7   MX     (35.0, 1034.1)    upper leg
-                                         (591.4, 1034.1)
-Symbol buffer 0                   R0     (1678.1, 170.1)   egress band
-Symbol buffer 1                   MX     (1678.1, 401.4)   manager band
-Symbol buffer 2                   R0     (1678.1, 725.0)   manager band
-Clip list                         R0     (457.9, 1697.1)   update logic
-================================= ====== ================= =================
+``make views`` writes the hand-off views to ``build/views/`` from the final
+layout and the sign-off run's extraction, and ``make views-readback`` reads
+them back as the chip top would (section 7). The views are listed below.
 
-The lane array stands in two columns in the lower left corner, against the
-left and bottom edges where the supply enters. In each column the pins of the
-two lower tables face lane band 1, and the pins of the third face lane band 2.
-Each band is 300 um high, and back-to-back tables stand one halo apart. The
-columns are 140 um apart, which leaves a channel of 60 um between their halos
-for the broadcast buses.
+============================== ==============================================
+File                           Content
+============================== ==============================================
+``listowel_tre.gds``           Layout. Every pin is drawn on the pin datatype
+                               (2) over drawn metal, with its label on
+                               datatype 25.
+``listowel_tre.lef``           Abstract, clipped to the L
+``listowel_tre.v``             Routed netlist with the scan chains stitched
+``listowel_tre_CORNER.lib``    Timing view of one corner, functional mode
+``listowel_tre_CORNER.spef``   Parasitics of one corner from the sign-off
+                               extraction
+``constraints/*.sdc``          Constraints of the block in every mode
+============================== ==============================================
 
-The top tables, of lanes 3 and 7, face up. Their lanes do not fit lane band 2
-beside lanes 2 and 6, and the placer puts them above the top row. With the
-pins facing down, the tables' buses then crossed the row through the channel
-and overflowed global routing there. Facing up, every table has its lane on
-its pin edge.
+Figures marked with a run name come from that run. Run r07 built the views
+that these notes describe. The layout of the release will move pins, the
+scan-enable tree and grid straps, so its figures replace those of r07 where
+they differ.
 
-The symbol buffers form one column under the notch against the right edge,
-between the ingress pins on the notch edge and the egress pins on the bottom
-edge. The clip list lies at the top of the left leg against the notch, above
-the update, projection and configuration logic.
+2. Outline
+==========
+
+The die is an L whose notch takes the upper right 40% of the width and 45%
+of the height. Its extent is listed below in um, with the corners of the
+die counter-clockwise from the origin.
+
+========== ====================================================================
+Shape      Extent
+========== ====================================================================
+Die        corners (0, 0), (2130, 0), (2130, 990), (1278, 990), (1278, 1800)
+           and (0, 1800)
+Notch      852 x 810 um, from the corner (1278, 990) to (2130, 1800)
+Core       35 um inside every edge of the die, which leaves room for the rings
+========== ====================================================================
+
+The abstract is a block of 2,130 x 1,800 um whose L is drawn as a polygon on
+the OVERLAP layer. Its obstructions cover Metal1 to TopMetal1 inside the L
+and nothing in the notch, so the IFFT engine may abut both notch edges. The
+abstract holds nothing on TopMetal2. The views were read back as drawn (R0)
+only.
 
 3. Pins
 =======
 
-Each port group is placed on the edge that faces its neighbour in the chip.
-Signal pins are drawn on Metal3 on vertical edges and on Metal2 on horizontal
-edges. The table gives the spans as built, in um.
+Each port group is placed on the edge that faces its neighbour in the
+chip. Signal pins are drawn on Metal2 on the horizontal edges and on Metal3
+on the vertical edges. The groups are listed below.
 
-================================= ============================ ==========================
-Group                             Edge                         Span
-================================= ============================ ==========================
-Ingress ``in_*``                  notch vertical edge, x 1278  y 1009.9 to 1196.6
-Egress ``out_*``                  bottom                       x 1698.6 to 1733.4
-``clk_core``, ``rst_n``           bottom, left of the egress   x 1126.5 to 1127.6
-Test access port ``jtag_*``       left                         y 1215.0 to 1219.4
-``scan_*``, ``test_mode``         left                         y 1213.3 to 1739.3
-================================= ============================ ==========================
+=============================== ================================= =======
+Group                           Edge                              Layer
+=============================== ================================= =======
+Ingress ``in_*``                notch, lower part                 Metal3
+Egress ``out_*``                bottom, under the symbol buffers  Metal2
+``clk_core``, ``rst_n``         bottom, left of the egress group  Metal2
+Test access port ``jtag_*``     left, above the lane array        Metal3
+``scan_*``, ``test_mode``       left, above the lane array        Metal3
+=============================== ================================= =======
 
-The ingress pins are set one by one in name order at a pitch of 5.04 um,
-from 20 um above the foot of the notch edge. The other groups are placed
-within their spans by wire length. Clock and reset sit near the middle of the
-bottom edge, beside the lane array, where the clock tree and the test-mode
-reset tree have the shortest reach across the L.
+Note that ``out_ready`` enters at the bottom edge with the egress group and
+``in_ready`` leaves at the notch with the ingress group, although each is
+timed with the stream that it belongs to (section 6.3). The ingress pins
+stand one by one at a pitch of 12 Metal3 tracks (5.04 um) from about 20 um
+above the foot of the notch edge, so the IFFT engine can place its own
+pins opposite them. The block's router counts the notch as an obstruction,
+so each ingress pin keeps half the Metal3 spacing from the notch edge, and
+the IFFT engine must keep the other half for its own shapes along that
+edge. In run r07 the ingress pins still touched the edge. Every signal pin of the abstract carries the
+antenna areas of the block's own wiring and gates, so the chip's antenna
+check and repair count what lies inside the block.
+
+The table below is written by ``scripts/pin_table.py`` from the abstract
+(``python3 scripts/pin_table.py build/views/listowel_tre.lef
+doc/integration.rst --run NAME``), and only the generator should change it.
+
+.. begin generated pin table
+.. Generated by scripts/pin_table.py from listowel_tre.lef of run r07. Not edited by hand.
+
+The 100 signal pins of the abstract of run r07 are listed below, edge by
+edge and in order along each edge. Positions are the centres of the pin
+shapes in um. The shapes measure 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um
+on Metal3.
+
+================ ====== ====== ====== ======= =======
+Pin              Dir    Edge   Layer  x       y
+================ ====== ====== ====== ======= =======
+``clk_core``     input  bottom Metal2 1126.56 0.36
+``rst_n``        input  bottom Metal2 1127.52 0.36
+``out_port[0]``  output bottom Metal2 1698.72 0.36
+``out_port[1]``  output bottom Metal2 1699.68 0.36
+``out_last``     output bottom Metal2 1700.64 0.36
+``out_data[4]``  output bottom Metal2 1701.60 0.36
+``out_data[9]``  output bottom Metal2 1702.56 0.36
+``out_data[15]`` output bottom Metal2 1703.52 0.36
+``out_data[10]`` output bottom Metal2 1704.48 0.36
+``out_ready``    input  bottom Metal2 1705.44 0.36
+``out_valid``    output bottom Metal2 1706.40 0.36
+``out_data[8]``  output bottom Metal2 1707.36 0.36
+``out_data[7]``  output bottom Metal2 1708.32 0.36
+``out_data[6]``  output bottom Metal2 1709.28 0.36
+``out_data[25]`` output bottom Metal2 1710.24 0.36
+``out_data[31]`` output bottom Metal2 1711.20 0.36
+``out_data[24]`` output bottom Metal2 1712.16 0.36
+``out_data[14]`` output bottom Metal2 1713.12 0.36
+``out_data[26]`` output bottom Metal2 1714.08 0.36
+``out_data[5]``  output bottom Metal2 1715.04 0.36
+``out_data[23]`` output bottom Metal2 1716.00 0.36
+``out_data[2]``  output bottom Metal2 1716.96 0.36
+``out_data[19]`` output bottom Metal2 1717.92 0.36
+``out_data[3]``  output bottom Metal2 1718.88 0.36
+``out_data[0]``  output bottom Metal2 1719.84 0.36
+``out_data[1]``  output bottom Metal2 1720.80 0.36
+``out_data[28]`` output bottom Metal2 1721.76 0.36
+``out_data[16]`` output bottom Metal2 1722.72 0.36
+``out_data[11]`` output bottom Metal2 1723.68 0.36
+``out_data[21]`` output bottom Metal2 1724.64 0.36
+``out_data[18]`` output bottom Metal2 1725.60 0.36
+``out_data[30]`` output bottom Metal2 1726.56 0.36
+``out_data[12]`` output bottom Metal2 1727.52 0.36
+``out_data[20]`` output bottom Metal2 1728.48 0.36
+``out_data[29]`` output bottom Metal2 1729.44 0.36
+``out_data[13]`` output bottom Metal2 1730.40 0.36
+``out_data[17]`` output bottom Metal2 1731.36 0.36
+``out_data[27]`` output bottom Metal2 1732.32 0.36
+``out_data[22]`` output bottom Metal2 1733.28 0.36
+``in_cfg``       input  notch  Metal3 1277.64 1010.00
+``in_data[0]``   input  notch  Metal3 1277.64 1015.04
+``in_data[1]``   input  notch  Metal3 1277.64 1020.08
+``in_data[2]``   input  notch  Metal3 1277.64 1025.12
+``in_data[3]``   input  notch  Metal3 1277.64 1030.16
+``in_data[4]``   input  notch  Metal3 1277.64 1035.20
+``in_data[5]``   input  notch  Metal3 1277.64 1040.24
+``in_data[6]``   input  notch  Metal3 1277.64 1045.28
+``in_data[7]``   input  notch  Metal3 1277.64 1050.32
+``in_data[8]``   input  notch  Metal3 1277.64 1055.36
+``in_data[9]``   input  notch  Metal3 1277.64 1060.40
+``in_data[10]``  input  notch  Metal3 1277.64 1065.44
+``in_data[11]``  input  notch  Metal3 1277.64 1070.48
+``in_data[12]``  input  notch  Metal3 1277.64 1075.52
+``in_data[13]``  input  notch  Metal3 1277.64 1080.56
+``in_data[14]``  input  notch  Metal3 1277.64 1085.60
+``in_data[15]``  input  notch  Metal3 1277.64 1090.64
+``in_data[16]``  input  notch  Metal3 1277.64 1095.68
+``in_data[17]``  input  notch  Metal3 1277.64 1100.72
+``in_data[18]``  input  notch  Metal3 1277.64 1105.76
+``in_data[19]``  input  notch  Metal3 1277.64 1110.80
+``in_data[20]``  input  notch  Metal3 1277.64 1115.84
+``in_data[21]``  input  notch  Metal3 1277.64 1120.88
+``in_data[22]``  input  notch  Metal3 1277.64 1125.92
+``in_data[23]``  input  notch  Metal3 1277.64 1130.96
+``in_data[24]``  input  notch  Metal3 1277.64 1136.00
+``in_data[25]``  input  notch  Metal3 1277.64 1141.04
+``in_data[26]``  input  notch  Metal3 1277.64 1146.08
+``in_data[27]``  input  notch  Metal3 1277.64 1151.12
+``in_data[28]``  input  notch  Metal3 1277.64 1156.16
+``in_data[29]``  input  notch  Metal3 1277.64 1161.20
+``in_data[30]``  input  notch  Metal3 1277.64 1166.24
+``in_data[31]``  input  notch  Metal3 1277.64 1171.28
+``in_last``      input  notch  Metal3 1277.64 1176.32
+``in_port[0]``   input  notch  Metal3 1277.64 1181.36
+``in_port[1]``   input  notch  Metal3 1277.64 1186.40
+``in_ready``     output notch  Metal3 1277.64 1191.44
+``in_valid``     input  notch  Metal3 1277.64 1196.48
+``scan_out[0]``  output left   Metal3 0.36    1213.38
+``scan_out[3]``  output left   Metal3 0.36    1214.22
+``jtag_tck``     input  left   Metal3 0.36    1215.06
+``test_mode``    input  left   Metal3 0.36    1215.90
+``jtag_tdo``     output left   Metal3 0.36    1216.74
+``jtag_trst_n``  input  left   Metal3 0.36    1217.58
+``jtag_tms``     input  left   Metal3 0.36    1218.42
+``jtag_tdi``     input  left   Metal3 0.36    1219.26
+``scan_en``      input  left   Metal3 0.36    1220.10
+``scan_in[6]``   input  left   Metal3 0.36    1220.94
+``scan_in[5]``   input  left   Metal3 0.36    1221.78
+``scan_in[4]``   input  left   Metal3 0.36    1222.62
+``scan_in[3]``   input  left   Metal3 0.36    1223.46
+``scan_in[7]``   input  left   Metal3 0.36    1224.30
+``scan_in[2]``   input  left   Metal3 0.36    1708.14
+``scan_in[1]``   input  left   Metal3 0.36    1708.98
+``scan_in[0]``   input  left   Metal3 0.36    1709.82
+``scan_out[7]``  output left   Metal3 0.36    1735.02
+``scan_out[6]``  output left   Metal3 0.36    1735.86
+``scan_out[5]``  output left   Metal3 0.36    1736.70
+``scan_out[4]``  output left   Metal3 0.36    1737.54
+``scan_out[2]``  output left   Metal3 0.36    1738.38
+``scan_out[1]``  output left   Metal3 0.36    1739.22
+================ ====== ====== ====== ======= =======
+
+.. end generated pin table
 
 4. Supply
 =========
@@ -122,106 +218,230 @@ reset tree have the shortest reach across the L.
 4.1 Feeds
 ---------
 
-Each rail enters at exactly five via arrays from the chip's TopMetal2 grid,
-three along the bottom edge and two along the left edge, none at the notch.
-They are the block's only supply pins, drawn on TopMetal1, and the only feeds
-that the IR analysis takes. The table lists their outlines in um.
-
-====== ================ ================== ==================
-Rail   Edge             x                  y
-====== ================ ================== ==================
-VDD    bottom           334.4 to 340.4     11.8 to 31.8
-VDD    bottom           1071.5 to 1077.5   11.8 to 31.8
-VDD    bottom           1751.9 to 1757.9   11.8 to 31.8
-VDD    left             9.0 to 19.0        440 to 460
-VDD    left             9.0 to 19.0        1340 to 1360
-VSS    bottom           353.3 to 359.3     24.8 to 44.8
-VSS    bottom           1033.7 to 1039.7   24.8 to 44.8
-VSS    bottom           1789.7 to 1795.7   24.8 to 44.8
-VSS    left             22.0 to 32.0       440 to 460
-VSS    left             22.0 to 32.0       1340 to 1360
-====== ================ ================== ==================
-
-A bottom feed lies on the foot of the TopMetal1 strap nearest a sixth, a half
-or five sixths of the width, where the strap crosses the ring. A left feed
-lies on the rail's TopMetal1 ring at a quarter or three quarters of the
+Each rail enters at exactly five feeds, three along the bottom edge and two
+along the left edge, and none at the notch. They are the block's only supply
+pins, drawn on TopMetal1, and the only sources that the IR analysis was
+given. A bottom feed is the foot of the TopMetal1 strap nearest a sixth, a
+half or five sixths of the width, where the strap crosses the ring. A left
+feed lies on the rail's TopMetal1 ring at a quarter or three quarters of the
 height.
 
-4.2 Grid
---------
+.. begin generated feed table
+.. Generated by scripts/pin_table.py from listowel_tre.lef of run r07. Not edited by hand.
 
-The grid is drawn on Metal1, Metal5 and TopMetal1. TopMetal2 belongs to the
-chip and is not drawn. The layers are listed below.
+The supply feeds of the abstract of run r07 are listed below, with their
+outlines in um.
 
-=============== ====== =========== =========== ==============================
+==== ====== ========= ================== ==================
+Rail Edge   Layer     x                  y
+==== ====== ========= ================== ==================
+VDD  bottom TopMetal1 334.44 to 340.44   11.80 to 31.80
+VDD  bottom TopMetal1 1071.54 to 1077.54 11.80 to 31.80
+VDD  bottom TopMetal1 1751.94 to 1757.94 11.80 to 31.80
+VDD  left   TopMetal1 9.04 to 19.04      440.00 to 460.00
+VDD  left   TopMetal1 9.04 to 19.04      1340.00 to 1360.00
+VSS  bottom TopMetal1 353.34 to 359.34   24.80 to 44.80
+VSS  bottom TopMetal1 1033.74 to 1039.74 24.80 to 44.80
+VSS  bottom TopMetal1 1789.74 to 1795.74 24.80 to 44.80
+VSS  left   TopMetal1 22.04 to 32.04     440.00 to 460.00
+VSS  left   TopMetal1 22.04 to 32.04     1340.00 to 1360.00
+==== ====== ========= ================== ==================
+
+.. end generated feed table
+
+The chip's TopMetal2 grid must drop a TopVia2 array onto every one of the
+ten feeds and onto nothing else in the block. An array is bounded by the
+kit's rules TV2.a (cuts of 0.9 um), TV2.b (1.06 um between cuts), TV2.c
+(0.5 um of TopMetal1 around each cut) and TV2.d (0.5 um of TopMetal2 around
+each cut). A bottom feed of 6 x 20 um then takes 3 x 10 cuts and a left feed
+of 10 x 20 um takes 5 x 10 cuts. Note that the VDD and VSS feeds at the
+bottom edge overlap in height between y 24.8 and 31.8 um, so the TopMetal2
+lines that reach them cannot both run along the edge at the full height of
+their feeds.
+
+4.2 Grid under TopMetal2
+------------------------
+
+The block's grid is drawn on Metal1, Metal5 and TopMetal1, and TopMetal2
+belongs to the chip. The layers under the chip's TopMetal2 in the layout of
+run r07 are listed below.
+
+=============== ====== =========== =========== ==================================
 Layer           Use    Width (um)  Pitch (um)  Extent
-=============== ====== =========== =========== ==============================
-Metal1          rails  0.44        3.78        every row
-Metal5          straps 2.4         98.28       core, doubled over the lanes
-TopMetal1       straps 6.0         75.6        core, doubled over the lanes
-Metal5          ring   10.0                    horizontal sides of the L
+=============== ====== =========== =========== ==================================
+TopMetal1       straps 6.0         75.6        vertical over the core, doubled
+                                               over the lane array
 TopMetal1       ring   10.0                    vertical sides of the L
+Metal5          ring   10.0                    horizontal sides of the L
+Metal5          straps 2.4         98.28       horizontal over the core, doubled
+                                               over the lane array
 Metal5          straps 2.0         20.0        across each SRAM
-=============== ====== =========== =========== ==============================
+Metal1          rails  0.44        3.78        every row
+=============== ====== =========== =========== ==================================
 
-The rails reach TopMetal1 through stacked vias of at most four columns, so
-that the stacks under each TopMetal1 strap leave most vertical routing tracks
-free. Each Metal5 strap runs half a row off the rails, between a VDD and a
-VSS rail, so that every rail gets its stack at each TopMetal1 strap that it
-crosses. A strap laid over a rail left that rail tied to the grid at one point
-only (runs/r05_power_grid.rst). Over each SRAM, Metal5 straps cross the macro's VDD!, VDDARRAY! and VSS! pins
-on Metal4, with two pairs over its 39 um of periphery supply, and join the
-TopMetal1 straps above. The pitches are whole numbers of rows, so that the
-strap pattern keeps its place between the rails across the core.
+4.3 TopMetal2 over the block
+----------------------------
 
-5. Clocks
-=========
+The chip may route its TopMetal2 grid and its signals anywhere over the L,
+since the block holds no shape on TopMetal2 or TopVia2. Where the chip's
+lines run over the block, the kit's rules for TopMetal2 apply to them as
+anywhere else. Rule TM2.b asks for 2 um between TopMetal2 lines, and rule
+TM2.bR of the kit's DRC deck (table 5.25, TopMetal2) asks for 5 um between
+two TopMetal2 lines where one of them is wider than 5 um and they run side
+by side for more than 50 um. The deck runs that rule only with its
+recommended rules on and its precheck set off, so the chip must run it that
+way, and it applies to the chip's power straps and rings too. Plates of
+TopMetal2 larger than 35 x 35 um need slits (Slt.i_TM2).
 
-The two clocks are asynchronous to each other. Their figures are listed
-below.
+The block's timing views were extracted with nothing above TopMetal1. A
+chip wire on TopMetal2 over the block adds capacitance to the block's
+TopMetal1 and Metal5 shapes that the views leave out. TopMetal1 carries only
+the grid in the block and covers part of its signal wiring, but the effect
+on the block's timing was not measured.
 
-============ ============ ======================== ==========================
-Clock        Port         Period                   Uncertainty
-============ ============ ======================== ==========================
-``clk_core`` ``clk_core`` 8.33 ns, 20 ns in shift  setup 0.25 ns, hold 0.05 ns
-``tck``      ``jtag_tck`` 40 ns                    setup 0.25 ns, hold 0.05 ns
-============ ============ ======================== ==========================
+4.4 Static drop
+---------------
 
-The TAP takes its clock through a clock multiplexer, ``u_tap_clock``, which
-``test_mode`` switches from ``tck`` in the functional and BIST modes to
-``clk_core`` in scan shift and capture, so that chain 7 shifts on the core
-tree. The layout flow holds the multiplexer on ``tck``.
+The static drop of a rail is at most 2% of the 1.20 V supply at 1.25 times
+the power of the power virus, and that limit covers the block's drop and
+the chip grid's drop together, since they add. The sign-off run measured
+the block's own drop with ideal sources at its five feeds. Static drop is
+linear in current, so the block's drop at 1.25 times the power is 1.25
+times the measured drop, and the rest of the 2% is left to the chip's grid.
+The share of each rail is listed below, from the IR check of run r07 on the
+typical corner (1.20 V, 25 C) at the virus power of 76.6 mW.
 
-Cells and nets carry derates of 5%, early and late. Paths between the two
-clocks are bounded to 8.33 ns by ``set_max_delay -ignore_clock_latency`` and
-have no hold check, and ``rst_n`` is bounded in the same way.
+=================================== ======== ========= ======== =========
+Figure                              VDD (%)  VDD (mV)  VSS (%)  VSS (mV)
+=================================== ======== ========= ======== =========
+Block drop at the virus power       0.733    8.79      0.691    8.30
+Block drop at 1.25 times the power  0.916    11.0      0.864    10.4
+Limit at 1.25 times the power       2.000    24.0      2.000    24.0
+Left to the chip's grid             1.084    13.0      1.136    13.6
+=================================== ======== ========= ======== =========
 
-6. Modes
-========
+Each rail carries 63.9 mA at the virus power, the 76.6 mW of the typical
+corner over its 1.20 V supply, and 79.8 mA at 1.25 times that power.
 
-One constraint file, ``constraints/listowel_tre.sdc``, serves every mode.
-Sign-off sets ``SIGNOFF_MODE``, which selects the clock period and the case
-analysis listed below. Without it the layout flow reads the functional clocks
-with ``test_mode``, ``scan_en`` and the BIST-active register left free, so
-that shift, test and BIST paths are repaired as well.
+The chip's grid must therefore keep the drop from its supply to every VDD
+feed within 13.0 mV, and to every VSS feed within 13.6 mV, while the block
+draws 79.8 mA. That is the drop of an effective 0.16 ohm from the chip's
+supply to the five feeds of each rail taken together. How the current
+divides between the five feeds was not measured. The worst drop inside the
+block lies in the upper leg beside the notch, the point farthest from all
+ten feeds.
 
-======== ============= ============= ============= ==============
-Mode     ``clk_core``  ``test_mode`` ``scan_en``   BIST-active
-======== ============= ============= ============= ==============
-func     8.33 ns       0             0             0
-shift    20 ns         1             free          free
-capture  8.33 ns       1             0             free
-mbist    8.33 ns       0             0             1
-======== ============= ============= ============= ==============
+``make ir-map`` draws the drop of each rail from the sign-off run's own
+files, with the feeds marked and a scale in mV and in percent of the supply
+that the IR check used. It reads that supply and corner from the run and
+stops if it cannot find them. The pictures of the release run are kept in
+``doc/images/`` as ``listowel_tre_ir_VDD.png`` and ``listowel_tre_ir_VSS.png``.
 
-The BIST-active value is held at the output of the register that drives every
-wrapper's BIST enable.
+5. Metal density and fill
+=========================
 
-The port budgets count from the mean clock arrival at the registers. They are
-listed below in ns, and every port has a least delay of 0.
+The block is filled with plain filler cells but carries no fill shapes on
+any layer, and the sign-off run did not run the kit's density rules. They
+were run once on the GDS of the views of run r07, with the density set of
+the kit's DRC deck alone (``run_drc.py --density_only``), over the block's
+bounding box of 3,834,000 um2. The global densities that it reported are
+listed below.
+
+============ =========== ============ ==================================
+Layer        Density     Kit's range  Rules that failed
+============ =========== ============ ==================================
+Activ        22.6%       35% to 55%   AFil.g, AFil.g2 (9 windows)
+GatPoly      15.0%       at least 15%
+Metal1       18.9%       35% to 60%   M1.j, M1Fil.h (18 windows)
+Metal2       10.6%       35% to 60%   M2.j, M2Fil.h (20 windows)
+Metal3       12.0%       35% to 60%   M3.j, M3Fil.h (20 windows)
+Metal4       12.7%       35% to 60%   M4.j, M4Fil.h (20 windows)
+Metal5       12.8%       35% to 60%   M5.j, M5Fil.h (20 windows)
+TopMetal1    20.8%       25% to 70%   TM1.c
+TopMetal2    0%          25% to 70%   TM2.c
+============ =========== ============ ==================================
+
+The notch, 18% of the bounding box, is empty, so over the L alone every
+density is about 1.22 times the figure above, and still below the kit's
+minimum. The rules marked Fil.h ask for 25% in every window of 800 x
+800 um. The chip's fill must therefore fill the block's area on Activ,
+GatPoly where needed, Metal1 to TopMetal1 and its own TopMetal2, keeping the
+kit's spacing from fill to the block's shapes, and the chip's density check
+covers the block with the rest of the die. The fill adds capacitance that
+the block's timing views do not include.
+
+6. Clocks, modes and constraints
+================================
+
+6.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other. Their
+figures are listed below.
+
+============ ============ ========================== ===========================
+Clock        Port         Period                     Uncertainty
+============ ============ ========================== ===========================
+clk_core     ``clk_core`` 8.33 ns, 20 ns in shift    setup 0.25 ns, hold 0.05 ns
+tck          ``jtag_tck`` 40 ns                      setup 0.25 ns, hold 0.05 ns
+============ ============ ========================== ===========================
+
+Cells and wires carry derates of 5%, early and late. Paths between the two
+clocks end in synchronizers or carry data held by a handshake, and are
+bounded to 8.33 ns without a hold check. ``rst_n`` is bounded in the same
+way. The timing modes are listed below with the case analysis that each
+holds. Only the functional mode has timing views.
+
+======== ============ ============= ============= ============= =============
+Mode     clk_core     ``test_mode`` ``scan_en``   BIST-active   Timing view
+======== ============ ============= ============= ============= =============
+func     8.33 ns      0             0             0             every corner
+shift    20 ns        1             free          free          none
+capture  8.33 ns      1             0             free          none
+mbist    8.33 ns      0             0             1             none
+======== ============ ============= ============= ============= =============
+
+6.2 Constraints of each view
+----------------------------
+
+The timing views were written from the routed layout with
+``constraints/listowel_tre.sdc`` in the functional mode, with the clock tree
+propagated and the sign-off parasitics of the corner read. The input
+drivers that the block's own timing assumes are left out, because the
+chip's cells take their place. The corners are listed below.
+
+================== ============ ========================== ========================
+View               Checks       Standard cells             SRAM macros
+================== ============ ========================== ========================
+slow_1p08V_125C    setup, hold  slow, 1.08 V, 125 C        slow, 1.08 V, 125 C
+typ_1p20V_25C      typical      typical, 1.20 V, 25 C      typical, 1.20 V, 25 C
+fast_1p32V_m40C    setup, hold  fast, 1.32 V, -40 C        fast, 1.32 V, -55 C
+================== ============ ========================== ========================
+
+The fast view combines the cells at -40 C with the SRAMs at -55 C, the only
+fast corner that the kit gives for them. The model writer leaves out path
+exceptions given with ``-through`` or ``-to``. In the functional mode these
+are the bounds between the two clocks, so a port path that crosses between
+the clocks may be timed more tightly in a view than in the block's own
+constraints.
+
+To time the block's netlist with its parasitics in another mode, the chip
+reads ``constraints/listowel_tre.sdc`` with the Tcl variable
+``::SIGNOFF_MODE`` or the environment variable ``SIGNOFF_MODE`` set to the
+mode. That file sources the file ``sdc.tcl`` of the sign-off command from
+``/opt/signoff``, for the command ``at_mean_arrival``, so a chip flow without
+that command must supply its own. Each view must be timed in a session of
+its own (section 7).
+
+6.3 Port budgets
+----------------
+
+The block's constraints give the ports the budgets below, counted from the
+mean clock arrival at the block's registers. Every port has a least delay
+of 0.
 
 ============================================= ========== ===========================
-Ports                                         Clock      Budget
+Ports                                         Clock      Budget (ns)
 ============================================= ========== ===========================
 ``in_valid``, ``in_cfg``, ``in_last``,        clk_core   input 3.3
 ``in_data``, ``in_port``, ``out_ready``
@@ -237,158 +457,214 @@ Ports                                         Clock      Budget
 ``rst_n``                                     clk_core   bounded to 8.33
 ============================================= ========== ===========================
 
-The TAP clock is ``tck`` in the functional and BIST modes and ``clk_core``
-in shift and capture. On ``clk_core``, ``jtag_tdo`` and ``scan_out[7]`` count
-from the falling edge, on which the TDO flop changes. Inputs are driven by
-``sg13g2_buf_4`` and the clock ports by ``sg13g2_buf_8``. Every output drives
-20 fF.
+The TAP clock is tck in the functional and BIST modes and clk_core in shift
+and capture. On clk_core, ``jtag_tdo`` and ``scan_out[7]`` count from the
+falling edge, on which the TDO flop changes.
 
-7. Scan
-=======
+6.4 Timing at the pins
+----------------------
 
-After the floorplan and before the power grid, every flop is rebuilt as its
-scan twin under the same name (``sg13g2_dfrbpq_1`` as ``sg13g2_sdfrbpq_1``,
-and so on), with SE on ``scan_en``. Until the chains are stitched, each SD pin
-is looped back from the flop's own Q.
+The read-back times each view under a small top with no wire and no
+external delay, with the clock edge at the block's clock pin as the
+reference. The worst figures of each group are listed below in ns, from
+the views of run r07, with the outputs as a range from the earliest to the
+latest. A setup or hold time is the time that the data must be stable before
+or after the clock edge at the pin, and an output time is the delay from the
+edge to the pin. The TAP outputs change on the falling edge of tck.
 
-The chains are stitched by location after global placement, and the flow
-writes their order to ``scan_chains.txt`` beside its results. Each line of
-that file gives the chain, the position from ``scan_in`` (0 first), the
-active clock edge and the instance. The chains are listed below.
+======================== ========================= =============== =============== ===============
+Group                    Figure                    slow            typical         fast
+======================== ========================= =============== =============== ===============
+Ingress inputs (38)      setup, hold               0.585, 2.139    0.229, 1.367    0.064, 0.963
+Egress outputs (37)      clock to output           3.278 to 3.555  2.072 to 2.233  1.408 to 1.499
+``scan_in[6:0]``         setup, hold               -1.382, 2.021   -0.954, 1.328   -0.711, 0.948
+``scan_out[6:0]``        clock to output           3.311 to 4.179  2.095 to 2.593  1.424 to 1.710
+TAP inputs (4)           setup, hold on tck        0.865, 0.376    0.506, 0.256    0.304, 0.188
+TAP outputs (2)          clock to output, fall     1.768 to 1.783  1.075 to 1.083  0.688 to 0.697
+``rst_n``                setup                     1.211           0.672           0.399
+clk_core                 insertion delay           2.516 to 2.662  1.610 to 1.699  1.109 to 1.177
+tck                      insertion delay           0.940 to 1.007  0.584 to 0.624  0.389 to 0.413
+======================== ========================= =============== =============== ===============
 
-===== ======= ========================== ========================================
-Chain Flops   Flops of                   Order
-===== ======= ========================== ========================================
-0-6   861-862 all but the TAP            one horizontal strip each, out along its
-                                         lower half and back along its upper half
-7     76      the TAP (``u_tap``)        by location, the TDO flop last
-===== ======= ========================== ========================================
+Every figure at the pins includes the block's own clock insertion delay, so
+the hold times are long and the output times late. A chip tree that
+balances the block's registers with its own reaches ``clk_core`` earlier by
+that insertion delay, which takes it out of both. With ideal clocks the
+timer does the same from the views' clock tree paths.
 
-The seven strips hold equal counts of flops, and the strip nearest each
-``scan_in`` pin goes to that chain, so every chain starts and ends on the
-side of the test pins. The TDO flop changes on the falling edge and ends
-chain 7, so the chain needs no lockup latch. No chain ends on a flop of a
-synchronizer. Each ``scan_in`` pin drives its chain through a buffer, and
-the last flop of each chain drives its ``scan_out`` pin through a buffer in
-place of the RTL's tie cell.
+7. Read-back of the views
+=========================
 
-``scan_en`` enters through two branches. One feeds the SE pins of all 6,108
-flops through a buffer tree of 1,101 cells and 16 levels. The other feeds
-the test enables of the 15 clock gates directly from the port, since the
-gates take their clock about 1.2 ns ahead of the registers and miss setup in
-shift behind the deep tree.
+``make views-readback`` runs ``scripts/read_views.tcl`` in OpenROAD once a
+corner. Each session reads the technology LEF and then the abstract, as the
+chip's placer does, and reports the block's size, class, outline, pins by
+layer and edge and obstructions by layer. It then reads the corner's timing
+view, compares its ports and directions with the netlist, and lists the arcs
+of every port group. Each input must have setup and hold arcs to its clock,
+each output a clock-to-output arc from the right edge, ``rst_n`` a setup arc
+and each clock its period, pulse width and insertion. Finally it links the
+block under a small top and times every port. The read-back fails on a
+missing view, corner, pin, port or arc, a pin or obstruction outside the L
+or on TopMetal2, and a port that the timer cannot time.
 
-8. Clock tree
-=============
+The views must be read one corner to a session. In a trial with the slow
+and fast views loaded in one session, OpenROAD's timer took the block's
+insertion delay at the fast corner from the slow view (2.66 ns in place of
+1.18 ns), which moved the fast corner's figures by about 1.5 ns.
 
-The clock tree is built for ``clk_core`` from its port near the middle of
-the bottom edge. It takes in the TAP's flops below the clock multiplexer, so
-the same branch serves the TAP on either clock, and ``jtag_tck`` reaches the
-multiplexer through one buffer. The settings are listed below.
+The read-back of the views of run r07 passed at all three corners. Its lines
+at the slow corner were:
 
-========================= ============ ==========================================
-Setting                   Value        Reason
-========================= ============ ==========================================
-Sinks per leaf            7            one below the kit's fanout limit of 8, for
-                                       a macro clock pin
-Distance between buffers  160 um       above the tree builder's least, 40 rows
-Skew bound                0.3 ns       half the 0.6 ns limit, the rest for routing
-Hold margin               0.1 ns       hold into the SRAMs' input pins
-========================= ============ ==========================================
+::
 
-The SRAMs' clock pins are taken off before the tree is built, since the tree
-builder would give them a short branch of their own about 2 ns ahead of the
-registers. Each is then joined to the nearest leaf below its own clock or
-clock gate that still has room, so every macro is clocked like the registers
-beside it. After the tree the constraints are read again with
-``clock_tree_built`` set, so the port budgets count from the built tree's
-mean arrival, and setup and hold are repaired at both corners.
+   ABSTRACT listowel_tre: class BLOCK, 2130.00 x 1800.00 um, origin 0 0
+   ABSTRACT outline: L from OVERLAP, notch 852.00 x 810.00 um from corner (1278.00, 990.00)
+   ABSTRACT pins: 100 signal (Metal2 39, Metal3 61), feeds VDD TopMetal1 5, VSS TopMetal1 5
+   ABSTRACT sides: bottom 39, notch_side 38, left 23
+   ABSTRACT obstructions: Metal1 32, Metal2 2966, Metal3 4413, Metal4 3833, Metal5 4205, TopMetal1 55
+   LIBERTY slow_1p08V_125C: cell listowel_tre, 100 ports, 203 arc sets
+   PASS views readback slow_1p08V_125C: abstract, 100 ports and every required arc
 
-The tree of the routed layout is summarized below, at the slow corner
-(1.08 V, 125 C) unless noted.
+It was seen to fail on an abstract without the pin ``in_cfg`` and a timing
+view without the setup arc of ``in_valid``.
 
-=================================== ================
-Figure                              Value
-=================================== ================
-Tree cells of ``clk_core``          1,803
-Levels from port to register        30 to 38
-Mean arrival, slow and fast         2.72 ns, 1.18 ns
-Skew over registers and macros      0.24 ns
-Skew at the port registers          0.14 ns
-Largest clock slew, typical corner  89 ps
-=================================== ================
+8. Test access
+==============
 
-9. Routing and fill
+8.1 Resets
+----------
+
+Each reset is asserted asynchronously and must be held for the length
+below. The effect of each reset alone is given in the Listowel-TRE
+Interface, section 9.
+
+=============== ============================= =========================
+Reset           Minimum length                Domain
+=============== ============================= =========================
+``rst_n``       3 rising edges of clk_core    core logic
+``jtag_trst_n`` 2 rising edges of tck         TAP controller
+=============== ============================= =========================
+
+8.2 Start-up and memory BIST
+----------------------------
+
+The block comes out of reset with every port unconfigured and the twiddle
+tables not loaded, so the chip's controller must send the configuration
+packets and a twiddle load before traffic. A memory BIST runs March C- on
+all twelve macros through the TAP, which the Listowel-TRE Interface gives in
+section 7. The steps are the following:
+
+1. Hold ``test_mode`` and ``scan_en`` low, assert ``rst_n`` and
+   ``jtag_trst_n`` for their minimum lengths, and release them.
+2. Send each port's threshold, reserved tones, iteration count and step
+   limits, and one twiddle load, on the ingress stream.
+3. For a BIST, write BIST_CONTROL with the request set. The block finishes
+   the frames that have started, so ``out_ready`` must drain the symbols in
+   flight before March C- can start. March C- takes 5,120 accesses and a
+   few cycles of set-up (Listowel-TRE Specification, section 7).
+4. Read BIST_STATUS until done is 1, and keep its fail flags (symbol
+   buffers, lane tables and clip list).
+5. Write BIST_CONTROL with the request clear, so that done returns to 0. A
+   second BIST needs the request written low and then high again.
+6. Send a twiddle load again before any symbol that must be corrected.
+   March C- overwrites the tables and marks them not loaded. Until the
+   reload, every symbol of a port with reserved tones and an iteration
+   count above 0 passes unchanged and sets flag 6 of STATUS. The port
+   configuration survives the BIST.
+
+8.3 Scan
+--------
+
+Every flop is a scan flop. In run r07 chains 0 to 6 held 861 or 862 flops of
+clk_core each and chain 7 held the 76 flops of the TAP. In scan test
+(``test_mode`` high) the TAP runs on clk_core, so all eight chains shift on
+the core tree at 50 MHz and capture at 120 MHz. ``scan_en`` must reach the
+block within 16 ns of the rising edge in shift, and every chain starts and
+ends at the left edge. The TDO flop takes ``scan_en`` and ``jtag_trst_n`` on
+the falling edge and can see a change of either one edge late, so the
+patterns must treat its value as unknown in the cycle in which either
+input changes.
+
+The TAP's clock select has no glitch protection. ``test_mode`` must
+therefore change only while the clocks are stopped, or the TAP must be reset
+through ``jtag_trst_n`` after ``test_mode`` returns low. ``test_mode`` also
+bypasses the core reset synchronizer through gates, which can glitch when
+``test_mode`` and ``rst_n`` change together, so the two must not change in
+the same cycle.
+
+8.4 Several blocks on one chip
+------------------------------
+
+Each block has a full IEEE 1149.1 controller with its own ``jtag_tdi`` and
+``jtag_tdo``, and no boundary-scan register. The chip must chain or select
+the controllers of its four blocks. Every block reads the same IDCODE
+(0x0A175001), whose manufacturer field is 0x000 in the hardened layout, so
+the chip cannot set its own code there without a new layout.
+
+9. Known weaknesses
 ===================
 
-The routing tracks follow the cell grid, 0.48 um in x and 0.42 um in y on
-Metal1 to Metal5. Global routing keeps the share of each layer's capacity
-listed below for pin access and the detailed router.
+The weaknesses below come with the block, and the chip team inherits them.
+Each names the run or document that shows it.
 
-========== ================ ============================================
-Layers     Capacity held    Reason
-========== ================ ============================================
-Metal2     50%              pin access, vertical wires past the tables
-Metal3     50%              pin access, long horizontal wires
-Metal4     10%              vertical tracks closed under TopMetal1 straps
-Metal5     10%
-========== ================ ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
 
-Antennas are repaired on the global routes with a margin of 30% below the
-allowed ratios, and again after detailed routing. Fill is plain
-``sg13g2_fill_1`` to ``sg13g2_fill_8`` with no decap cells, because the
-decap cells break the Metal1 spacing rule M1.b. The GDS carries each signal
-and supply pin on the pin datatype (2) over drawn metal on datatype 0, with
-its label on datatype 25.
-
-The router's own check marks the 38 ingress pins, which touch the notch edge
-that it counts as an obstruction. Those markers stand at the die outline,
-where no wire passes. OpenROAD's checker on the final DEF finds none there.
-
-10. Results
-===========
-
-The final layout is written to ``build/flow/results/ihp-sg13g2/listowel_tre/base/``
-as ``6_final.odb``, ``6_final.def``, ``6_final.gds``, ``6_final.v`` and
-``6_final.spef``. Every earlier stage keeps its database and a DEF there
-(``3_place``, ``4_cts``, ``5_1_grt``, ``5_route``), so the flow restarts from
-the stage whose scripts changed.
-
-The results of each stage are listed below (``make stage-report``). Timing
-uses the derates and uncertainties above, ideal clocks at placement, wires
-estimated from placement and global routes, and extracted wires after
-detailed routing. Slacks are in ns, worst slack with total negative slack
-after the slash.
-
-========= ============ ============ ============ ============ ======== ======== ======== ======= ======
-Stage     Setup slow   Hold slow    Setup fast   Hold fast    Cells    Area um2 Overflow Markers Time s
-========= ============ ============ ============ ============ ======== ======== ======== ======= ======
-3_place   +0.781 / 0   -0.446 / -58 +3.042 / 0   -0.193 / -26 52,510   808,281                   14
-4_cts     +0.468 / 0   +0.208 / 0   +2.962 / 0   +0.100 / 0   54,548   837,329                   17
-5_1_grt   +0.532 / 0   +0.234 / 0   +3.037 / 0   +0.100 / 0   55,311   843,549  0                12
-5_route   +0.531 / 0   +0.191 / 0   +3.152 / 0   +0.064 / 0   55,311   843,549           38      4
-6_final   +0.531 / 0   +0.191 / 0   +3.152 / 0   +0.064 / 0   55,311   843,549           38      10
-========= ============ ============ ============ ============ ======== ======== ======== ======= ======
-
-Cells and area count standard cells without fill and macros. Overflow is
-that of global routing over the capacity held above, in tracks. Markers are
-those of the router's check, all of them at the notch edge (section 9). The
-hold misses at placement are the SRAMs' input pins, whose hold time of
-0.76 ns at the slow corner exceeds a register's clock-to-output, and are
-repaired after the tree. The routed block has 2.79 m of wire and 407,556
-vias.
-
-The sign-off command's timing of the routed layout in every mode is listed
-below, with its own extraction at each corner.
-
-======== ============ ============ ============ ============
-Mode     Setup slow   Setup fast   Hold slow    Hold fast
-======== ============ ============ ============ ============
-func     +0.501       +3.341       +0.196       +0.051
-shift    +0.434       +2.359       +0.151       +0.027
-capture  +0.501       +2.821       +0.151       +0.027
-mbist    +0.501       +3.341       +0.196       +0.051
-======== ============ ============ ============ ============
-
-The electrical checks (slew, capacitance, fanout and a buffer at every port
-that switches) and the clock checks pass in that run.
+   * - Weakness
+     - Effect at the chip
+     - Source
+   * - Setup in shift has 0.035 ns of margin, on the path from ``scan_en``
+       through its buffer tree to the SE pins.
+     - ``scan_en`` must arrive within its 16 ns budget at the block's pin,
+       with no extra delay in the chip's scan network.
+     - Runs r06 and r07. The release layout changes the scan-enable tree.
+   * - Hold inside the block has 0.054 ns of margin at the fast corner.
+     - Variation beyond the 5% derates, such as dynamic drop across the
+       block, is not covered.
+     - Runs r06 and r07
+   * - Timing views exist only for the functional mode.
+     - Scan shift, capture and BIST at the chip top must be timed on the
+       block's netlist with its parasitics and constraints.
+     - Section 6.1
+   * - Several corners in one timing session gave the block the slow
+       insertion delay at the fast corner.
+     - Each corner must be timed in a session of its own.
+     - Section 7
+   * - The constraints source the sign-off command's ``sdc.tcl`` from
+       ``/opt/signoff``.
+     - A chip flow without it must supply ``at_mean_arrival``.
+     - Section 6.2
+   * - The views leave out the capacitance of metal fill and of chip wires
+       on TopMetal2 over the block.
+     - Chip timing near the block's ports is slightly optimistic.
+     - Sections 4.3 and 5
+   * - The block has no fill shapes and lies below the kit's density
+       minimum on Activ and on Metal1 to TopMetal1.
+     - The chip's fill and density check must cover the block's area.
+     - Section 5, on the views of run r07
+   * - Static drop only, at the typical corner, with power from a simulation
+       without glitches. Current density in the grid was not judged.
+     - The chip must budget dynamic drop and check current density through
+       its own via arrays and the feeds.
+     - Runs r05 and r07
+   * - The router's own grid analysis gave 0.85% to 1.26% drop on the same
+       layout, against OpenROAD's 0.73%.
+     - The drop budget of section 4.4 rests on OpenROAD's figure.
+     - Run r05
+   * - The router marked the 38 ingress pins where they touched the notch
+       edge. The sign-off routing check and the kit's DRC deck reported none.
+     - The IFFT engine's shapes along the notch edge must keep half the
+       Metal3 spacing from the edge (section 3).
+     - Run r07. The release layout moves the ingress pins off the edge.
+   * - ``test_mode`` switches the TAP's clock without glitch protection, and
+       the test-mode reset bypass is built of gates.
+     - The chip's test controller must keep to the rules of section 8.3.
+     - Listowel-TRE Interface, section 2
+   * - The IDCODE manufacturer field is 0x000.
+     - The chip cannot carry its own manufacturer code in these blocks.
+     - Listowel-TRE Interface, section 7.3
+   * - A configuration packet right behind a clipping symbol is tested, but
+       not while another port's projection pass overlaps it.
+     - None at the ports is known. The case stays open in the design review.
+     - Listowel-TRE Design Review, R12
