@@ -333,6 +333,16 @@ Clock gates are instances of the ``tre_clock_gate`` wrapper around
 per lane, one per configuration port, one for the coefficient file, one for
 the ingress and one for the egress.
 
+In shift, ``scan_en`` arrives 16 ns into the 20 ns period and must reach
+6,108 SE pins and 15 clock-gate test enables before the next edge, so the
+layout builds its distribution from the floorplan rather than from fanout
+repair. The flops are halved by location again and again. A buffer stands
+at the centre of each leaf of up to eight flops and at every second halving
+above it, and a strong buffer beside the port drives the top of the tree.
+The clock gates, whose clock comes about 1.2 ns before the registers', have
+a shallow tree of their own with leaves of up to four gates. The repairs
+keep both trees and add hold buffers on the leaf nets only.
+
 Memory BIST runs March C- on all twelve macros in parallel through their BIST
 ports, clocked by clk_core. One sequencer walks 512 addresses and the smaller
 macros take no access above their depth, so a run takes 10 × 512 = 5,120
@@ -498,3 +508,120 @@ third iteration, which is function. ``LANES`` is therefore 8, with 12
 macros, and the planned size is corrected to the measured count. The
 sign-off ceiling of 44,000 cells allows 66,000 synthesized cells, buffers
 and ties aside.
+
+12. Verification
+================
+
+12.1 Testbench runs
+-------------------
+
+The self-checking testbench drives the ports alone. It plays the case files
+of ``tests/cases``, which the reference model writes, and compares every
+egress beat with the model bit for bit. The sign-off command runs it in each
+of the runs below, on the RTL and on the synthesized and final netlists.
+
+================  ===========================================================
+Run               Content
+================  ===========================================================
+``workload``      Four ports, 16 tones and three iterations, sustained. Prints
+                  the symbol period and the latency and checks that each peak
+                  falls as the model predicts.
+``virus``         The power virus of section 10, with its power window.
+``mbist``         A twiddle load, a fault-free BIST, one BIST with a planted
+                  fault in each of the twelve macros, and a fault-free BIST
+                  again (section 12.2).
+``peaks``         An isolated peak, clips in one word and clips on the last
+                  beat.
+``config``        Every packet type in traffic, then the overlap case below.
+``malformed``     Every malformed input of the Listowel-TRE Interface.
+``stalls``        Gaps on the ingress and stalls on the egress, bypassed
+                  symbols and a reset.
+``tap``           TAP registers, their lengths, pauses, Test-Logic-Reset by
+                  ``jtag_tms`` and the TAP in ``test_mode``.
+``reset_core``    ``rst_n`` alone in traffic, in each pass and around a BIST.
+``reset_tap``     ``jtag_trst_n`` alone, and Test-Logic-Reset by ``jtag_tms``,
+                  in traffic and in each phase of the BIST handshake.
+``reset_both``    A random start, both resets together, and ``rst_n`` in each
+                  cycle of the handshake.
+``bist_reload``   A BIST requested in traffic and halfway through a twiddle
+                  load, and the reload after it.
+================  ===========================================================
+
+In the overlap case the port 1 symbol clips only on its last 12 beats, and
+the testbench offers it so that those beats reach the ingress clip FIFO
+during the second projection pass of a port 0 symbol. The work side then
+holds the clip-list port, so the FIFO fills and ``in_ready`` falls inside
+the symbol. A threshold packet for port 1 and a twiddle load follow right
+behind, while the symbol is still loading, and must not change it. The run
+fails when none of the last 12 beats waits, because the overlap would then
+be untested.
+
+12.2 Memory models
+------------------
+
+The testbench simulates the macros with its own models, which the sign-off
+configuration names for the three macro types. Each model instantiates the
+kit's behavioural core from the kit's own file and adds a fault layer and an
+assertion. A model finds its position in the BIST_STATUS fail field from its
+instance path (``symbol_buffer[k]``, ``g_lane[k]`` or ``clip_list``), which
+reads the same in the RTL and in the netlists.
+
+The fault layer is idle until the testbench plants a fault through a shared
+package. It then keeps its own copy of the victim word and overrides the
+victim bits whenever the core returns that word. The fault kinds are listed
+below.
+
+==================  ==========================================================
+Kind                Behaviour
+==================  ==========================================================
+Stuck-at-0, -1      The cell always reads 0 or 1.
+Transition          The cell cannot rise, or cannot fall.
+Address decoder     A write to word A also writes word B.
+Coupling            A rising write of cell (A, i) sets cell (B, j) in another
+                    word to 1.
+==================  ==========================================================
+
+The ``mbist`` run plants one fault in each macro in turn, with every kind in
+at least two macros and the victim of each decoder and coupling fault both
+above and below its aggressor, so that the ascending and descending
+elements of March C- are both needed. Each BIST must read done with exactly
+that macro's fail flag set, and the fault-free BISTs must read done with
+none.
+
+The assertion checks the kit's rule on A_BIST_EN at every macro. At a rising
+edge of A_CLK where A_BIST_EN differs from its value at the previous edge,
+A_MEN and A_BIST_MEN must be low at both edges. A_CLK is the gated lane clock
+for the twiddle tables, so the lane's clock-enable extension is checked where
+it acts. The check starts again one edge after each ``rst_n``, because a
+reset stops a running BIST at any cycle. Since the assertion sits in the
+testbench side, it also judges the mutants of the RTL.
+
+12.3 Mutants without a test
+---------------------------
+
+The sign-off mutant check draws 50 mutants. Three of them change nothing
+that the ports can show, and the check's own proof leaves them undecided.
+They are kept as survivors for the reasons below.
+
+The ingress hold takes ``bist_pending | bist_active``, and the mutant drops
+``bist_active``. The BIST-active register is set in the cycle that the phase
+leaves pending for enter and cleared in the cycle that it leaves drain for
+leave, and both return to idle together on ``rst_n``. It is therefore high
+only while ``bist_pending`` is high, and the hold is the same in every
+reachable state. The term is there for the mbist timing mode, whose case
+analysis sets the BIST-active register and thereby holds the ingress.
+
+The update unit's ``stream_far`` register loses its reset in the second
+mutant. It is loaded from ``stream_near``, which is reset, on every edge of
+clk_core, and ``rst_n`` must be held for at least three rising edges (the
+Listowel-TRE Interface, section 9.1). It is therefore zero from the first
+edge of every legal reset, while the registers that read it are still held
+in reset.
+
+The third mutant holds the lane's ``enable_extended`` at 1, so the lane
+clock gate never closes. The gate only saves power. On the extra edges the
+lane registers take bus values that no valid flag selects, and the twiddle
+table sees more edges without access around A_BIST_EN, never fewer. The
+opposite mutant, which removes the extension, leaves the table clock stopped
+right behind a table write, and the assertion of section 12.2 fails it in
+the ``mbist`` and ``bist_reload`` runs (run r08).
