@@ -34,6 +34,7 @@
   "bench": {
     "top": "listowel_tre_tb",
     "files": [
+      "tb/listowel_tre_fault_pkg.sv",
       "tb/listowel_tre_frame_decoder.sv",
       "tb/listowel_tre_stream_rules.sv",
       "tb/listowel_tre_tap_driver.sv",

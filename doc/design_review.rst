@@ -106,7 +106,10 @@ argument. A cover marked planned has not run yet.
      - minor
      - The mbist mode sets the BIST-active register. ``tre_mbist`` holds
        A_MEN and A_BIST_MEN low across each change.
-     - RTL assertion of the kit's rule in every bench run (run r03, pass).
+     - Assertion of the kit's rule at the clock pin of every macro, in the
+       testbench's macro models, so that it also judges mutants (run r08,
+       pass). It fails the mutant that removes the lanes' clock-enable
+       extension.
    * - N1
      - A limit of 44,000 cells reads as a relaxed size target.
      - not taken
@@ -130,9 +133,10 @@ argument. A cover marked planned has not run yet.
      - A symbol counts as loading until its clip FIFO has drained, and
        loading holds configuration packets and twiddle loads like loaded and
        working.
-     - ``+test=config`` (run r03, pass). The run places each packet right
-       behind a clipping symbol, but does not force the overlap with
-       another port's projection pass.
+     - ``+test=config`` (run r08, pass). The run places each packet right
+       behind a clipping symbol. In its overlap case a threshold packet and
+       a twiddle load follow a port 1 symbol whose last beats wait for the
+       clip-list port during a port 0 projection pass.
    * - R13
      - Full-scale alternating samples carry their energy at tone 512. On
        tones that are multiples of 16 their coefficients come out within

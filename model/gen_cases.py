@@ -270,6 +270,46 @@ def case_config(directory):
 
 
 # -----------------------------------------------------------------------------
+# Packets behind a clipping symbol while the clip-list port is busy
+# -----------------------------------------------------------------------------
+
+def case_overlap(directory):
+    rng = np.random.default_rng(20108)
+    tones_busy = spread_tones(rng)
+    tones_late = [53, 170, 301, 433]
+    table = tre.twiddle_table()
+    table_scaled = tre.twiddle_table(30000)
+
+    beats = tre.twiddle_packet(table)
+    beats += tre.configure_port(0, 5000, tones_busy, 3, 16384, 2048)
+    beats += tre.configure_port(1, 4000, tones_late, 1, 16384, 2048)
+    config = tre.PortConfig(4000, tones_late, 1, 16384, 2048)
+
+    # Port 0 keeps the work side in full projection passes. The testbench
+    # offers the port 1 symbol so that its last beats, the only ones that
+    # clip, arrive during the second of them.
+    busy = peaky_multitone(rng, tones_busy, 3000, 3.4)
+    beats += tre.symbol_beats(busy, 0)
+    spikes = {index: (5200 + 40 * (index - 1000)) * (1 if index % 2 else -1) for index in range(1000, 1024)}
+    late = quiet_symbol(rng, 500, spikes)
+    beats += tre.symbol_beats(late, 1)
+
+    beats += tre.threshold_packet(1, 3000)
+    beats += tre.twiddle_packet(table_scaled)
+    updated = config.copy()
+    updated.threshold = 3000
+    sensitive = [differs(late, 1, config, table, updated), differs(late, 1, config, table, None, table_scaled)]
+
+    beats += tre.symbol_beats(quiet_symbol(rng, 500, spikes), 1)
+    beats += tre.symbol_beats(peaky_multitone(rng, tones_busy, 3000, 3.4), 0)
+
+    results, _ = write_case(directory, "overlap", beats)
+    require(results[0].clip_counts[:3] == [tre.MAX_CLIPS] * 3, f"overlap port 0 clip counts {results[0].clip_counts}")
+    require(results[1].clip_counts[0] == len(spikes), f"overlap port 1 clips {results[1].clip_counts}")
+    require(all(sensitive), f"a packet behind the port 1 symbol leaves it unchanged {sensitive}")
+
+
+# -----------------------------------------------------------------------------
 # Malformed input and recovery
 # -----------------------------------------------------------------------------
 
@@ -422,6 +462,7 @@ CASES = {
     "virus": case_virus,
     "peaks": case_peaks,
     "config": case_config,
+    "overlap": case_overlap,
     "malformed": case_malformed,
     "bypass": case_bypass,
     "reload": case_reload,

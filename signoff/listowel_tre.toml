@@ -94,3 +94,22 @@ scheme = "static"
 from   = ["u_work.u_iteration.iteration_cycles_max"]
 to     = ["u_tap.data_shift"]
 reason = "the longest iteration changes only when an iteration ends, and the interface requires it to be read while no symbol is working"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The locked limits list these macros too, so each one stands twice and the
+# layout reads its LEF twice. The model of the later entry is the one
+# simulated. It is the bench's own, which wraps the kit's behavioural core
+# with a fault layer and the kit's rule on A_BIST_EN.
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
