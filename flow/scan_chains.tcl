@@ -149,6 +149,15 @@ proc buffer_at_pin {block master name terminal} {
     return $inst
 }
 
+# test_mode behind its port buffer
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set test_mode_net [[[$iterm getInst] findITerm X] getNet]
+        break
+    }
+}
+
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order_file [format "%-5s %-8s %-4s %s" chain position edge instance]
 
@@ -186,14 +195,17 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         incr position
     }
 
-    # Output buffer in place of the RTL's tie cell
+    # Output gate in place of the RTL's tie cell. test_mode holds scan_out
+    # low in mission mode, as the RTL's tie did, so that a chain ending on a
+    # register that follows SRAM data shows no unknown at the port.
     set port_net [$output_port getNet]
     foreach iterm [$port_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
     }
-    set buffer [buffer_at_pin $block $buffer_master scan_out_buffer_$chain $output_port]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    set gate [buffer_at_pin $block [$db findMaster sg13g2_and2_2] scan_out_gate_$chain $output_port]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $port_net
 
     puts [format "scan_chains.tcl: chain %d holds %4d flops, ends on %s" $chain $position \
         [[lindex $order($chain) end 0] getName]]
