@@ -58,7 +58,7 @@ to_ns   = "virus_end_ns"
 # drops its via arrays: three along the bottom edge, two along the left.
 sources.VDD = [["TopMetal1",  337.44,   21.80], ["TopMetal1", 1074.54,   21.80], ["TopMetal1", 1754.94,   21.80],
                ["TopMetal1",   14.04,  450.00], ["TopMetal1",   14.04, 1350.00]]
-sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1036.74,   34.80], ["TopMetal1", 1792.74,   34.80],
+sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1055.64,   34.80], ["TopMetal1", 1792.74,   34.80],
                ["TopMetal1",   27.04,  450.00], ["TopMetal1",   27.04, 1350.00]]
 
 # -----------------------------------------------------------------------------
