@@ -195,9 +195,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         incr position
     }
 
-    # Output gate in place of the RTL's tie cell. test_mode holds scan_out
-    # low in mission mode, as the RTL's tie did, so that a chain ending on a
-    # register that follows SRAM data shows no unknown at the port.
+    # Output gate and port buffer in place of the RTL's tie cell. test_mode
+    # holds scan_out low in mission mode, as the RTL's tie did, so that a
+    # chain ending on a register that follows SRAM data shows no unknown at
+    # the port.
     set port_net [$output_port getNet]
     foreach iterm [$port_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
@@ -205,7 +206,11 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set gate [buffer_at_pin $block [$db findMaster sg13g2_and2_2] scan_out_gate_$chain $output_port]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $test_mode_net
-    [$gate findITerm X] connect $port_net
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $net
+    set buffer [buffer_at_pin $block $buffer_master scan_out_buffer_$chain $output_port]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
 
     puts [format "scan_chains.tcl: chain %d holds %4d flops, ends on %s" $chain $position \
         [[lindex $order($chain) end 0] getName]]
