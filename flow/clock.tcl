@@ -12,12 +12,14 @@ proc is_tree_cell {inst} {
 # -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
-# Each SRAM takes the nearest leaf below its former net that clocks flops.
-# Hung on that leaf, a macro's clock pin arrived up to 0.4 ns after the
-# flops that register its read data, which the read path paid for. So the
-# macro gets a driver of its own, of the leaf driver's kind, on the leaf
-# driver's input net, and arrives with the flops. Where that net already
-# drives 8 pins, the kit's fanout limit, the macro joins the leaf itself.
+# Each SRAM is clocked beside the flops that register its read data. Hung
+# on the nearest leaf, a macro's clock pin arrived up to 0.4 ns after those
+# flops, which the read path paid for, and after routing the leaves of one
+# macro's read-data flops differed by as much. So the macro gets a strong
+# driver of its own two levels above the earliest of those leaves, or one
+# where the kit's fanout limit of 8 leaves no room there, and arrives about
+# a stage ahead of them. Without such a net the macro joins the nearest
+# leaf below its former net.
 proc leaf_nets {root} {
     set pending [list $root]
     set leaves  {}
@@ -57,6 +59,11 @@ proc load_count {net} {
     return $count
 }
 
+# Port budgets and arrivals need the constraints on the tree.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/listowel_tre.sdc
+estimate_parasitics -placement
+
 set macro_pins {}
 foreach entry $::macro_clocks {
     lassign $entry name pin root
@@ -68,41 +75,81 @@ dict for {name pins} $macro_pins {
     lassign [lindex $pins 0] pin root
     set box [[$inst findITerm $pin] getBBox]
 
-    set leaves {}
-    foreach leaf [leaf_nets [$block findNet $root]] {
-        lassign $leaf net driver
-        set place [$driver getBBox]
-        set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter])}]
-        lappend leaves [list $distance $net $driver]
-    }
-    if {![llength $leaves]} {
-        error "clock.tcl: no leaf below $root for $name"
-    }
-    lassign [lindex [lsort -real -index 0 $leaves] 0] distance net driver
-
-    # Own driver beside the clock pins
-    set parent [[$driver findITerm A] getNet]
-    if {[load_count $parent] < 8} {
-        set master [$driver getMaster]
-        set buffer [odb::dbInst_create $block $master clock_macro_driver_[llength [$block getInsts]]]
-        set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [[$block getCoreArea] xMin]), \
-                         [[$block getCoreArea] xMax] - [$master getWidth])}]
-        set y [expr {max([$box yCenter], [[$block getCoreArea] yMin])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $parent
-        set output [odb::dbNet_create $block [$buffer getName]_clock]
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm connect $output
+    # Leaf nets of the read-data flops, with the earliest rising edge there
+    set wrapper   [string range $name 0 [expr {[string last . $name] - 1}]]
+    set read_nets {}
+    foreach flop [$block getInsts] {
+        if {[string first "$wrapper.read_data" [$flop getName]] == 0} {
+            set leaf    [[[$flop findITerm CLK] getNet] getName]
+            set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+            if {![dict exists $read_nets $leaf] || $arrival < [dict get $read_nets $leaf]} {
+                dict set read_nets $leaf $arrival
             }
         }
-        set net $output
+    }
+
+    # Earliest leaf driver with room on its input net, else the nearest leaf
+    set best    {}
+    set nearest {}
+    foreach leaf [leaf_nets [$block findNet $root]] {
+        lassign $leaf net driver
+        set place    [$driver getBBox]
+        set distance [expr {abs([$place xCenter] - [$box xCenter]) + abs([$place yCenter] - [$box yCenter])}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $net]
+        }
+        if {![dict exists $read_nets [$net getName]]} {
+            continue
+        }
+
+        # Two levels above the leaf where the tree allows, else one
+        set parent   [[$driver findITerm A] getNet]
+        set inverted [string match sg13g2_inv_* [[$driver getMaster] getName]]
+        set upper    {}
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
+                set upper [$iterm getInst]
+            }
+        }
+        if {$upper ne {} && [load_count [[$upper findITerm A] getNet]] < 8} {
+            set parent   [[$upper findITerm A] getNet]
+            set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$upper getMaster] getName]]}]
+        } elseif {[load_count $parent] >= 8} {
+            continue
+        }
+        set arrival [dict get $read_nets [$net getName]]
+        if {$best eq {} || $arrival < [lindex $best 0]} {
+            set best [list $arrival $driver $parent $inverted]
+        }
+    }
+    if {$nearest eq {}} {
+        error "clock.tcl: no leaf below $root for $name"
+    }
+
+    if {$best ne {}} {
+        lassign $best arrival driver parent inverted
+        set kind   [expr {$inverted ? "inv" : "buf"}]
+        set master [[ord::get_db] findMaster sg13g2_${kind}_8]
+        set buffer [odb::dbInst_create $block $master clock_macro_driver_[llength [$block getInsts]]]
+        set place  [$driver getBBox]
+        $buffer setLocation [$place xMin] [$place yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block [$buffer getName]_clock]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        set where [format "beside %s, whose flops are clocked at %.3f ns" [$driver getName] $arrival]
+    } else {
+        set net   [lindex $nearest 1]
+        set where [format "on the nearest leaf, %.0f um away" [expr {[lindex $nearest 0] / $micron}]]
     }
     foreach entry $pins {
         [$inst findITerm [lindex $entry 0]] connect $net
     }
-    puts [format "clock.tcl: %s on %s, %.0f um from the leaf driver" $name [$net getName] [expr {$distance / $micron}]]
+    puts "clock.tcl: $name $where"
 }
 
 # -----------------------------------------------------------------------------
