@@ -77,18 +77,17 @@ if {[dict size $directions] == 0} {
 # -----------------------------------------------------------------------------
 # Each arc is a role, the related clock port and its edge. scan_en and
 # test_mode are held by case analysis in the functional view, so they have
-# no arc there.
+# no arc there, and test_mode holds every scan_out low.
 #   Group        Clock     Kind    Ports
 set groups {
     clocks       clk_core  clock   {clk_core jtag_tck}
     ingress      clk_core  input   {in_valid in_cfg in_last {in_data\[*\]} {in_port\[*\]} out_ready}
     egress       clk_core  output  {out_valid out_last {out_data\[*\]} {out_port\[*\]} in_ready}
     scan_core    clk_core  input   {{scan_in\[[0-6]\]}}
-    scan_out     clk_core  output  {{scan_out\[[0-6]\]}}
     tap_in       jtag_tck  input   {jtag_tms jtag_tdi jtag_trst_n {scan_in\[7\]}}
-    tap_out      jtag_tck  output  {jtag_tdo {scan_out\[7\]}}
+    tap_out      jtag_tck  output  {jtag_tdo}
     reset        clk_core  reset   {rst_n}
-    held         {}        none    {scan_en test_mode}
+    held         {}        none    {scan_en test_mode {scan_out\[*\]}}
 }
 #   Kind      Required arcs
 set required {
@@ -106,8 +105,8 @@ set role_names {
     hold                    hold
     {Reg Clk to Q}          {clock to output}
 }
-# The TDO flop and chain 7's last flop change on the falling edge of tck.
-set falling_outputs {jtag_tdo scan_out[7]}
+# The TDO flop changes on the falling edge of tck.
+set falling_outputs {jtag_tdo}
 
 set group_of [dict create]
 foreach port [dict keys $directions] {
