@@ -62,8 +62,9 @@ argument. A cover marked planned has not run yet.
      - serious
      - ``scan_en`` is left free in the shift mode and timed as an input with
        the test-pin budget.
-     - Shift-mode timing in the sign-off run (run r07, pass, setup
-       +0.035 ns with ``scan_en`` timed into every SE pin).
+     - Shift-mode timing in the sign-off run (run r14, pass, setup
+       +0.818 ns, with ``scan_en`` timed into every SE pin through the
+       scan-enable trees of run r10).
    * - R6
      - A throughput goal of 7,500 cycles passes a design at 7,450, which falls
        behind a line that needs a symbol every 7,391 cycles on four ports.
@@ -123,7 +124,7 @@ argument. A cover marked planned has not run yet.
      - The command's skew figure counts registers only. The 0.6 ns skew
        within clk_core is measured by the project's own script over every
        clk_core sink, macro clock pins included.
-     - Skew script in the sign-off run (run r07, 0.154 ns at the slow
+     - Skew script in the sign-off run (run r14, 0.427 ns at the slow
        corner).
    * - R12
      - A configuration packet right behind a symbol whose last beats clip

@@ -53,7 +53,8 @@ Port             Dir   Width  Clock         Reset  Function
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck``. It carries the
 shifted register in the Shift-IR and Shift-DR states and is low in every
 other state. ``scan_out`` is low in the RTL and carries chains 0 to 7 once
-they are stitched. ``scan_en`` and ``test_mode`` must be low in functional
+they are stitched, while ``test_mode`` is high. It stays low while
+``test_mode`` is low. ``scan_en`` and ``test_mode`` must be low in functional
 operation.
 
 ``test_mode`` selects the clock of the TAP. While it is high the TAP runs on

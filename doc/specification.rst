@@ -320,7 +320,9 @@ clk_core in scan test, so every chain shifts at 50 MHz on the core tree.
 Chain 7 ends on the TDO flop, which changes on the falling edge, so
 ``scan_out[7]`` changes on the falling edge of clk_core. No chain ends on the
 first stage of a synchronizer. ``scan_out`` is tied low in the RTL and
-carries the chains once they are stitched.
+carries the chains once they are stitched. Each chain then reaches its pin
+through an AND with ``test_mode``, so that ``scan_out`` stays low outside
+scan test, as in the RTL.
 
 In scan test the TDO flop takes ``scan_en`` and ``jtag_trst_n`` on the
 falling edge of clk_core, which their budgets leave too little time to

@@ -12,6 +12,10 @@ corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty.
 Before the clock tree, clocks are ideal, so setup and hold are estimates.
 From r04 on, setup is the worst mode at the slow corner and hold the worst
 mode at the fast corner, from the sign-off command on extracted parasitics.
+In r09 the DRC column counts the router's own markers. Rows r11 to r13 give
+the layout with every hot-spot fix of its record on; "+ pad" marks the
+clock-buffer padding of r13, which was later left out. Row r10 gives the
+layout that r14 signed off, on which its after figures were measured.
 
 The table lists the runs so far.
 
@@ -25,6 +29,13 @@ r04   8a15e89          GDS, whole sign-off  +0.434   0.00     +0.027    0       
 r05   b8c0a76 + grid   GDS, power and ir    +0.615   0.00     +0.067    0        n/a   52.2   55,258
 r06   1804052          GDS, whole sign-off  +0.035   0.00     +0.054    0        0     53.4   55,258
 r07   b0c7ec3          make signoff, clean  +0.035   0.00     +0.054    0        0     53.4   55,258
+r08   036b7dd + bench  bench and mutants    n/a      n/a      n/a       n/a      n/a   n/a    n/a
+r09   023b961          detailed routing     n/a      n/a      n/a       0        0     n/a    n/a
+r10   3291b63          make signoff, clean  +0.730   0.00     +0.039    0        0     53.9   55,886
+r11   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
+r12   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
+r13   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
+r14   3291b63          make signoff, clean  +0.730   0.00     +0.039    0        0     53.9   55,886
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -45,3 +56,12 @@ The records are listed below.
 - r05_power_grid.rst: the rails tied to the grid, and the static drop.
 - r06_signoff_pass.rst: the whole sign-off run after the grid fix.
 - r07_clean_signoff.rst: ``make signoff`` from a clean checkout.
+- r08_bist_faults.rst: memory BIST fault runs, the BIST-enable rule and the
+  mutant survivors.
+- r09_router_markers.rst: the router's markers at the ingress pins.
+- r10_scan_enable.rst: the scan-enable distribution and slack by mode.
+- r11_lane_straps.rst: the second straps over the lane array.
+- r12_notch_straps.rst: the straps beside the notch corner.
+- r13_clock_buffer_spread.rst: clock buffers spread by padding, left out.
+- r14_clean_signoff.rst: ``make signoff`` from a clean checkout with the
+  record, and the clean runs before it.

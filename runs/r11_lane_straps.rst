@@ -2,9 +2,9 @@
 .. r11_lane_straps.rst    Second straps over the lane array
 .. ============================================================================
 
-====================================
+======================================
 r11: second straps over the lane array
-====================================
+======================================
 
 The sixteen multipliers of the eight lanes switch together in the lane
 array, in the lower-left corner of the die, where the twiddle tables leave
@@ -25,24 +25,24 @@ that feed point moved to its pin. The other figures come as in run r12. The
 lane region is the box around the eight lane tables, x = 35 to 1,008 um and
 y = 38 to 1,153 um.
 
-=======================================  ================  ================
-Figure                                   without           with
-=======================================  ================  ================
-Virus power                              76.1 mW           76.7 mW
-Worst drop VDD (block)                   10.42 mV, 0.868%  8.39 mV, 0.699%
-Worst drop VSS (block)                   9.59 mV, 0.799%   7.53 mV, 0.627%
-Worst drop VDD at 1.25 x power           1.085%            0.874%
-Worst drop VSS at 1.25 x power           0.999%            0.784%
-Worst drop VDD, lane region              10.21 mV          8.39 mV
-Worst drop VSS, lane region              9.37 mV           7.21 mV
-Setup WNS slow, func / capture / mbist   +0.557 ns         +0.584 ns
-Setup WNS slow, shift                    +1.093 ns         +1.095 ns
-Hold WNS fast, every mode                +0.043 ns         +0.048 ns
-Clock skew (sign-off, registers)         0.217 ns          0.224 ns
-Global-routing overflow                  0                 0
-Metal5 supply share of the lane region   9.9%              12.9%
-Metal5 signal wire in the lane region    187,274 um        179,051 um
-=======================================  ================  ================
+=======================================  ==================  ===================
+Figure                                   without             with
+=======================================  ==================  ===================
+Virus power                              76.1 mW             76.7 mW
+Worst drop VDD (block)                   10.42 mV, 0.868%    8.39 mV, 0.699%
+Worst drop VSS (block)                   9.58 mV, 0.798%     7.57 mV, 0.631%
+Worst drop VDD at 1.25 x power           1.085%              0.874%
+Worst drop VSS at 1.25 x power           0.998%              0.788%
+Worst drop VDD, lane region              10.21 mV            8.39 mV
+Worst drop VSS, lane region              9.38 mV             7.29 mV
+Setup WNS slow, func / capture / mbist   +0.557 ns           +0.584 ns
+Setup WNS slow, shift                    +1.093 ns           +1.095 ns
+Hold WNS fast, every mode                +0.043 ns           +0.048 ns
+Clock skew (sign-off, registers)         0.217 ns            0.224 ns
+Global-routing overflow                  0                   0
+Metal5 supply share of the lane region   9.9%                12.9%
+Metal5 signal wire in the lane region    187,274 um          179,051 um
+=======================================  ==================  ===================
 
 The second set lowers the worst drop by a fifth on both rails. Its cost is
 3.0% of the lane region's Metal5 area, where the second Metal5 straps run.
@@ -54,6 +54,11 @@ the layout without the second set read:
 ::
 
    drop/VDD 0.86808 % (at most 1.6), 10.4 mV at hold12440 (801.316, 1198.58)
-   drop/VSS 0.79908 % (at most 1.6), 9.59 mV at clkbuf_3_3__f__000538_ (758.38, 1225.08)
+   drop/VSS 0.79817 % (at most 1.6), 9.58 mV at clkbuf_3_3__f__000538_ (758.38, 1225.08)
 
 The second set stays in the grid hook.
+
+The VSS figures of the layouts that have the straps beside the notch were
+taken with the middle VSS feed at x = 1,055.64 um, where those layouts put
+it. A first run of the same layouts had kept the earlier point at 1,036.74
+um on the bottom ring, which read up to 0.04 mV less.

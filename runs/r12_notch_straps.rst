@@ -32,24 +32,24 @@ global-routing report. The drop at 1.25 times the virus power is 1.25 times
 the drop at the virus power, since the static solution is linear in the
 current. The notch band is x = 678 to 1,278 um over the full height.
 
-=======================================  ================  ================
-Figure                                   without           with
-=======================================  ================  ================
-Virus power                              77.2 mW           76.7 mW
-Worst drop VDD (block)                   9.19 mV, 0.766%  8.39 mV, 0.699%
-Worst drop VSS (block)                   8.39 mV, 0.699%  7.53 mV, 0.627%
-Worst drop VDD at 1.25 x power           0.958%            0.874%
-Worst drop VSS at 1.25 x power           0.874%            0.784%
-Worst drop VDD, notch band               8.82 mV           8.22 mV
-Worst drop VSS, notch band               8.39 mV           7.53 mV
-Setup WNS slow, func / capture / mbist   +0.431 ns         +0.584 ns
-Setup WNS slow, shift                    +0.957 ns         +1.095 ns
-Hold WNS fast, every mode                +0.052 ns         +0.048 ns
-Clock skew (sign-off, registers)         0.278 ns          0.224 ns
-Global-routing overflow                  0                 0
-Metal5 signal wire in the notch band     198,919 um        197,084 um
-Metal5 supply share of the notch band    11.8%             11.8%
-=======================================  ================  ================
+=======================================  ==================  ===================
+Figure                                   without             with
+=======================================  ==================  ===================
+Virus power                              77.2 mW             76.7 mW
+Worst drop VDD (block)                   9.19 mV, 0.766%     8.39 mV, 0.699%
+Worst drop VSS (block)                   8.39 mV, 0.699%     7.57 mV, 0.631%
+Worst drop VDD at 1.25 x power           0.958%              0.874%
+Worst drop VSS at 1.25 x power           0.874%              0.788%
+Worst drop VDD, notch band               8.82 mV             8.22 mV
+Worst drop VSS, notch band               8.39 mV             7.57 mV
+Setup WNS slow, func / capture / mbist   +0.431 ns           +0.584 ns
+Setup WNS slow, shift                    +0.957 ns           +1.095 ns
+Hold WNS fast, every mode                +0.052 ns           +0.048 ns
+Clock skew (sign-off, registers)         0.278 ns            0.224 ns
+Global-routing overflow                  0                   0
+Metal5 signal wire in the notch band     198,919 um          197,084 um
+Metal5 supply share of the notch band    11.8%               11.8%
+=======================================  ==================  ===================
 
 The new straps take no Metal5 tracks, since they are on TopMetal1 and join
 Metal5 only at the existing Metal5 straps. Their stacks to the rails close
@@ -61,8 +61,14 @@ The sign-off lines of the layout with the straps read:
 ::
 
    drop/VDD 0.69933 % (at most 1.6), 8.39 mV at rebuffer2963 (492.99, 1084.69)
-   drop/VSS 0.62733 % (at most 1.6), 7.53 mV at clkbuf_leaf_131_clk_core (1235.4, 1406.54)
+   drop/VSS 0.63058 % (at most 1.6), 7.57 mV at clkbuf_leaf_131_clk_core (1235.4, 1406.54)
 
 The worst VDD point has moved from the notch corner to the channel between
 the two columns of lane tables. The worst VSS point is still beside the
 notch corner. The fix stays in the grid hook.
+
+The VSS figures of the layout that has the straps beside the notch were
+taken with the middle VSS feed at x = 1,055.64 um, where that layout puts
+it. A first run of the same layout had kept the earlier point at 1,036.74
+um on the bottom ring, which read up to 0.04 mV less.
+The layout without these straps keeps its middle VSS feed at 1,036.74 um.

@@ -32,24 +32,24 @@ Both layouts below were built from commit 023b961's netlist and scripts
 with both sets of second straps. They differ only in the padding. The
 figures come as in run r12.
 
-=======================================  ================  ================
-Figure                                   without padding   with padding
-=======================================  ================  ================
-Virus power                              76.8 mW           76.7 mW
-Worst drop VDD (block)                   8.64 mV, 0.720%  8.39 mV, 0.699%
-Worst drop VSS (block)                   7.46 mV, 0.622%  7.53 mV, 0.627%
-Worst drop VDD at 1.25 x power           0.900%            0.874%
-Worst drop VSS at 1.25 x power           0.777%            0.784%
-Worst drop VDD, notch band               8.23 mV           8.22 mV
-Worst drop VSS, notch band               7.46 mV           7.53 mV
-Setup WNS slow, func / capture / mbist   +0.568 ns         +0.584 ns
-Setup WNS slow, shift                    +1.067 ns         +1.095 ns
-Hold WNS fast, every mode                +0.056 ns         +0.048 ns
-Clock skew (sign-off, registers)         0.223 ns          0.224 ns
-Global-routing overflow                  0                 0
-Clock cells in the densest tile          64                64
-Metal5 signal wire in the notch band     197,173 um        197,084 um
-=======================================  ================  ================
+=======================================  ==================  ===================
+Figure                                   without padding     with padding
+=======================================  ==================  ===================
+Virus power                              76.8 mW             76.7 mW
+Worst drop VDD (block)                   8.64 mV, 0.720%     8.39 mV, 0.699%
+Worst drop VSS (block)                   7.50 mV, 0.625%     7.57 mV, 0.631%
+Worst drop VDD at 1.25 x power           0.900%              0.874%
+Worst drop VSS at 1.25 x power           0.781%              0.788%
+Worst drop VDD, notch band               8.23 mV             8.22 mV
+Worst drop VSS, notch band               7.50 mV             7.57 mV
+Setup WNS slow, func / capture / mbist   +0.568 ns           +0.584 ns
+Setup WNS slow, shift                    +1.067 ns           +1.095 ns
+Hold WNS fast, every mode                +0.056 ns           +0.048 ns
+Clock skew (sign-off, registers)         0.223 ns            0.224 ns
+Global-routing overflow                  0                   0
+Clock cells in the densest tile          64                  64
+Metal5 signal wire in the notch band     197,173 um          197,084 um
+=======================================  ==================  ===================
 
 The padding moves each leaf by a few sites, but no leaf leaves its tile:
 the tile counts are the same in both layouts. The drop in the notch band,
@@ -61,3 +61,8 @@ flops they clock without adding skew and clock wire, and at 0.70% the drop
 has over half of its 1.6% limit to spare. The padding is therefore left out
 of the clock hook. The release layout equals the layout without padding,
 file for file.
+
+The VSS figures of the layouts that have the straps beside the notch were
+taken with the middle VSS feed at x = 1,055.64 um, where those layouts put
+it. A first run of the same layouts had kept the earlier point at 1,036.74
+um on the bottom ring, which read up to 0.04 mV less.
