@@ -17,8 +17,10 @@ The grid hook (flow/pdn.tcl) now continues the second strap set from the
 lane array's right edge towards the notch corner, found by query of the die
 polygon, and keeps one pitch clear of the ring on the notch edge. That adds
 two straps of each rail, 6 um wide, from the bottom ring to the top ring at
-x = 1,090 to 1,210 um, with their via arrays to every Metal5 strap and their
-stacks to the rails. A first try put the new straps midway between the
+x = 1,053 to 1,172 um, with their via arrays to every Metal5 strap and their
+stacks to the rails. The new VSS strap at x = 1,055.64 um is now the VSS
+strap nearest the middle of the bottom edge, so the middle VSS feed moved
+onto it. A first try put the new straps midway between the
 existing ones. The grid generator drew none of them, because the midway
 positions of one rail are those of the other rail's first straps. The new
 straps therefore keep the lattice of the lane straps.
