@@ -36,6 +36,7 @@ r11   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0       
 r12   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
 r13   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
 r14   3291b63          make signoff, clean  +0.730   0.00     +0.039    0        0     53.9   55,886
+r15   86a7126          release, clean       +0.730   0.00     +0.039    0        0     53.9   55,886
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -65,3 +66,5 @@ The records are listed below.
 - r13_clock_buffer_spread.rst: clock buffers spread by padding, left out.
 - r14_clean_signoff.rst: ``make signoff`` from a clean checkout with the
   record, and the clean runs before it.
+- r15_release.rst: the sign-off command's release run and ``make signoff``
+  from a clean checkout of the release commit.

@@ -21,7 +21,8 @@ a clean checkout of commit 3291b63 (run r14) gave SIGNOFF PASS with 29 checks
 passed, the project's own checks all passed, and the hand-off views were
 written and read back. Commit 86a7126 adds the record of that run, and is the
 release commit: `signoff run signoff/listowel_tre.toml --release` on its layout
-and `make signoff` from a clean checkout of it are recorded in run r15. Later
+gave SIGNOFF PASS with 30 checks and the record, and so did `make signoff`
+from a clean checkout of it, with every own check passed (run r15). Later
 commits change documents only. [signoff/pending](signoff/pending) is empty.
 The runs are recorded in [runs/](runs/README.rst), and the figures below come
 from run r14.
