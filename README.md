@@ -111,7 +111,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, synthesis and the layout flow through
 placement, the project's constraint and floorplan checks, equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed DEF. It
-ends with a count of its steps and takes six to eleven minutes. `make
+ends with a count of its steps and takes five to eleven minutes. `make
 signoff` rebuilds the layout from a clean checkout to GDS and runs the whole
 sign-off and the project's own checks, in about 25 minutes on 8 cores
 (`SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv).
