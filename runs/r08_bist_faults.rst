@@ -32,7 +32,7 @@ The command below ran the bench, coverage and mutant checks:
 ::
 
    signoff run signoff/listowel_tre.toml --only lock,design,bench,coverage,mutants \
-       --out build/signoff/bench_helper -j 4
+       --out OUT -j 4
 
 All five checks passed. Its ``mbist`` run printed one line for each BIST,
 which the table below repeats. BIST_STATUS is bit 0 done and bits 12:1 the
@@ -63,10 +63,10 @@ The same ``mbist`` run was repeated on the synthesized netlist of
 cell models and timing checks off, and gave the same fourteen lines and
 BENCH PASS. The ``config`` and ``bist_reload`` runs passed there too. The
 check was seen to fail on a bad input. With the kit's own macro models,
-which have no fault layer, in a copy of the project
-(``build/bench_helper/kit_models``), the fault-free BIST passed and the first
-ten fault lines read FAIL with BIST_STATUS 0000000000001, after which the run
-stopped at the bench's limit of ten errors.
+which have no fault layer, in a copy of the project, the fault-free BIST
+passed and the first ten fault lines read FAIL with BIST_STATUS
+0000000000001, after which the run stopped at the bench's limit of ten
+errors.
 
 The overlap case forced the meeting that R12 describes. The ``config`` run
 printed the line below, and the model's output matched bit for bit.
@@ -81,7 +81,7 @@ printed the line below, and the model's output matched bit for bit.
 The drawn survivor of the extension holds ``enable_extended`` at 1, which
 only adds clock edges, so no assertion of the rule can fail it (the
 specification, section 12.3). The mutant that removes the extension was
-built by hand in a copy of the RTL in ``build/bench_helper/mutant_extension``,
+built by hand in a copy of the RTL in the build folder,
 with the gate enable of ``tre_lane`` reduced to ``clock_enable`` and the
 wrappers' own assertions removed, as the mutant check reads them. The bench
 check on that copy failed the ``mbist`` and ``bist_reload`` runs, with this
@@ -104,7 +104,7 @@ the lane 4 BIST read enable stuck at 0 fails ``mbist`` with
 ===================
 
 The before figures come from the same checks on a clean export of commit
-036b7dd (``build/bench_helper/head``, ``--only design,bench,coverage,mutants``).
+036b7dd (``--only design,bench,coverage,mutants``).
 The mutant draw is the same in both runs.
 
 =============================  ========================  ========================
