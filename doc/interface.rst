@@ -59,7 +59,8 @@ operation.
 
 ``test_mode`` selects the clock of the TAP. While it is high the TAP runs on
 ``clk_core`` for scan test, and its pins are timed against ``clk_core``, with
-``jtag_tdo`` and ``scan_out[7]`` changing on its falling edge. The clock
+``scan_in[7]`` taken and ``jtag_tdo`` and ``scan_out[7]`` changing on its
+falling edge. The clock
 select has no glitch protection, so a change of ``test_mode`` while the
 clocks run can cut a pulse of the TAP's clock. After ``test_mode`` returns
 low, the TAP must therefore be reset through ``jtag_trst_n`` before it is
@@ -265,11 +266,13 @@ on the rising edge. The instruction register has 4 bits, captures 0001 in
 Capture-IR and holds IDCODE after Test-Logic-Reset. Registers shift least
 significant bit first, from ``jtag_tdi`` toward ``jtag_tdo``. The block has
 no pads, so it has no boundary-scan register, and the standard's EXTEST and
-SAMPLE/PRELOAD opcodes select BYPASS here. The instruction and BIST_CONTROL
-registers take their new value on the rising edge that leaves Update-IR or
-Update-DR, half a cycle after the falling edge that the standard names. No
-pin can see the difference, since the new value is used only from the next
-rising edge on.
+SAMPLE/PRELOAD opcodes select BYPASS here. The instruction register takes
+its new value on the falling edge of ``jtag_tck`` in Update-IR, and
+BIST_CONTROL on the falling edge in Update-DR, as the standard requires.
+On the falling edge in Test-Logic-Reset the instruction register is loaded
+with IDCODE and the request is cleared. ``jtag_trst_n`` does both at once.
+Neither register changes on any other edge, so ``jtag_tck`` may stop low
+after an update and the new value holds.
 
 7.2 Instructions
 ----------------
@@ -303,8 +306,8 @@ IDCODE             31:28   version, 0
 IDCODE             27:12   part number, 0xA175
 IDCODE             11:1    manufacturer, 0x000, set by the chip's integrator
 IDCODE             0       1
-BIST_CONTROL       0       request, written in Update-DR and cleared in
-                           Test-Logic-Reset
+BIST_CONTROL       0       request, written on the falling edge in
+                           Update-DR and cleared in Test-Logic-Reset
 BIST_STATUS        0       done, the acknowledge of the handshake after its
                            synchronizer
 BIST_STATUS        3:1     fail, symbol buffers 0 to 2
@@ -315,19 +318,22 @@ ITERATION_CYCLES   11:0    clk_core cycles from the start of projection to the
                            clip test of the last sample, largest since ``rst_n``
 =================  ======  ======================================================
 
-The fail bits are valid while done is 1 and read 0 otherwise. Each STATUS bit
-is synchronized into tck on its own, which is safe because the flags only
-rise. A flag that rises during Capture-DR may read as 0 or 1, and it reads 1
-at every later capture. ITERATION_CYCLES crosses without a handshake, so it
-must be read while no symbol is working. All three read registers of the
-core domain read 0 after ``rst_n``.
+The fail bits are valid while done is 1. When done returns to 0 they keep
+the last result until a new request or ``jtag_trst_n`` clears them. Each
+STATUS bit is synchronized into tck on its own, which is safe because the
+flags only rise. A flag that rises during Capture-DR may read as 0 or 1, and
+it reads 1 at every later capture. ITERATION_CYCLES crosses without a
+handshake, so it must be read while no symbol is working. All three read
+registers of the core domain read 0 after ``rst_n``.
 
 7.4 BIST handshake
 ------------------
 
 A memory BIST is started and read as follows:
 
-1. The host writes BIST_CONTROL with the request set.
+1. The host writes BIST_CONTROL with the request set. The request rises on
+   the falling edge of ``jtag_tck`` in Update-DR, and the fail flags of the
+   previous BIST are cleared on the rising edge that follows.
 2. The core domain sees the request through a synchronizer and marks the
    BIST pending. From then on no frame is processed. The first two beats
    of a frame offered meanwhile can wait in the ingress input buffer.

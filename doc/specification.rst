@@ -274,8 +274,9 @@ The TAP's flops are clocked through the ``tre_clock_mux`` wrapper around
 ``sg13g2_mux2_2``, whose select is ``test_mode``. They run on tck while
 ``test_mode`` is low and on clk_core while it is high, so that in scan test
 chain 7 shifts on the core tree like the other chains and ``scan_en``
-reaches no flop on tck. The TDO flop takes the falling edge of the selected
-clock. ``test_mode`` is static in every mode, so a plain mux serves. The
+reaches no flop on tck. The TDO flop and the update stages of the
+instruction register and BIST_CONTROL take the falling edge of the selected
+clock, as IEEE 1149.1 has them. ``test_mode`` is static in every mode, so a plain mux serves. The
 rule for changing it is given in the Listowel-TRE Interface.
 
 Every crossing between the domains goes through a two-flop synchronizer
@@ -317,8 +318,11 @@ Liberty depends on them.
 Every flop is a scan flop. Chains 0 to 6 hold the clk_core flops, balanced in
 length and stitched by location. Chain 7 holds the TAP's flops, which run on
 clk_core in scan test, so every chain shifts at 50 MHz on the core tree.
-Chain 7 ends on the TDO flop, which changes on the falling edge, so
-``scan_out[7]`` changes on the falling edge of clk_core. No chain ends on the
+Chain 7 starts on the five falling-edge update flops of the TAP and ends on
+the TDO flop, so ``scan_in[7]`` is taken and ``scan_out[7]`` changes on the
+falling edge of clk_core. Every link of chain 7 then joins flops of one
+edge or a falling-edge flop to a rising-edge one, and each bit moves one
+flop a cycle. No chain ends on the
 first stage of a synchronizer. ``scan_out`` is tied low in the RTL and
 carries the chains once they are stitched. Each chain then reaches its pin
 through an AND with ``test_mode``, so that ``scan_out`` stays low outside
@@ -328,7 +332,13 @@ In scan test the TDO flop takes ``scan_en`` and ``jtag_trst_n`` on the
 falling edge of clk_core, which their budgets leave too little time to
 reach (section 9). The flop can therefore see a change of either input one
 edge late, and scan patterns must treat its value as unknown in the cycle
-in which either input changes.
+in which either input changes. The update flops take ``scan_en`` through a
+latch (``sg13g2_dllrq_1``) that is open while the clock is low. It holds
+``scan_en`` from each rising edge, so the update flops see a change on the
+falling edge after the next rising edge, wherever in the cycle it arrives,
+and they capture half a cycle after the rising-edge flops. The release of
+``jtag_trst_n`` can still reach them one falling edge late, so chain 7 must
+be loaded in full after each release.
 
 Clock gates are instances of the ``tre_clock_gate`` wrapper around
 ``sg13g2_slgcp_1``, with the test enable tied to ``scan_en``. There is one
@@ -476,9 +486,13 @@ The TAP pins get 40% of the period of the TAP's clock, and in scan test
 On clk_core ``jtag_tdo`` and ``scan_out[7]`` leave on the falling edge, and
 their budget counts from that edge, because from the rising edge half of
 the 8.33 ns capture cycle less 3.33 ns outside and 0.25 ns of uncertainty
-would leave 0.6 ns for the flop and the port buffer. The paths from
-``scan_en`` and ``jtag_trst_n`` to the TDO flop are timed to the falling
-edge one period later (section 7). In shift ``scan_en`` may change up to
+would leave 0.6 ns for the flop and the port buffer. ``scan_in[7]`` is taken
+on the falling edge by the first update flop, and its budget counts from
+that edge too. The paths from ``scan_en`` to the TDO flop and from
+``jtag_trst_n`` to every falling-edge flop of the TAP are timed to the
+falling edge one period later (section 7). The paths between the update
+flops and the rising-edge flops of the TAP take half a period, 4.17 ns in
+capture and 20 ns on tck, and are timed with no exception. In shift ``scan_en`` may change up to
 16 ns after a rising edge, after the falling edge at 10 ns, and the budget
 of ``jtag_trst_n`` leaves 1.5 ns in shift and 0.4 ns in capture for its
 path to that flop.
@@ -539,7 +553,8 @@ Run               Content
 ``stalls``        Gaps on the ingress and stalls on the egress, bypassed
                   symbols and a reset.
 ``tap``           TAP registers, their lengths, pauses, Test-Logic-Reset by
-                  ``jtag_tms`` and the TAP in ``test_mode``.
+                  ``jtag_tms``, the update edges with ``jtag_tck`` stopped
+                  (below) and the TAP in ``test_mode``.
 ``reset_core``    ``rst_n`` alone in traffic, in each pass and around a BIST.
 ``reset_tap``     ``jtag_trst_n`` alone, and Test-Logic-Reset by ``jtag_tms``,
                   in traffic and in each phase of the BIST handshake.
@@ -548,6 +563,19 @@ Run               Content
 ``bist_reload``   A BIST requested in traffic and halfway through a twiddle
                   load, and the reload after it.
 ================  ===========================================================
+
+The update edges are checked at the ports with ``jtag_tck`` stopped for a
+whole BIST and 128 cycles more. Held low from the falling edge in Update-DR,
+the new request must hold a packet after two beats and let March C- end,
+so that BIST_STATUS reads done = 1 as soon as the clock goes on. Held high
+from the rising edge that enters Update-DR, the request must change
+nothing. Held low from the falling edge in Test-Logic-Reset, a request
+that an open packet keeps pending must already be withdrawn, so that no
+BIST starts when the packet ends. No port can see the edge on which the
+instruction register changes, because nothing reads it before the next
+rising edge. The RTL asserts it instead (``instruction_updated``,
+``instruction_held`` and their twins for the request in ``tre_tap``), in
+the RTL runs only.
 
 In the overlap case the port 1 symbol clips only on its last 12 beats, and
 the testbench offers it so that those beats reach the ingress clip FIFO
