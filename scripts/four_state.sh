@@ -26,8 +26,10 @@ done
 # -----------------------------------------------------------------------------
 # Designs
 # -----------------------------------------------------------------------------
-# The RTL in design.json's order, and the netlist if one is named
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# The RTL in the design description's order (DESIGN, by default
+# design.json), and the netlist if one is named
+design_file=${DESIGN:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
 designs=(rtl)
 if [ $# -eq 2 ]; then
     if [ ! -s "$2" ]; then

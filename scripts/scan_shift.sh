@@ -24,7 +24,9 @@ mkdir -p "$out"
 # -----------------------------------------------------------------------------
 # Chain lengths
 # -----------------------------------------------------------------------------
-# Only the last flop of a chain may take the falling edge.
+# Falling-edge flops may lead a chain, and its last flop may take the
+# falling edge. Any other falling-edge flop would follow a rising-edge one
+# and take its bit in the same cycle.
 awk '
     NR == 1 { next }
     NF != 4 || $1 !~ /^[0-7]$/ || $2 !~ /^[0-9]+$/ || $3 !~ /^(rise|fall)$/ {
@@ -34,9 +36,11 @@ awk '
         printf "SCAN SHIFT FAIL chain %s: position %s out of order\n", $1, $2; bad = 1; exit 1
     }
     {
-        if (last[$1] == "fall") {
+        if (last[$1] == "fall" && rising[$1]) {
             printf "SCAN SHIFT FAIL chain %s: falling-edge flop inside the chain\n", $1; bad = 1; exit 1
         }
+        if ($3 == "rise")
+            rising[$1] = 1
         count[$1]++
         last[$1] = $3
     }

@@ -211,9 +211,11 @@ module scan_shift_tb;
       end
     end
 
-    // The multicycle paths into the TDO flop let it take a change of scan_en
-    // or jtag_trst_n one falling edge late. Its value may therefore differ
-    // from the early-edge run in the cycle of each change and in no other.
+    // The multicycle paths into the falling-edge flops of chain 7 let the TDO
+    // flop take a change of scan_en, and every one of them the release of
+    // jtag_trst_n, one falling edge late. The chain's output may therefore
+    // differ from the early-edge run in the cycle of each change and in no
+    // other.
     tdo_one_cycle: assert (stray == 0)
       else $error("SCAN SHIFT FAIL %s: TDO flop differs from early edges in %0d cycles from cycle %0d on; %s",
                   run_name, stray, first_stray,
