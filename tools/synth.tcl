@@ -42,7 +42,12 @@ read_rtl -top listowel_tre {*}$sources
 if {[info exists ::env(SYNTH_BY_UNIT)]} {
     set_keep_hierarchy -all
 }
-read_sdc -read_dir /opt/signoff constraints/listowel_tre.sdc
+# The ECO's synthesis reads the constraints of its patched sources.
+set constraints constraints/listowel_tre.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # -----------------------------------------------------------------------------
 # Build
