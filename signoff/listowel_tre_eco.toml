@@ -174,3 +174,13 @@ except = [
           "_061966_", "_061967_", "_061968_", "_061969_", "_061970_", "_061971_"
 ]
 reason = "the gates of release 1.0 that computed the fail flags' old clear term, left without a load by the new cones and removed"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# The bench must fail on the TAP of release 1.0, which updates on the rising
+# edge that leaves Update-IR and Update-DR.
+[[fault]]
+patch = "tests/faults/release_1_0_tap.patch"
+build = "rm -rf build/eco/source && make eco-source"
+fails = "bench"
