@@ -105,8 +105,10 @@ set role_names {
     hold                    hold
     {Reg Clk to Q}          {clock to output}
 }
-# The TDO flop changes on the falling edge of tck.
+# The TDO flop changes on the falling edge of tck, and the first flop of
+# chain 7 takes scan_in[7] on it.
 set falling_outputs {jtag_tdo}
+set falling_inputs  {scan_in[7]}
 
 set group_of [dict create]
 foreach port [dict keys $directions] {
@@ -357,6 +359,9 @@ foreach {group clock kind patterns} $groups {
             if {$role eq "Reg Clk to Q" && $port in $falling_outputs} {
                 set edge fall
             }
+            if {$role in {setup hold} && $port in $falling_inputs} {
+                set edge fall
+            }
             if {[list $role $related $edge] ni $found} {
                 fail "timing view $corner: $port has no $role arc from $related ($edge)"
                 incr missing
@@ -417,7 +422,10 @@ set_propagated_clock [all_clocks]
 foreach {group clock kind patterns} $groups {
     set members [dict keys [dict filter $group_of value $group]]
     if {$kind in {input reset}} {
-        set_input_delay 0 -clock $clock [get_ports $members]
+        foreach port $members {
+            set edge [expr {$port in $falling_inputs ? "-clock_fall" : ""}]
+            set_input_delay 0 -clock $clock {*}$edge [get_ports $port]
+        }
     } elseif {$kind eq "output"} {
         set_output_delay 0 -clock $clock [get_ports $members]
     }
