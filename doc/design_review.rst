@@ -183,3 +183,29 @@ argument. A cover marked planned has not run yet.
        the assertion ``tdo_one_cycle`` of the scan shift simulation on the
        final netlist, which changes ``scan_en`` and ``jtag_trst_n`` at the
        latest times their budgets allow (run, pass).
+   * - R17
+     - Release 1.0 updated the instruction register and BIST_CONTROL on the
+       rising edge that leaves Update-IR and Update-DR. A chip test
+       controller written to IEEE 1149.1 may stop ``jtag_tck`` low after
+       the falling edge in Update-DR and expect the request to act, which
+       1.0 does not until the next rising edge.
+     - serious
+     - Release 1.1, an ECO on the release 1.0 layout: the update stages and
+       Test-Logic-Reset act on the falling edge, and a new request flop
+       keeps the clearing of the fail flags on the rising edge that leaves
+       Update-DR.
+     - The update-edge check of ``+test=tap``, which fails on the RTL of
+       release 1.0 (run r16, and the fault of the ECO's sign-off).
+   * - R18
+     - With the update flops on the falling edge, ``scan_en``, which may
+       change up to 16 ns into the 20 ns shift cycle, reaches them after
+       the falling edge at 10 ns: setup in shift missed by 8.066 ns, and a
+       multicycle path would let them capture on either falling edge
+       around a capture cycle, which changed 15 bits of chain 7's output.
+     - serious
+     - A rising-edge flop passes ``scan_en`` to the update flops, which
+       lead chain 7. ``scan_in[7]`` is taken on the falling edge. Only the
+       release of ``jtag_trst_n`` keeps a multicycle path into them, and
+       chain 7 is loaded in full after a release.
+     - Shift and capture timing, and the scan shift simulation of the ECO's
+       final netlist with late edges (run r16).

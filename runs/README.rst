@@ -15,7 +15,9 @@ mode at the fast corner, from the sign-off command on extracted parasitics.
 In r09 the DRC column counts the router's own markers. Rows r11 to r13 give
 the layout with every hot-spot fix of its record on; "+ pad" marks the
 clock-buffer padding of r13, which was later left out. Row r10 gives the
-layout that r14 signed off, on which its after figures were measured.
+layout that r14 signed off, on which its after figures were measured. Row
+r16 gathers the trials of the ECO on the working tree before its commits,
+and r17 gives the ECO layout of release 1.1.
 
 The table lists the runs so far.
 
@@ -37,6 +39,8 @@ r12   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0       
 r13   023b961 + pad    GDS, power and ir    +0.584   0.00     +0.048    0        n/a   n/a    n/a
 r14   3291b63          make signoff, clean  +0.730   0.00     +0.039    0        0     53.9   55,886
 r15   86a7126          release, clean       +0.730   0.00     +0.039    0        0     53.9   55,886
+r16   b5f615f + edits  ECO trials           n/a      n/a      n/a       0        0     n/a    n/a
+r17   c984295          ECO, make signoff    +0.730   0.00     +0.039    0        0     53.9   55,893
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -68,3 +72,7 @@ The records are listed below.
   record, and the clean runs before it.
 - r15_release.rst: the sign-off command's release run and ``make signoff``
   from a clean checkout of the release commit.
+- r16_tap_update_edge.rst: the TAP's update edge, the check that fails on
+  release 1.0, the scan of the falling-edge flops and the ECO stage.
+- r17_eco_signoff.rst: ``make signoff`` of the ECO from a clean checkout
+  with the record, against release 1.0.
