@@ -41,6 +41,7 @@ r14   3291b63          make signoff, clean  +0.730   0.00     +0.039    0       
 r15   86a7126          release, clean       +0.730   0.00     +0.039    0        0     53.9   55,886
 r16   b5f615f + edits  ECO trials           n/a      n/a      n/a       0        0     n/a    n/a
 r17   c984295          ECO, make signoff    +0.730   0.00     +0.039    0        0     53.9   55,893
+r18   84297f7          release 1.1, clean   +0.730   0.00     +0.039    0        0     53.9   55,893
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -76,3 +77,5 @@ The records are listed below.
   release 1.0, the scan of the falling-edge flops and the ECO stage.
 - r17_eco_signoff.rst: ``make signoff`` of the ECO from a clean checkout
   with the record, against release 1.0.
+- r18_release.rst: the release run and ``make signoff`` from a clean checkout
+  of release 1.1.

@@ -24,11 +24,15 @@ layout of release 1.0, not as a new layout (run r16).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c984295
 (run r17) rebuilt release 1.0, ran the ECO on it and gave SIGNOFF PASS with 30
-checks. Every own check passed. The read-back of the views failed on a fault
-of the read-back script, which commit 65e99f6 mended. The commit that adds the
-record of run r17 is the release commit. The figures below come from run r17.
-[signoff/pending](signoff/pending) is empty, and the runs are recorded in
-[runs/](runs/README.rst).
+checks, and every own check passed. Commit 84297f7 adds the record of that
+run and is the release commit. From a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 31 checks, the fault check
+included, passed every own check and read the views back, and
+`signoff run signoff/listowel_tre_eco.toml --release` on that layout gave
+SIGNOFF PASS with 32 checks and the record 21 of 21 (run r18). Later commits
+change documents only. The figures below come from run r17, whose layout
+equals that of run r18. [signoff/pending](signoff/pending) is empty, and the
+runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -150,8 +154,8 @@ bench, coverage and mutant checks on the sources of release 1.0 and on the
 patched copy, synthesis and the layout flow through placement, the
 project's constraint and floorplan checks, equivalence of the placed netlist
 with the RTL and of the patched copy's synthesis with its RTL, and the early
-sign-off on the placed DEF. It ends with a count of its steps and took 10
-minutes on a clean clone. `make signoff` builds the ECO layout from a clean
+sign-off on the placed DEF. It ends with a count of its steps and took 11
+minutes on a clean clone of the release commit. `make signoff` builds the ECO layout from a clean
 checkout, release 1.0 included, and runs the whole sign-off, the project's
 own checks and the hand-off views, in about 26 minutes on 8 cores
 (`SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv).
