@@ -34,7 +34,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Every step runs even after one fails, and the last line counts them.
-CI_STEPS = function eco-function checks eco-equivalence early
+CI_STEPS = function checks release-equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -198,18 +198,18 @@ early: place
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The whole sign-off of the release layout, which is the ECO on release
-# 1.0, rebuilt to GDS, then the project's own checks of what the command
-# does not measure and the hand-off views. All run even if one fails, and
-# make signoff fails if any does.
-SIGNOFF_OUT   = $(BUILD)/signoff/listowel_tre-eco
+# The whole sign-off of the layout, rebuilt to GDS, then the project's own
+# checks of what the command does not measure and the hand-off views. All
+# run even if one fails, and make signoff fails if any does. Release 1.1's
+# layout is rebuilt first, since the pins and outline are held to it.
+SIGNOFF_OUT   = $(BUILD)/signoff/listowel_tre
 SIGNOFF_FLAGS =
 
 # make signoff SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv.
-signoff: eco
+signoff: finish release-1.1
 	@failed=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 8 || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory views-readback || failed=1; \
@@ -237,7 +237,7 @@ views:
 	        fast*) liberty="$(FAST_LIBERTY)" ;; \
 	    esac; \
 	    lef=""; [ $$corner = slow_1p08V_125C ] && lef=$(VIEWS)/abstract.lef; \
-	    LAYOUT_DB=$(FINAL_DB) LIBERTY="$$liberty" SDC=$(ECO_SOURCE)/constraints/listowel_tre.sdc CORNER=$$corner \
+	    LAYOUT_DB=$(FINAL_DB) LIBERTY="$$liberty" SDC=constraints/listowel_tre.sdc CORNER=$$corner \
 	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef VIEW_LIB=$(VIEWS)/listowel_tre_$$corner.lib VIEW_LEF=$$lef \
 	        $(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
@@ -247,7 +247,7 @@ views:
 	rm $(VIEWS)/abstract.lef
 	cp $(FINAL_GDS) $(VIEWS)/listowel_tre.gds
 	cp $(FINAL_NETLIST) $(VIEWS)/listowel_tre.v
-	cp $(ECO_SOURCE)/constraints/*.sdc $(VIEWS)/constraints/
+	cp constraints/*.sdc $(VIEWS)/constraints/
 	ls -l $(VIEWS)
 
 # The views read back as the chip top reads them, in a session a corner: the
@@ -271,7 +271,7 @@ views-readback:
 # files, so make signoff runs them after the command. Every check runs even
 # after one fails.
 OWN           = $(BUILD)/own
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(RESULTS)
 FINAL_DB      = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
@@ -299,12 +299,13 @@ check-skew:
 	[ $$failed -eq 0 ]
 
 # Utilization over the L-shaped core, with the rest of the floorplan checks
+# and the macros' places against release 1.1
 check-utilization:
-	LAYOUT_DB=$(FINAL_DB) FLOW_CONFIG=flow/config.mk \
+	LAYOUT_DB=$(FINAL_DB) FLOW_CONFIG=flow/config.mk REFERENCE_DEF=$(RELEASE_1_1_DEF) \
 	    $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 
 check-feeds:
-	LAYOUT_DB=$(FINAL_DB) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	LAYOUT_DB=$(FINAL_DB) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	    $(LAYOUT_SHELL) scripts/check_feeds.tcl
 
 check-topmetal2:
@@ -314,15 +315,15 @@ check-topmetal2:
 # One picture a rail, build/listowel_tre_ir_VDD.png and _VSS.png. RUN_NAME
 # names the run in the pictures (make ir-map RUN_NAME=r08).
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(ECO_CONFIG) $(FINAL_DEF) $(BUILD)/listowel_tre_ir \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/listowel_tre_ir \
 	    $(if $(RUN_NAME),--run $(RUN_NAME))
 
 scan-shift:
 	SIMULATE="$(call SIMULATE_TOP,scan_shift_tb)" \
 	    scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_RESULTS)/scan_chains.txt $(OWN)/scan_shift
 
-four-state: eco-source
-	SIMULATE="$(call SIMULATE_TOP,four_state_tb)" DESIGN=$(ECO_SOURCE)/design.json \
+four-state:
+	SIMULATE="$(call SIMULATE_TOP,four_state_tb)" DESIGN=design.json \
 	    scripts/four_state.sh $(OWN)/four_state $(FINAL_NETLIST)
 
 # Depth and insertion delay of the scan-enable trees at the slow corner, on
@@ -338,110 +339,64 @@ picture: place
 	LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/listowel_tre_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl
 
-picture-routed: eco
+picture-routed: finish
 	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/listowel_tre_routed.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # -----------------------------------------------------------------------------
-# Release 1.1: ECO on the release 1.0 layout
+# Earlier releases
 # -----------------------------------------------------------------------------
-# The RTL, tests and scripts of release 1.0 stay as they are. Its routed
-# database is rebuilt from its commit, the patches of eco/ are applied to a
-# copy of the sources, and flow/eco.tcl copies the changed registers and
-# their cones from the copy's synthesis into the database.
-RELEASE_1_0       = 86a7126
-ECO               = $(BUILD)/eco
-ECO_SOURCE        = $(ECO)/source
-ECO_START         = $(ECO)/release-1.0
-ECO_START_RESULTS = $(ECO_START)/build/flow/results/ihp-sg13g2/listowel_tre/base
-ECO_NETLIST       = $(ECO)/synth/listowel_tre.v
-ECO_WORK          = $(CURDIR)/$(ECO)/flow
-ECO_RESULTS       = $(ECO_WORK)/results/ihp-sg13g2/listowel_tre/eco
-ECO_LOGS          = $(ECO_WORK)/logs/ihp-sg13g2/listowel_tre/eco
-ECO_REPORTS       = $(ECO_WORK)/reports/ihp-sg13g2/listowel_tre/eco
-ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
-ECO_CONFIG        = signoff/listowel_tre_eco.toml
+# Each release is rebuilt from its commit by that commit's own Makefile, in
+# a folder of its own. Release 1.1 is an ECO on release 1.0, whose Makefile
+# takes release 1.0 from the repository too, so GIT_DIR points it there.
+RELEASE_1_0     = 86a7126
+RELEASE_1_1     = 84297f7
+RELEASES        = $(BUILD)/releases
+RELEASE_1_0_DIR = $(RELEASES)/1.0
+RELEASE_1_1_DIR = $(RELEASES)/1.1
+RELEASE_1_0_DEF = $(RELEASE_1_0_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def
+RELEASE_1_1_DEF = $(RELEASE_1_1_DIR)/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def
+RELEASE_1_1_SRC = $(RELEASE_1_1_DIR)/build/eco/source
 
-# The update stages of the instruction register and BIST_CONTROL move to
-# the falling edge, and the fail flags clear on the new request flop.
-ECO_FALLING   = u_tap.instruction[*] u_tap.bist_request
-ECO_REGISTERS = u_tap.fail_capture[*] u_tap.request_seen
+.PHONY: release-1.0 release-1.1 release-1.1-source release-equivalence
 
-.PHONY: eco eco-source eco-start eco-function eco-equivalence
+$(RELEASE_1_0_DEF):
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) finish
 
-ECO_SOURCE_FILES = design.json $(wildcard rtl/*.sv tb/*.sv constraints/*.sdc model/*.py tests/cases/*)
+release-1.0: $(RELEASE_1_0_DEF)
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_design.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	tar -cf - design.json rtl tb constraints model tests | tar -xf - -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $@ $(ECO_SOURCE)
+$(RELEASE_1_1_DIR)/Makefile:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
 
-eco-source: $(ECO_SOURCE)/design.json
+$(RELEASE_1_1_SRC)/design.json: $(RELEASE_1_1_DIR)/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_1_1_DIR) eco-source
 
-# The bench, coverage and mutants of the patched sources
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-function -j 6
+$(RELEASE_1_1_DEF): $(RELEASE_1_1_DIR)/Makefile
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_1_1_DIR) eco
 
-# Release 1.0 from its commit, built by its own Makefile
-$(ECO_START_RESULTS)/6_final.odb:
-	rm -rf $(ECO_START)
-	mkdir -p $(ECO_START)
-	git archive $(RELEASE_1_0) | tar -x -C $(ECO_START)
-	$(MAKE) -C $(ECO_START) finish
+release-1.1-source: $(RELEASE_1_1_SRC)/design.json
 
-eco-start: $(ECO_START_RESULTS)/6_final.odb
+release-1.1: $(RELEASE_1_1_DEF)
 
-$(ECO_NETLIST): $(ECO_SOURCE)/design.json tools/synth.tcl
-	mkdir -p $(ECO)/synth
-	SYNTH_SDC=$(ECO_SOURCE)/constraints/listowel_tre.sdc \
-	    $(call SYNTHESIZE,$(ECO)/synth) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) 2>&1 | tee $(ECO)/synth/synth.log
+# The synthesized netlist of these sources against release 1.1's patched
+# RTL. The equivalence check of the placed netlist links it to this RTL.
+RELEASE_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/release_equivalence
+SRAM_LEFS               = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-$(ECO)/cones.tcl: $(ECO_NETLIST) scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(ECO_NETLIST) $@ --liberty $(SLOW_LIBERTY) \
-	    --registers $(foreach name,$(ECO_REGISTERS),'$(name)') --falling $(foreach name,$(ECO_FALLING),'$(name)')
-
-# The patch goes into a new variant of the flow, whose own steps then write
-# the final database, netlist, parasitics and GDS.
-ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(ECO_WORK) \
-           FLOW_VARIANT=eco \
-           OPENROAD_EXE=$(LAYOUT_EXE)
-FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/cones.tcl $(ECO_START_RESULTS)/6_final.odb flow/eco.tcl flow/route.tcl
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_START_DB=$(ECO_START_RESULTS)/6_final.odb ECO_CHAINS=$(ECO_START_RESULTS)/scan_chains.txt \
-	ECO_CONES=$(ECO)/cones.tcl ECO_SDC=$(ECO_SOURCE)/constraints/listowel_tre.sdc ECO_PATCH=$(ECO)/patch.txt \
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) FLOW_DIR=$(CURDIR)/flow \
-	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" FILL_CELLS="$(FILL_CELLS)" \
-	    $(LAYOUT_SHELL) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
-	grep '^eco.tcl:' $(ECO_LOGS)/eco.log
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
-
-eco: $(ECO_RESULTS)/6_final.odb
-
-# The synthesized netlist of the patched sources against their RTL. The
-# sign-off's equiv check proves the ECO's routed netlist equal to it.
-ECO_EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eco_equivalence
-SRAM_LEFS           = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
-
-eco-equivalence: $(ECO_NETLIST)
-	rm -rf $(ECO_EQUIVALENCE_DIR)
-	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
-	$(call REFERENCE,$(ECO_EQUIVALENCE_DIR)) $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-	SOURCE_NETLIST=$(ECO_NETLIST) LEFS="$(TECH_LEFS) $(SRAM_LEFS)" NETLIST=$(ECO_EQUIVALENCE_DIR)/in/placed.v \
+release-equivalence: $(NETLIST) release-1.1-source
+	rm -rf $(RELEASE_EQUIVALENCE_DIR)
+	mkdir -p $(RELEASE_EQUIVALENCE_DIR)/in
+	$(call REFERENCE,$(RELEASE_EQUIVALENCE_DIR)) $(addprefix $(RELEASE_1_1_SRC)/,$(RTL_FILES))
+	SOURCE_NETLIST=$(NETLIST) LEFS="$(TECH_LEFS) $(SRAM_LEFS)" NETLIST=$(RELEASE_EQUIVALENCE_DIR)/in/placed.v \
 	    $(LAYOUT_SHELL) scripts/equivalence_netlist.tcl
-	cp -r $(ECO)/synth/stages $(ECO_EQUIVALENCE_DIR)/in/stages
-	$(call EQUIVALENCE_JOB,$(ECO_EQUIVALENCE_DIR))
-	$(call EQUIVALENCE,$(ECO_EQUIVALENCE_DIR))
+	cp -r $(BUILD)/synth/stages $(RELEASE_EQUIVALENCE_DIR)/in/stages
+	$(call EQUIVALENCE_JOB,$(RELEASE_EQUIVALENCE_DIR))
+	$(call EQUIVALENCE,$(RELEASE_EQUIVALENCE_DIR))
 
 # -----------------------------------------------------------------------------
 # Clean

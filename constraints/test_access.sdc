@@ -49,10 +49,22 @@ set_output_delay {*}$tdo_edge -min 0.0         [get_ports jtag_tdo]
 # the falling edge a period later, so the flop can see such a change one
 # edge late, and the patterns must not rely on its value in that cycle. The
 # assertion tdo_one_cycle of tb/scan_shift_tb.sv holds the netlist to that.
+#
+# The update flops of the instruction register and BIST_CONTROL take the
+# falling edge too. Their scan enable passes a flop on the rising edge, so
+# only the release of jtag_trst_n reaches them one falling edge late, like
+# the TDO flop. A full load of chain 7 follows a release.
 if {$tap_clock eq "clk_core"} {
-    set tdo_flop [get_cells {u_tap.jtag_tdo*}]
-    set_multicycle_path -setup 2 -from [get_ports {scan_en jtag_trst_n}] -to $tdo_flop
-    set_multicycle_path -hold  1 -from [get_ports {scan_en jtag_trst_n}] -to $tdo_flop
+    set tdo_flop      [get_cells {u_tap.jtag_tdo*}]
+    set falling_flops [all_registers -edge_triggered -fall_clock [get_clocks clk_core]]
+
+    # scan_en into the TDO flop, one falling edge late
+    set_multicycle_path -setup 2 -from [get_ports scan_en] -to $tdo_flop
+    set_multicycle_path -hold  1 -from [get_ports scan_en] -to $tdo_flop
+
+    # Release of jtag_trst_n into the falling-edge flops, one falling edge late
+    set_multicycle_path -setup 2 -from [get_ports jtag_trst_n] -to $falling_flops
+    set_multicycle_path -hold  1 -from [get_ports jtag_trst_n] -to $falling_flops
 }
 
 # -----------------------------------------------------------------------------
@@ -73,11 +85,12 @@ set_input_delay {*}$core_edge -min 0.0               [get_ports test_mode]
 # Scan chain on the TAP clock
 # -----------------------------------------------------------------------------
 # Chain 7 holds the TAP's flops and shifts on clk_core in scan test, like
-# the other chains. It ends on the TDO flop, so scan_out[7] leaves on the
-# falling edge and is timed like jtag_tdo.
+# the other chains. It starts on the falling-edge update flops and ends on
+# the TDO flop, so on clk_core scan_in[7] is taken and scan_out[7] leaves on
+# the falling edge, and both budgets count from that edge like jtag_tdo's.
 set tap_scan_input  [get_ports {scan_in[7]}]
 set tap_scan_output [get_ports {scan_out[7]}]
-set_input_delay  {*}$tap_edge -max $chain_budget $tap_scan_input
-set_input_delay  {*}$tap_edge -min 0.0           $tap_scan_input
+set_input_delay  {*}$tdo_edge -max $chain_budget $tap_scan_input
+set_input_delay  {*}$tdo_edge -min 0.0           $tap_scan_input
 set_output_delay {*}$tdo_edge -max $chain_budget $tap_scan_output
 set_output_delay {*}$tdo_edge -min 0.0           $tap_scan_output

@@ -333,10 +333,10 @@ falling edge of clk_core, which their budgets leave too little time to
 reach (section 9). The flop can therefore see a change of either input one
 edge late, and scan patterns must treat its value as unknown in the cycle
 in which either input changes. The update flops take ``scan_en`` through a
-latch (``sg13g2_dllrq_1``) that is open while the clock is low. It holds
-``scan_en`` from each rising edge, so the update flops see a change on the
-falling edge after the next rising edge, wherever in the cycle it arrives,
-and they capture half a cycle after the rising-edge flops. The release of
+flop on the rising edge of the TAP clock (``sg13g2_dfrbpq_1``), which the
+TAP reset clears. The update flops therefore see a change on the falling
+edge after the next rising edge, wherever in the cycle it arrives, and they
+capture half a cycle after the rising-edge flops. The release of
 ``jtag_trst_n`` can still reach them one falling edge late, so chain 7 must
 be loaded in full after each release.
 

@@ -125,12 +125,39 @@ for {set strip 0} {$strip < $core_chains} {incr strip} {
 # -----------------------------------------------------------------------------
 # TAP chain
 # -----------------------------------------------------------------------------
-# The TDO flop changes on the falling edge, so it goes last and the chain
-# shifts without a lockup latch.
-set tap_flops  [lsearch -all -inline -not -index 0 $tap_flops $tdo_flop]
+# The update flops of the instruction register and BIST_CONTROL and the TDO
+# flop take the falling edge, through a clock inverter. The update flops lead
+# the chain and the TDO flop ends it, so every link runs between flops of one
+# edge or from a falling to a rising edge, and the chain shifts without a
+# lockup latch.
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+
+set tap_flops    [lsearch -all -inline -not -index 0 $tap_flops $tdo_flop]
+set update_flops {}
+set rising_flops {}
+foreach flop $tap_flops {
+    set driver [clock_driver [lindex $flop 0]]
+    if {$driver ne {} && [string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+        lappend update_flops $flop
+    } else {
+        lappend rising_flops $flop
+    }
+}
+if {[llength $update_flops] != 5} {
+    error "scan_chains.tcl: [llength $update_flops] falling-edge TAP flops found, 5 expected"
+}
 set box        [$tdo_flop getBBox]
 set tdo_entry  [list $tdo_flop [expr {[$box xCenter] / $micron}] [expr {[$box yCenter] / $micron}]]
-set order(7)   [concat [serpentine $tap_flops 1] [list $tdo_entry]]
+set order(7)   [concat [serpentine $update_flops 1] [serpentine $rising_flops 1] [list $tdo_entry]]
+set falling    [concat [lmap flop $update_flops { lindex $flop 0 }] [list $tdo_flop]]
 
 # -----------------------------------------------------------------------------
 # Stitching
@@ -190,7 +217,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         [$inst findITerm SCD] disconnect
         [$inst findITerm SCD] connect $net
         set net [[$inst findITerm Q] getNet]
-        set edge [expr {$inst eq $tdo_flop ? "fall" : "rise"}]
+        set edge [expr {$inst in $falling ? "fall" : "rise"}]
         puts $order_file [format "%-5d %-8d %-4s %s" $chain $position $edge [string map {\\ {}} [$inst getName]]]
         incr position
     }
@@ -216,6 +243,32 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         [[lindex $order($chain) end 0] getName]]
 }
 close $order_file
+
+# -----------------------------------------------------------------------------
+# Scan enable of the update flops
+# -----------------------------------------------------------------------------
+# In shift scan_en may change anywhere in the first 16 ns of the 20 ns
+# period, so across the falling edge. A flop on the rising edge of the TAP
+# clock passes it to the update flops, which then see a change on the
+# falling edge after the next rising edge, wherever it arrives. The TAP's
+# reset clears it, so that it holds 0 in mission mode.
+set first_update [lindex $update_flops 0 0]
+set tap_clock    [[[clock_driver $first_update] findITerm A] getNet]
+set enable_flop  [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] scan_enable_update_flop]
+set box          [$first_update getBBox]
+$enable_flop setLocation [$box xMin] [$box yMin]
+$enable_flop setPlacementStatus PLACED
+[$enable_flop findITerm CLK] connect $tap_clock
+[$enable_flop findITerm RESET_B] connect [[$first_update findITerm RESET_B] getNet]
+[$enable_flop findITerm D] connect [[$block findBTerm scan_en] getNet]
+set held_enable [odb::dbNet_create $block scan_enable_update]
+[$enable_flop findITerm Q] connect $held_enable
+foreach flop $update_flops {
+    set iterm [[lindex $flop 0] findITerm SCE]
+    $iterm disconnect
+    $iterm connect $held_enable
+}
+puts "scan_chains.tcl: [llength $update_flops] update flops take scan_en through [$enable_flop getName]"
 
 # -----------------------------------------------------------------------------
 # Scan-enable tree

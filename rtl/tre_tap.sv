@@ -59,6 +59,7 @@ module tre_tap
   logic [31:0]                  data_next;
 
   logic                         ack;
+  logic                         request_seen;
   logic [MACROS-1:0]            fail_capture;
   logic [STATUS_FLAGS-1:0]      status_synchronized;
 
@@ -99,23 +100,25 @@ module tre_tap
   // Instruction register
   // --------------------------------------------------------------------------
 
-  // Updates take effect on the rising edge that leaves Update-IR or Update-DR,
-  // half a cycle after the standard's falling edge. No state or pin can tell
-  // the two apart, and it keeps the test port free of falling-edge flops
-  // except the output.
+  // Shift stage on the rising edge
   always_ff @(posedge clk or negedge jtag_trst_n) begin
-    if (!jtag_trst_n) begin
+    if (!jtag_trst_n)
       instruction_shift <= 4'b0001;
-      instruction       <= INSTRUCTION_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction       <= INSTRUCTION_IDCODE;
-        CAPTURE_IR:       instruction_shift <= 4'b0001;
-        SHIFT_IR:         instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
-        UPDATE_IR:        instruction       <= instruction_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == CAPTURE_IR)
+      instruction_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
+  end
+
+  // Update stage on the falling edge in Update-IR, as IEEE 1149.1 has it.
+  // Test-Logic-Reset loads IDCODE on the same edge.
+  always_ff @(negedge clk or negedge jtag_trst_n) begin
+    if (!jtag_trst_n)
+      instruction <= INSTRUCTION_IDCODE;
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= INSTRUCTION_IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= instruction_shift;
   end
 
   // --------------------------------------------------------------------------
@@ -175,7 +178,8 @@ module tre_tap
   // BIST control and status
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge jtag_trst_n) begin
+  // Update stage of BIST_CONTROL on the falling edge in Update-DR
+  always_ff @(negedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       bist_request <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
@@ -191,16 +195,62 @@ module tre_tap
     .q     (ack)
   );
 
+  // The request as the last rising edge saw it. A request that rose since
+  // then is new.
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
+    if (!jtag_trst_n)
+      request_seen <= 1'b0;
+    else
+      request_seen <= bist_request;
+  end
+
   // The fail vector is held by the core while its acknowledge is high, so it
-  // is sampled only then. A new request clears the previous result.
+  // is sampled only then. A new request clears the previous result on the
+  // rising edge that leaves Update-DR.
   always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       fail_capture <= '0;
     else if (ack)
       fail_capture <= bist_fail;
-    else if (state == UPDATE_DR && instruction == INSTRUCTION_BIST_CONTROL && data_shift[0] && !bist_request)
+    else if (bist_request && !request_seen)
       fail_capture <= '0;
   end
+
+  // --------------------------------------------------------------------------
+  // Update edge
+  // --------------------------------------------------------------------------
+
+  // Each update stage holds its new value from the falling edge in its update
+  // state, so the rising edge that leaves that state sees it already.
+  instruction_updated : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state == UPDATE_IR |-> instruction == instruction_shift
+  );
+
+  instruction_reset : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state == TEST_LOGIC_RESET |-> instruction == INSTRUCTION_IDCODE
+  );
+
+  instruction_held : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state != UPDATE_IR && state != TEST_LOGIC_RESET |-> $stable(instruction)
+  );
+
+  request_updated : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state == UPDATE_DR && instruction == INSTRUCTION_BIST_CONTROL |-> bist_request == data_shift[0]
+  );
+
+  request_reset : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state == TEST_LOGIC_RESET |-> !bist_request
+  );
+
+  request_held : assert property (
+    @(posedge clk) disable iff (!jtag_trst_n)
+    state != UPDATE_DR && state != TEST_LOGIC_RESET |-> $stable(bist_request)
+  );
 
   // --------------------------------------------------------------------------
   // Engine status

@@ -1,7 +1,7 @@
 # =============================================================================
 # check_floorplan.tcl    Placed design against the floorplan targets
 # =============================================================================
-# LAYOUT_DB=placed.odb FLOW_CONFIG=flow/config.mk
+# LAYOUT_DB=placed.odb FLOW_CONFIG=flow/config.mk [REFERENCE_DEF=earlier.def]
 
 read_db $::env(LAYOUT_DB)
 set block  [ord::get_db_block]
@@ -129,6 +129,51 @@ foreach first $macros {
             verdict spacing 0 [format "%s and %s %.1f um apart, under the %s um halo" \
                 [$first getName] [$second getName] [expr {max($gap_x, $gap_y)}] $halo]
         }
+    }
+}
+
+# Places against an earlier layout's DEF, where one is given: every macro of
+# the reference at the same origin and orientation
+if {[info exists ::env(REFERENCE_DEF)] && $::env(REFERENCE_DEF) ne ""} {
+    set reference [open $::env(REFERENCE_DEF)]
+    set def_units 0
+    set places {}
+    set in_components 0
+    foreach line [split [read $reference] \n] {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+            continue
+        }
+        if {[regexp {^COMPONENTS } $line]} {
+            set in_components 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            set in_components 0
+        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(RM_IHPSG13_\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]} {
+            dict set places [string map {\\ {}} $name] [list $master $x $y $orient]
+        }
+    }
+    close $reference
+    if {$def_units == 0 || [dict size $places] == 0} {
+        verdict reference_macros 0 "no units or no macros read from $::env(REFERENCE_DEF)"
+    } else {
+        set moved {}
+        foreach inst $macros {
+            set name [string map {\\ {}} [$inst getName]]
+            lassign [$inst getLocation] x y
+            if {![dict exists $places $name]} {
+                lappend moved "$name (not in the reference)"
+                continue
+            }
+            lassign [dict get $places $name] master ref_x ref_y ref_orient
+            set ref_orient [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MX90 FE MY90} $ref_orient]
+            if {$x * $def_units != $ref_x * $micron || $y * $def_units != $ref_y * $micron || [$inst getOrient] ne $ref_orient} {
+                lappend moved [format "%s at %.2f, %.2f %s, reference %.2f, %.2f %s" $name \
+                    [expr {$x / $micron}] [expr {$y / $micron}] [$inst getOrient] \
+                    [expr {double($ref_x) / $def_units}] [expr {double($ref_y) / $def_units}] $ref_orient]
+            }
+        }
+        set missing [expr {[dict size $places] - [llength $macros]}]
+        verdict reference_macros [expr {[llength $moved] == 0 && $missing == 0}] \
+            "[llength $macros] macros against [dict size $places] in [file tail $::env(REFERENCE_DEF)]; moved: [expr {[llength $moved] ? [join $moved {; }] : {none}}]"
     }
 }
 

@@ -113,3 +113,22 @@ model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2
 [[macro]]
 name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# -----------------------------------------------------------------------------
+# Frozen
+# -----------------------------------------------------------------------------
+# The chip keeps release 1.1's abstract, so the pins, their order and the
+# outline stay those of release 1.1's layout, rebuilt from its commit.
+[frozen]
+start  = "build/releases/1.1/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the chip keeps the abstract of release 1.1"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# The bench must fail on the TAP of release 1.0, which updates on the rising
+# edge that leaves Update-IR and Update-DR.
+[[fault]]
+patch = "tests/faults/release_1_0_tap.patch"
+fails = "bench"

@@ -1,186 +1,0 @@
-# =============================================================================
-# listowel_tre_eco.toml    Sign-off configuration of the release 1.1 ECO
-# =============================================================================
-
-include = "signoff/listowel_tre.limits.toml"
-name    = "listowel_tre-eco"
-design  = "build/eco/source/design.json"
-
-# -----------------------------------------------------------------------------
-# Built files
-# -----------------------------------------------------------------------------
-# The ECO layout, the synthesis of the patched sources, and the release 1.0
-# layout that the ECO starts from
-[vars]
-results = "build/eco/flow/results/ihp-sg13g2/listowel_tre/eco"
-synth   = "build/eco/synth"
-start   = "build/eco/release-1.0/build/flow/results/ihp-sg13g2/listowel_tre/base"
-
-[files]
-synth = "$synth/listowel_tre.v"
-def   = "$results/6_final.def"
-gds   = "$results/6_final.gds"
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-# One constraint file; the mode selects the clock period and case analysis.
-[[mode]]
-name = "func"
-sdc  = ["build/eco/source/constraints/listowel_tre.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["build/eco/source/constraints/listowel_tre.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["build/eco/source/constraints/listowel_tre.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["build/eco/source/constraints/listowel_tre.sdc"]
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-# -----------------------------------------------------------------------------
-# Power
-# -----------------------------------------------------------------------------
-# The window is the virus's back-to-back iterations.
-[power]
-from_ns = "virus_start_ns"
-to_ns   = "virus_end_ns"
-
-# The five TopMetal1 feeds of each rail, where the chip's TopMetal2 grid
-# drops its via arrays: three along the bottom edge, two along the left.
-sources.VDD = [["TopMetal1",  337.44,   21.80], ["TopMetal1", 1074.54,   21.80], ["TopMetal1", 1754.94,   21.80],
-               ["TopMetal1",   14.04,  450.00], ["TopMetal1",   14.04, 1350.00]]
-sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1055.64,   34.80], ["TopMetal1", 1792.74,   34.80],
-               ["TopMetal1",   27.04,  450.00], ["TopMetal1",   27.04, 1350.00]]
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-# In test mode the reset bypasses its synchroniser and reaches every flop
-# from the tester, so the test modes list it first.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift", "capture"]
-reason = "in test mode the tester drives the core reset through the bypass of the reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
-reason = "the core reset is asserted asynchronously and released through its synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_config.status", "u_mbist.bist_ack", "u_tap.bist_request"]
-reason = "sticky status flags and the two levels of the BIST handshake, each through a two-flop synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.bist_fail"]
-to     = ["u_tap.fail_capture"]
-reason = "the fail flags are held while the acknowledge is high, and the TAP captures them only while its synchronised acknowledge is high"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_work.u_iteration.iteration_cycles_max"]
-to     = ["u_tap.data_shift"]
-reason = "the longest iteration changes only when an iteration ends, and the interface requires it to be read while no symbol is working"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-# The locked limits list these macros too, so each one stands twice and the
-# layout reads its LEF twice. The model of the later entry is the one
-# simulated. It is the bench's own, which wraps the kit's behavioural core
-# with a fault layer and the kit's rule on A_BIST_EN.
-[[macro]]
-name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# -----------------------------------------------------------------------------
-# ECO targets
-# -----------------------------------------------------------------------------
-# The ECO keeps the margins of release 1.0: setup at the slow corner of at
-# least 0.5 ns in every mode, and hold at the fast corner no worse than the
-# 0.039 ns of release 1.0.
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min    = 0.5
-
-[[goal]]
-figure = "setup_slack_shift_slow_1p08V_125C_ns"
-min    = 0.5
-
-[[goal]]
-figure = "setup_slack_capture_slow_1p08V_125C_ns"
-min    = 0.5
-
-[[goal]]
-figure = "setup_slack_mbist_slow_1p08V_125C_ns"
-min    = 0.5
-
-[[goal]]
-figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min    = 0.039
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min    = 0.039
-
-[[goal]]
-figure = "hold_slack_capture_fast_1p32V_m40C_ns"
-min    = 0.039
-
-[[goal]]
-figure = "hold_slack_mbist_fast_1p32V_m40C_ns"
-min    = 0.039
-
-# -----------------------------------------------------------------------------
-# Frozen
-# -----------------------------------------------------------------------------
-# The ECO places only its new cells and rewires only its own nets. Fill and
-# every signal layer may change around them. TopMetal1 and its vias carry
-# only the grid.
-[frozen]
-start  = "$start/6_final.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-layers = ["TopMetal1", "TopVia1"]
-except = [
-          "_061941_", "_061942_", "_061944_", "_061945_", "_061946_", "_061947_",
-          "_061948_", "_061949_", "_061950_", "_061951_", "_061952_", "_061953_",
-          "_061954_", "_061955_", "_061956_", "_061957_", "_061958_", "_061959_",
-          "_061960_", "_061961_", "_061962_", "_061963_", "_061964_", "_061965_",
-          "_061966_", "_061967_", "_061968_", "_061969_", "_061970_", "_061971_"
-]
-reason = "the gates of release 1.0 that computed the fail flags' old clear term, left without a load by the new cones and removed"
-
-# -----------------------------------------------------------------------------
-# Faults
-# -----------------------------------------------------------------------------
-# The bench must fail on the TAP of release 1.0, which updates on the rising
-# edge that leaves Update-IR and Update-DR.
-[[fault]]
-patch = "tests/faults/release_1_0_tap.patch"
-build = "rm -rf build/eco/source && make eco-source"
-fails = "bench"
