@@ -116,7 +116,8 @@ place: $(RESULTS)/1_2_yosys.v
 # These stages run outside CI. Each saves its database and a DEF. A hook
 # that is newer than its stage's database removes that database, so the flow
 # redoes the stage and every later one.
-CLOCK_HOOKS  = flow/macro_clocks.tcl flow/clock.tcl
+CLOCK_HOOKS  = flow/clock_tree.tcl flow/clock.tcl
+SETUP_SLACK_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/config.mk)
 ROUTE_HOOKS  = flow/route.tcl flow/route_repair.tcl
 FINAL_DEF    = $(FINAL_RESULTS)/6_final.def
 
@@ -124,9 +125,21 @@ restart = for hook in $(2); do \
               if [ $$hook -nt $(RESULTS)/$(1).odb ]; then rm -f $(RESULTS)/$(1).odb; fi; \
           done
 
+# The capture mode's setup repair rewrites the tree stage's database once,
+# and a marker beside it records that.
+CAPTURE_MARK = $(RESULTS)/4_cts.capture
+
 cts: place
 	$(call restart,4_1_cts,$(CLOCK_HOOKS))
 	$(FLOW) cts
+	if [ ! -f $(CAPTURE_MARK) ] || [ $(RESULTS)/4_cts.odb -nt $(CAPTURE_MARK) ] || [ flow/capture_repair.tcl -nt $(CAPTURE_MARK) ]; then \
+	    LAYOUT_DB=$(RESULTS)/4_cts.odb CONSTRAINTS_DIR=$(CURDIR)/constraints SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	    SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
+	        $(LAYOUT_SHELL) flow/capture_repair.tcl > $(FLOW_LOGS)/4_2_capture.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/4_2_capture.log; exit 1; }; \
+	    grep '^capture_repair.tcl:' $(FLOW_LOGS)/4_2_capture.log; \
+	    touch $(CAPTURE_MARK); \
+	fi
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
 
 route: cts

@@ -312,6 +312,125 @@ sets the BIST-active state at the register that drives it. No case analysis
 is placed on the macros' A_BIST_EN pins, because no arc of the macros'
 Liberty depends on them.
 
+6.1 Clock tree
+--------------
+
+The clk_core tree is designed from the placed sinks and the floorplan, and
+the layout builds it with its own script before the stock tree builder,
+which only keeps it. The aims are a low tree power on the power virus, an
+insertion delay of at most 1.8 ns at the slow corner and a skew of at most
+0.6 ns over every clk_core sink, the macros' clock pins included.
+
+The sinks are listed below by region of the floorplan, from the placed
+database of run r19. Gated sinks sit behind one of the 15 clock gates, and
+the TAP's sinks behind its clock mux.
+
+================  =====  ======  =====  ============  ======================
+Region            Sinks  Macro   Gated  Centre (um)   Box, x and y (um)
+                         pins
+================  =====  ======  =====  ============  ======================
+Lane array        2,120  16      2,104  564, 823      55-1,193, 130-1,642
+Projection          770  0         512  1,028, 938    774-1,428, 376-1,624
+Configuration     1,160  0         792  1,321, 452    886-1,498, 89-1,272
+Ingress             851  0         699  1,100, 1,306  789-1,459, 637-1,646
+Update              453  0           0  1,119, 1,069  434-1,585, 482-1,639
+Buffer manager      346  6           0  1,654, 524    648-2,065, 123-1,642
+(symbol buffers
+and control)
+Egress              250  0         212  1,554, 328    1,476-1,626, 146-849
+Clip list            69  2           0  854, 1,626    550-1,191, 1,211-1,697
+Iteration, BIST,     98  0           0  840, 1,260    731-994, 1,200-1,351
+reset
+TAP                  78  0          78  771, 1,274    67-910, 1,227-1,340
+================  =====  ======  =====  ============  ======================
+
+The clock gates and the TAP's clock mux each drive one group, as listed
+below. Each gate is moved beside one buffer at the centre of its group's
+top nodes and drives that buffer alone, because ``sg13g2_slgcp_1`` can
+drive 0.3 pF at most and took 1.5 ns into the spread loads of a lane in the
+first trial.
+
+=============================  =====  ===============================
+Driver                         Sinks  Group
+=============================  =====  ===============================
+Lane clock gate, 8 off         263    a lane's registers and the two
+                                      clock pins of its twiddle table
+Coefficient file gate          512    coefficient file
+Ingress gate                   699    ingress datapath
+Egress gate                    212    egress datapath
+Configuration port gate, 4     198    a port's configuration registers
+off
+TAP clock mux                  78     the TAP, with its five falling-
+                                      edge flops behind inverters
+=============================  =====  ===============================
+
+Each group is built from its sinks upward. The sinks are split into
+clusters of at most eight, the kit's fanout limit, by repeated halving
+across the longer side, and a few rounds then move each sink to the nearest
+cluster centre with room. A leaf cluster spans at most 150 um (half the
+perimeter of its sinks' box) and a cluster of the level above at most
+300 um, since a far sink costs more wire than one more small inverter. One
+cell stands at the centre of each cluster. The level above groups those
+cells in the same way, until eight nodes or fewer remain, and a gate or
+the mux joins the core tree at the level that its own group's height gives,
+so that every register lies the same number of cells below the port.
+
+The two lowest levels are inverters and the levels above are buffers. An
+inverter takes about a third of the internal energy of a buffer of the same
+drive (1.7 fJ for ``sg13g2_inv_1`` and 9.9 fJ for ``sg13g2_buf_2`` a
+transition at the typical corner), and the pair keeps each register's
+edge. The clock gates then see the true clock. A leaf of eight flops, about
+22 fF of clock pins and up to 25 fF of wire, stays on ``sg13g2_inv_1``,
+whose input is half that of ``sg13g2_inv_2``, with a slew of 0.23 to
+0.31 ns at the slow corner. The other cells are sized by their estimated
+load for a slew of about 0.2 ns.
+
+The read data of a symbol buffer has 1.36 ns for wire and setup (section 9),
+so the clock pins of the three 512x32 macros join the lowest buffer level,
+above the two inverter levels, and the macro is clocked about two stages
+ahead of the registers that take its read data. Clocked with its registers,
+the worst symbol-buffer read would keep about 0.5 ns against the 0.73 ns of
+release 1.1. The clip list and the twiddle tables have 2.62 ns, so each of
+them takes its clock pins through one ``sg13g2_buf_2`` of its own from that
+level, which gives back about one stage of the lead to the skew. Hold into
+the macros' address and data pins is repaired with a margin of 0.15 ns.
+
+A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
+edge, drives the top nodes. The trunk and every net above the two inverter
+levels are routed on Metal4 and Metal5, and every net of the tree keeps
+twice the minimum spacing, which lowers its coupling capacitance and so its
+switching power. A repeater pays only where a wire's own slew passes the
+aim of 0.2 ns. Taking that slew as 1.1 r c L squared with the platform's
+wire values gives the lengths below, so no level of the tree needs a
+repeater.
+
+=======  ===========  ============  ======================
+Layer    r (ohm/um)   c (fF/um)     Longest wire for 0.2 ns
+=======  ===========  ============  ======================
+Metal3   1.54         0.183         0.80 mm
+Metal4   0.63         0.166         1.32 mm
+Metal5   0.68         0.086         1.76 mm
+=======  ===========  ============  ======================
+
+The project's skew script counts five to seven cells from the port to a
+sink: the trunk buffer, buffer levels or a clock gate and its buffer, and
+the two inverters, with the macros two levels higher. Every register of
+one group lies the same number of cells below the port, but the count
+differs between groups by one, and cells of one level differ in delay. The
+plan expects an insertion delay of about 1.6 ns at the slow corner and
+about 1,300 cells against release 1.1's 2,119. The flops' clock pins,
+6,109 of 2.98 fF at the typical corner, switch 3.1 mW at 1.2 V and 120 MHz
+whatever the tree, and the leaf wire, at least 64,600 um, about 1.6 mW
+more, so the tree's power on the virus is expected at about 6.4 mW, with
+little margin under 6.5 mW, against release 1.1's 11.3 mW. With the
+symbol buffers' lead of about 0.45 ns, the registers must arrive within
+about 0.15 ns of one another for a skew of 0.6 ns, which the plan does not
+reach: the trials measured 0.616 to 0.672 ns (run r19). The measured
+figures of the release are given in the README and run r20.
+
+tck reaches the TAP's clock mux from its port through one buffer, and the
+TAP's own tree below the mux is the group listed above.
+
 7. Test
 =======
 

@@ -76,20 +76,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Leaves take 7 sinks, one below the kit's fanout limit of 8, so that an SRAM
-# clock pin can join any leaf once the tree is built. The bound on skew is an
-# option of the tool's own, so CTS_TOOL_ARGS brings it from the tool layer.
-export CTS_CLUSTER_SIZE       = 7
-export CTS_BUF_DISTANCE       = 160
-export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+# clock_tree.tcl builds both trees from the placed sinks. The tree builder
+# then keeps them as they are, and sets no routing rule of its own.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/macro_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 
-# Hold into the SRAMs' address and data pins needs a margin of 0.1 ns.
-export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Hold into the SRAMs' address and data pins needs a margin of 0.15 ns: at
+# 0.1 ns the flow's estimate left one lane's data input 0.017 ns short in
+# the sign-off's fast corner. Setup is repaired to 0.8 ns, to keep the
+# 0.73 ns of release 1.1 at sign-off.
+export HOLD_SLACK_MARGIN  = 0.15
+export SETUP_SLACK_MARGIN = 0.8
 
 # -----------------------------------------------------------------------------
 # Routing

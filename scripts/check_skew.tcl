@@ -1,9 +1,14 @@
 # =============================================================================
-# check_skew.tcl    Skew over every clk_core sink, macros included
+# check_skew.tcl    clk_core tree: skew, insertion delay, cells and power
 # =============================================================================
 
 set corner $::env(SKEW_CORNER)
 set limit  0.6
+
+# Release 1.2 targets: latest sink at the slow corner, and the power of the
+# tree's buffers, inverters and clock gates on the power virus
+set latency_limit 1.8
+set power_limit   6.5
 
 # -----------------------------------------------------------------------------
 # Libraries of the corner
@@ -54,13 +59,14 @@ set pass_through {
     {^sg13g2_mux2_\d+$}                 A[01]  X
 }
 
-set tree_nets {}
-set sinks     {}
-set visited   [dict create]
-set pending   [list [list [[$block findBTerm clk_core] getNet] 0]]
+set tree_nets  {}
+set tree_cells {}
+set sinks      {}
+set visited    [dict create]
+set pending    [list [list [[$block findBTerm clk_core] getNet] 0 0]]
 while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net inverted
+    lassign $entry net inverted depth
     if {[dict exists $visited [$net getName]]} {
         continue
     }
@@ -84,12 +90,13 @@ while {[llength $pending]} {
             }
         }
         if {$output eq {}} {
-            lappend sinks [list [$inst getName]/$pin $inverted [$master isBlock]]
+            lappend sinks [list [$inst getName]/$pin $inverted [$master isBlock] $depth]
             continue
         }
+        lappend tree_cells [list [$inst getName] [$master getName] [expr {$depth + 1}]]
         set next [[$inst findITerm $output] getNet]
         if {$next ne "NULL"} {
-            lappend pending [list $next [expr {$inverted ^ [string match sg13g2_inv_* [$master getName]]}]]
+            lappend pending [list $next [expr {$inverted ^ [string match sg13g2_inv_* [$master getName]]}] [expr {$depth + 1}]]
         }
     }
 }
@@ -137,7 +144,7 @@ set latencies {}
 set other     {}
 set unclocked 0
 foreach sink $sinks {
-    lassign $sink name inverted macro
+    lassign $sink name inverted macro depth
     set pin [get_pins $name]
     if {"clk_core" ni [lmap each [get_property $pin clocks] { get_name $each }]} {
         incr unclocked
@@ -152,7 +159,7 @@ foreach sink $sinks {
         puts "FAIL skew $corner: no arrival at $name"
         exit 1
     }
-    lappend latencies [list [expr {$arrival - $inverted * $half}] $name $macro]
+    lappend latencies [list [expr {$arrival - $inverted * $half}] $name $macro $depth]
 }
 if {[llength $other]} {
     puts "FAIL skew $corner: clk_core reaches [llength $other] pins that are neither clock pins nor tree cells, such as [lindex $other 0]"
@@ -188,6 +195,96 @@ puts [format "     earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "     latest   %.3f ns at %s" $latest $latest_pin]
 puts [format "     macros   %.3f to %.3f ns" [lindex $macros 0 0] [lindex $macros end 0]]
 puts "     $unclocked sinks not on clk_core in this mode, [llength $tree_nets] tree nets, parasitics $spef"
-if {$skew > $limit} {
+set failed [expr {$skew > $limit}]
+
+# -----------------------------------------------------------------------------
+# Insertion delay and levels
+# -----------------------------------------------------------------------------
+# Levels count the cells from the port to a sink, the TAP's clock mux
+# included. A leaf driver is a tree cell that drives a sink.
+set depths [lsort -integer [lmap entry $latencies { lindex $entry 3 }]]
+set late_ok [expr {$corner ne "slow_1p08V_125C" || $latest <= $latency_limit}]
+puts [format "%-4s latency %-13s latest sink %.3f ns, earliest %.3f ns, limit %.1f ns at the slow corner" \
+    [expr {$late_ok ? "PASS" : "FAIL"}] $corner $latest $earliest $latency_limit]
+puts [format "     levels   %d to %d" [lindex $depths 0] [lindex $depths end]]
+if {!$late_ok} {
+    set failed 1
+}
+
+set leaf_drivers [dict create]
+foreach sink $sinks {
+    set inst [lindex [split [lindex $sink 0] /] 0]
+    set net  [[[$block findInst $inst] findITerm [lindex [split [lindex $sink 0] /] end]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_drivers [[$iterm getInst] getName] 1
+        }
+    }
+}
+set counts [dict create]
+foreach cell $tree_cells {
+    lassign $cell name master
+    regexp {^sg13g2_([a-z0-9]+)_} $master -> kind
+    set place [expr {[dict exists $leaf_drivers $name] ? "leaf" : "above"}]
+    dict incr counts "$place $kind"
+}
+puts [format "     cells    %d: %s" [llength $tree_cells] [join [lmap {key value} $counts { format "%s %d" $key $value }] ", "]]
+
+# -----------------------------------------------------------------------------
+# Tree power
+# -----------------------------------------------------------------------------
+# The sign-off run's power of each instance on the virus. The TAP's clock
+# mux passes tck in mission mode and is not counted.
+set table $::env(SIGNOFF_OUT)/power/instances.tsv
+if {$corner eq "slow_1p08V_125C"} {
+    if {![file exists $table]} {
+        puts "FAIL tree power: no instance table $table"
+        exit 1
+    }
+    set power [dict create]
+    set input [open $table]
+    gets $input header
+    if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+        puts "FAIL tree power: unexpected header in $table: $header"
+        exit 1
+    }
+    while {[gets $input line] >= 0} {
+        set fields [split $line \t]
+        dict set power [string map {\\ {}} [lindex $fields 0]] [list [lindex $fields end] [lindex $fields 2] [lindex $fields 3]]
+    }
+    close $input
+    set totals   [dict create leaf 0.0 above 0.0 gates 0.0]
+    set internal [dict create leaf 0.0 above 0.0 gates 0.0]
+    set unread {}
+    foreach cell $tree_cells {
+        lassign $cell name master
+        if {[string match sg13g2_mux2_* $master]} {
+            continue
+        }
+        set key [string map {\\ {}} $name]
+        if {![dict exists $power $key] || ![string is double -strict [lindex [dict get $power $key] 0]]} {
+            lappend unread $name
+            continue
+        }
+        set part [expr {[string match *lgcp* $master] ? "gates" : [dict exists $leaf_drivers $name] ? "leaf" : "above"}]
+        lassign [dict get $power $key] total inside
+        dict set totals $part [expr {[dict get $totals $part] + 1000.0 * $total}]
+        dict set internal $part [expr {[dict get $internal $part] + 1000.0 * $inside}]
+    }
+    if {[llength $unread]} {
+        puts "FAIL tree power: [llength $unread] tree cells not in $table, such as [lindex $unread 0]"
+        exit 1
+    }
+    set tree_power [expr {[dict get $totals leaf] + [dict get $totals above] + [dict get $totals gates]}]
+    puts [format "%-4s tree power %.2f mW: leaf drivers %.2f, above them %.2f, clock gates %.2f; limit %.1f mW" \
+        [expr {$tree_power <= $power_limit ? "PASS" : "FAIL"}] $tree_power \
+        [dict get $totals leaf] [dict get $totals above] [dict get $totals gates] $power_limit]
+    puts [format "     internal %.2f mW in the leaf drivers, %.2f mW above them; the rest is the switching of their nets" \
+        [dict get $internal leaf] [dict get $internal above]]
+    if {$tree_power > $power_limit} {
+        set failed 1
+    }
+}
+if {$failed} {
     exit 1
 }

@@ -1,0 +1,448 @@
+# =============================================================================
+# clock_tree.tcl    clk_core and TAP clock trees from the floorplan
+# =============================================================================
+
+# The trees are built here, before the tree builder runs, which then only
+# keeps them and propagates the clocks. Names of the new cells give the
+# group and level, clock_GROUP_LEVEL_INDEX, and their nets add _net.
+# The flow sources hooks inside a procedure, so the procedures below read
+# these through the global names.
+set ::block  [ord::get_db_block]
+set ::db     [ord::get_db]
+set ::micron [expr {double([$::block getDbUnitsPerMicron])}]
+set ::core   [$::block getCoreArea]
+set block    $::block
+set db       $::db
+set core     $::core
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+# Loads per net, from the kit's fanout limit
+set ::clock_fanout 8
+
+# Cells by estimated load in fF. The two lowest levels are inverters, which
+# take about a third of a buffer's internal energy, and their pair keeps
+# every sink's edge. Higher levels are buffers, so that a clock gate sees
+# the true clock. A leaf of eight flops stays on inv_1, whose input is half
+# of inv_2's, for a slew of about 0.25 ns at the slow corner. The level
+# above and the buffers aim at about 0.2 ns.
+set ::clock_leaf_inverters {
+    45    sg13g2_inv_1
+    90    sg13g2_inv_2
+    180   sg13g2_inv_4
+    1e9   sg13g2_inv_8
+}
+set ::clock_inverters {
+    30    sg13g2_inv_1
+    60    sg13g2_inv_2
+    120   sg13g2_inv_4
+    240   sg13g2_inv_8
+    1e9   sg13g2_inv_16
+}
+set ::clock_buffers {
+    48    sg13g2_buf_2
+    96    sg13g2_buf_4
+    190   sg13g2_buf_8
+    1e9   sg13g2_buf_16
+}
+
+# Largest span of a cluster at the two inverter levels, half the perimeter
+# of its nodes' box in um
+set ::clock_spans {150 300}
+
+# Wire capacitance of the platform's clock estimate, fF per um, and the
+# share of a star's length that a routed net takes
+set ::clock_wire_cap   0.145
+set ::clock_star_share 0.7
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock_tree.tcl: [$inst getName] has no output"
+}
+
+proc pin_node {iterm} {
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    }
+    list $iterm [expr {[$box xCenter] / $::micron}] [expr {[$box yCenter] / $::micron}]
+}
+
+# Input capacitance from the Liberty of the pin's cell, in pF
+proc pin_cap {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::clock_pin_cap($key)]} {
+        set caps [lmap port [get_lib_pins -quiet */$key] { get_property $port capacitance }]
+        if {[llength $caps] == 0} {
+            error "clock_tree.tcl: no Liberty pin $key"
+        }
+        set ::clock_pin_cap($key) [tcl::mathfunc::max {*}$caps]
+    }
+    return $::clock_pin_cap($key)
+}
+
+# Input pins that a net drives
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Splits nodes into groups of at most the fanout limit, as full as possible:
+# halved across the longer side, with a share of whole groups on each side.
+proc clock_clusters {nodes} {
+    set count [llength $nodes]
+    if {$count <= $::clock_fanout} {
+        return [list $nodes]
+    }
+    set groups [expr {int(ceil($count / double($::clock_fanout)))}]
+    set first  [expr {$groups / 2}]
+    set split  [expr {int(round($count * double($first) / $groups))}]
+
+    set xs [lmap node $nodes { lindex $node 1 }]
+    set ys [lmap node $nodes { lindex $node 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $nodes]
+    concat [clock_clusters [lrange $sorted 0 [expr {$split - 1}]]] \
+           [clock_clusters [lrange $sorted $split end]]
+}
+
+# Moves nodes between clusters of one level to shorten the wire: each round
+# takes the clusters' centres and gives every node to the nearest centre
+# that has room, nearest pairs first.
+proc clock_refine {clusters rounds} {
+    set count [llength $clusters]
+    if {$count < 2} {
+        return $clusters
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set centres {}
+        foreach cluster $clusters {
+            set x 0.0
+            set y 0.0
+            foreach node $cluster {
+                set x [expr {$x + [lindex $node 1]}]
+                set y [expr {$y + [lindex $node 2]}]
+            }
+            lappend centres [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+        }
+
+        # The nearest few centres of each node
+        set pairs {}
+        set nodes [concat {*}$clusters]
+        foreach node $nodes {
+            lassign $node iterm x y
+            set near {}
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                lappend near [list [expr {abs($x - $cx) + abs($y - $cy)}] $index]
+                incr index
+            }
+            foreach entry [lrange [lsort -real -index 0 $near] 0 5] {
+                lappend pairs [list [lindex $entry 0] [lindex $entry 1] $node]
+            }
+        }
+
+        set room     [lrepeat $count $::clock_fanout]
+        set taken    [dict create]
+        set members  [lrepeat $count {}]
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair distance index node
+            set key [lindex $node 0]
+            if {[dict exists $taken $key] || [lindex $room $index] == 0} {
+                continue
+            }
+            dict set taken $key 1
+            lset room $index [expr {[lindex $room $index] - 1}]
+            lset members $index [concat [lindex $members $index] [list $node]]
+        }
+
+        # A node whose near centres are full goes to the nearest with room
+        foreach node $nodes {
+            if {[dict exists $taken [lindex $node 0]]} {
+                continue
+            }
+            lassign $node iterm x y
+            set best {}
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {[lindex $room $index] > 0 && ($best eq {} || $distance < [lindex $best 0])} {
+                    set best [list $distance $index]
+                }
+                incr index
+            }
+            set index [lindex $best 1]
+            dict set taken [lindex $node 0] 1
+            lset room $index [expr {[lindex $room $index] - 1}]
+            lset members $index [concat [lindex $members $index] [list $node]]
+        }
+        set clusters [lsearch -all -inline -not -exact $members {}]
+    }
+    return $clusters
+}
+
+# One buffer at the centre of its loads, sized by their estimated load
+proc clock_buffer {group level loads} {
+    set x 0.0
+    set y 0.0
+    set cap 0.0
+    foreach node $loads {
+        set x   [expr {$x + [lindex $node 1]}]
+        set y   [expr {$y + [lindex $node 2]}]
+        set cap [expr {$cap + 1000.0 * [pin_cap [lindex $node 0]]}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set star 0.0
+    foreach node $loads {
+        set star [expr {$star + abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+    }
+    set cap [expr {$cap + $::clock_wire_cap * $::clock_star_share * $star}]
+    set sizes [lindex [list $::clock_leaf_inverters $::clock_inverters $::clock_buffers] [expr {min($level, 3) - 1}]]
+    foreach {limit name} $sizes {
+        if {$cap <= $limit} {
+            break
+        }
+    }
+
+    set master [$::db findMaster $name]
+    set index  [incr ::clock_count($group,$level)]
+    set inst   [odb::dbInst_create $::block $master clock_${group}_${level}_${index}]
+    set left   [expr {int($x * $::micron) - [$master getWidth] / 2}]
+    set bottom [expr {int($y * $::micron) - [$master getHeight] / 2}]
+    set left   [expr {min(max($left, [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+    set bottom [expr {min(max($bottom, [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+
+    set net [odb::dbNet_create $::block clock_${group}_${level}_${index}_net]
+    $net setSigType CLOCK
+    [output_iterm $inst] connect $net
+    foreach node $loads {
+        set iterm [lindex $node 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend ::clock_cells $inst
+    return [pin_node [$inst findITerm A]]
+}
+
+# Span of a cluster, half the perimeter of its box in um
+proc clock_span {cluster} {
+    set xs [lmap node $cluster { lindex $node 1 }]
+    set ys [lmap node $cluster { lindex $node 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Halves a leaf cluster that spans more than the limit, again and again
+proc clock_split {cluster limit} {
+    if {[llength $cluster] < 2 || [clock_span $cluster] <= $limit} {
+        return [list $cluster]
+    }
+    set xs [lmap node $cluster { lindex $node 1 }]
+    set ys [lmap node $cluster { lindex $node 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $cluster]
+    set half   [expr {[llength $sorted] / 2}]
+    concat [clock_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+           [clock_split [lrange $sorted $half end] $limit]
+}
+
+# One level: a buffer for each cluster of nodes. Clusters of the inverter
+# levels are kept within their span, since a far node costs more wire than
+# another small inverter.
+proc clock_level {group level nodes} {
+    set clusters [clock_refine [clock_clusters $nodes] 8]
+    if {$level <= 2} {
+        set limit [lindex $::clock_spans [expr {$level - 1}]]
+        set clusters [concat {*}[lmap cluster $clusters { clock_split $cluster $limit }]]
+    }
+    set upper {}
+    foreach cluster $clusters {
+        lappend upper [clock_buffer $group $level $cluster]
+    }
+    return $upper
+}
+
+# -----------------------------------------------------------------------------
+# Sinks
+# -----------------------------------------------------------------------------
+# Behind the clk_core port: registers and macros, the clock gates and the
+# TAP's clock mux. Each gate and the mux drive a group of their own, built
+# below them. A macro's clock pins join the lowest buffer level, above the
+# two inverter levels of the registers, so that the macro is clocked ahead
+# of the registers that take its read data. The symbol buffers' read data
+# has 1.36 ns for wire and setup at the slow corner and takes the whole
+# lead of about two stages. The other macros have 2.62 ns, so a buf_2 of
+# their own gives back one stage of it, which the skew needs.
+proc macro_nodes {group pins} {
+    set nodes {}
+    set by_macro {}
+    foreach node $pins {
+        set inst [[lindex $node 0] getInst]
+        if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+            lappend nodes $node
+        } else {
+            dict lappend by_macro [$inst getName] $node
+        }
+    }
+    dict for {name macro_pins} $by_macro {
+        set master [$::db findMaster sg13g2_buf_2]
+        set index  [incr ::clock_count($group,macro)]
+        set inst   [odb::dbInst_create $::block $master clock_${group}_macro_${index}]
+        lassign [lindex $macro_pins 0] iterm x y
+        set left   [expr {min(max(int($x * $::micron), [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+        set bottom [expr {min(max(int($y * $::micron) - 2 * [$master getHeight], [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block clock_${group}_macro_${index}_net]
+        $net setSigType CLOCK
+        [output_iterm $inst] connect $net
+        foreach node $macro_pins {
+            [lindex $node 0] disconnect
+            [lindex $node 0] connect $net
+        }
+        lappend ::clock_cells $inst
+        lappend nodes [pin_node [$inst findITerm A]]
+    }
+    return $nodes
+}
+# The flow copies each clock inverter next to its registers after this
+# hook, so the copies are made first and each is one sink of its leaf.
+repair_clock_inverters
+
+set port_net [[$block findBTerm clk_core] getNet]
+set ::clock_cells {}
+set groups  {}
+set gated   {}
+set core_sinks   {}
+set core_macros  {}
+foreach iterm [net_loads $port_net] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master] || [string match sg13g2_mux2_* $master]} {
+        lappend gated $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend core_macros [pin_node $iterm]
+    } else {
+        lappend core_sinks [pin_node $iterm]
+    }
+}
+
+# Height of each gated group: the levels of buffers below its driver
+set heights {}
+foreach inst $gated {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+        set group tap
+    } else {
+        set group gate[lsearch $gated $inst]
+    }
+    set sinks  {}
+    set macros {}
+    set net    [output_net $inst]
+    foreach iterm [net_loads $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros [pin_node $iterm]
+        } else {
+            lappend sinks [pin_node $iterm]
+        }
+    }
+    set nodes [clock_level $group 1 $sinks]
+    set nodes [clock_level $group 2 $nodes]
+    set nodes [concat $nodes [macro_nodes $group $macros]]
+    set level 2
+    while {[llength $nodes] > $::clock_fanout} {
+        set nodes [clock_level $group [incr level] $nodes]
+    }
+
+    # The gate and the mux are weak, so each drives one buffer beside it,
+    # at the centre of the group's top nodes, and counts as a level itself.
+    set top [clock_buffer $group [incr level] $nodes]
+    [lindex $top 0] disconnect
+    [lindex $top 0] connect $net
+    set buffer [[lindex $top 0] getInst]
+    lassign [$buffer getLocation] x y
+    $inst setLocation [expr {max($x - [[$inst getMaster] getWidth], [$core xMin])}] $y
+    dict lappend heights [expr {$level + 1}] [pin_node [$inst findITerm [expr {$group eq "tap" ? "A1" : "CLK"}]]]
+    puts [format "clock_tree.tcl: %-40s %4d sinks, %d macro pins, %d levels below it" \
+        [$inst getName] [llength $sinks] [llength $macros] $level]
+}
+
+# -----------------------------------------------------------------------------
+# clk_core tree
+# -----------------------------------------------------------------------------
+# Each gated group's driver joins the core tree's nodes at its own height,
+# so every sink sits the same number of cells below the root.
+set nodes [clock_level core 1 $core_sinks]
+set nodes [clock_level core 2 $nodes]
+set nodes [concat $nodes [macro_nodes core $core_macros]]
+set level 2
+set top   [tcl::mathfunc::max {*}[dict keys $heights]]
+while {1} {
+    if {[dict exists $heights $level]} {
+        set nodes [concat $nodes [dict get $heights $level]]
+    }
+    if {$level >= $top && [llength $nodes] <= $::clock_fanout} {
+        break
+    }
+    set nodes [clock_level core [incr level] $nodes]
+}
+
+# A strong buffer beside the port drives the top of the tree
+set box  [[$block findBTerm clk_core] getBBox]
+set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_core_trunk]
+$driver setLocation [expr {[$box xCenter] - [[$driver getMaster] getWidth] / 2}] [$core yMin]
+$driver setPlacementStatus PLACED
+[$driver findITerm A] connect $port_net
+set trunk [odb::dbNet_create $block clock_core_trunk_net]
+$trunk setSigType CLOCK
+[$driver findITerm X] connect $trunk
+foreach node $nodes {
+    [lindex $node 0] disconnect
+    [lindex $node 0] connect $trunk
+}
+lappend ::clock_cells $driver
+
+# -----------------------------------------------------------------------------
+# Keep
+# -----------------------------------------------------------------------------
+# Every net of the trees keeps twice the spacing to its neighbours, which
+# lowers its coupling capacitance and so the trees' switching power.
+create_ndr -name clock_spacing -spacing *2
+foreach inst $::clock_cells {
+    $inst setDoNotTouch 1
+    assign_ndr -ndr clock_spacing -net [[[output_iterm $inst] getNet] getName]
+}
+set counts {}
+foreach inst $::clock_cells {
+    dict incr counts [[$inst getMaster] getName]
+}
+puts "clock_tree.tcl: [llength $::clock_cells] cells, [expr {$level + 1}] levels below the port on clk_core: $counts"
