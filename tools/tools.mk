@@ -21,13 +21,6 @@ LAYOUT_EXE   = /usr/local/bin/laypnr
 LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -no_splash -threads 8 -exit
 
 # -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
-# specification allows 0.6 ns within clk_core; the tree keeps half of that.
-export CTS_TOOL_ARGS = -max_skew 0.3
-
-# -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
 SIMULATE = poppy sim
