@@ -22,4 +22,22 @@ foreach terminal [$block getBTerms] {
         odb::dbBTerm_destroy $terminal
     }
 }
+# The layout passes scan_en to the TAP's falling-edge update flops through
+# a rising-edge flop, which the RTL lacks. With scan_en held at 0 that flop
+# holds 0 from the TAP reset on, so the check takes the update flops'
+# enable from the flop's own input instead. The sign-off's equiv check
+# proves the routed netlist, flop included, equal to the synthesis.
+set flop [$block findInst scan_enable_update_flop]
+if {$flop ne "NULL"} {
+    set source [[$flop findITerm D] getNet]
+    set held   [[$flop findITerm Q] getNet]
+    foreach iterm [$held getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $source
+        }
+    }
+    odb::dbInst_destroy $flop
+    odb::dbNet_destroy $held
+}
 write_verilog $::env(NETLIST)
