@@ -88,7 +88,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 PLACE_HOOKS = flow/config.mk flow/tracks.tcl flow/scan.tcl flow/macros.tcl flow/rows.tcl \
-              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
+              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
               flow/repair.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FILES) $(PLACE_HOOKS)
@@ -371,7 +371,7 @@ RELEASE_1_0_DEF = $(RELEASE_1_0_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/
 RELEASE_1_1_DEF = $(RELEASE_1_1_DIR)/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def
 RELEASE_1_1_SRC = $(RELEASE_1_1_DIR)/build/eco/source
 
-.PHONY: release-1.0 release-1.1 release-1.1-source release-equivalence
+.PHONY: release-1.0 release-1.1 release-1.1-source release-equivalence pin-places
 
 $(RELEASE_1_0_DEF):
 	rm -rf $(RELEASE_1_0_DIR)
@@ -395,6 +395,12 @@ $(RELEASE_1_1_DEF): $(RELEASE_1_1_DIR)/Makefile
 release-1.1-source: $(RELEASE_1_1_SRC)/design.json
 
 release-1.1: $(RELEASE_1_1_DEF)
+
+# The signal pins of release 1.1, which the layout keeps. The file is
+# committed, so this runs only when release 1.1's pins are taken again.
+pin-places: $(RELEASE_1_1_DEF)
+	python3 scripts/pin_places.py $(RELEASE_1_1_DEF) flow/pin_places.tcl \
+	    --source "the layout of release 1.1 (commit $(RELEASE_1_1))"
 
 # The synthesized netlist of these sources against release 1.1's patched
 # RTL. The equivalence check of the placed netlist links it to this RTL.

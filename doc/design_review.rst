@@ -10,7 +10,10 @@ cases through it, and the detailed interface and numerics were reviewed the
 same way before the RTL. Every fault below was shown by a failing case. The
 table gives that case, its severity, the fix taken or the reason for none, and
 the test or run that covers it. Testbench runs are named by their ``+test``
-argument. A cover marked planned has not run yet.
+argument. A cover marked planned has not run yet. The clock plan of
+release 1.2 (Listowel-TRE Specification, section 6.1) was reviewed in the
+same way by one reviewer who had no part in it, and R19 to R22 are its
+findings.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +212,53 @@ argument. A cover marked planned has not run yet.
        chain 7 is loaded in full after a release.
      - Shift and capture timing, and the scan shift simulation of the ECO's
        final netlist with late edges (run r16).
+   * - R19
+     - The clock plan puts the symbol buffers' clock pins two inverter
+       stages, 0.39 to 0.48 ns at the slow corner, ahead of the registers.
+       Skew counts every sink, so the 6,171 flops must then arrive within
+       0.12 to 0.21 ns of one another, and one leaf inverter alone spreads
+       0.27 to 0.34 ns between a normal and a long leaf. A trial measured
+       0.594 ns.
+     - serious
+     - The clip list and the twiddle tables, whose read data has 2.62 ns,
+       take their clock through one buffer of their own and give back one
+       stage of the lead. The symbol buffers keep it, because their worst
+       read measured +0.897 ns with it (run r19), about 0.45 ns more than
+       without it, and the target is +0.730 ns. The skew still measures
+       0.616 ns in that design. Clusters of fewer than four nodes now join
+       a neighbour, since a nearly empty leaf clocks its registers early,
+       and with larger leaves for slew the skew measures 0.537 ns.
+     - Own skew script (runs r19 and r21).
+   * - R20
+     - The plan's power arithmetic counts 6,032 flops at the slow corner's
+       2.75 fF. At the typical corner, which the power figure uses, 6,171
+       clock sinks of 2.98 fF switch 3.18 mW, and the leaf level alone,
+       with its measured wire of at least 64,600 um, comes to about
+       6.0 mW, which leaves the levels above almost nothing of 6.5 mW.
+     - serious
+     - The plan's figures are corrected and state the small margin. The
+       tree power is measured from the sign-off's instance table by the
+       skew script, against 6.5 mW, and the sign-off's clock power is a
+       goal of its configuration.
+     - Own tree power and the goal on clock_power_mw (runs r19 and r21).
+   * - R21
+     - A leaf of eight flops on ``sg13g2_inv_1`` with 22.3 fF of pins and
+       10 fF of wire has a slew of 0.228 ns at the slow corner, over the
+       plan's aim of 0.2 ns, and a leaf of 150 um span carries 22 to 27 fF
+       of wire, for 0.314 ns.
+     - minor
+     - The sign-off's clock check holds the registers' clock pins to 150 ps
+       at the typical corner, which design G missed at 168 ps (run r20). A
+       leaf now goes up one size where the estimate before routing reads
+       its slew above 0.22 ns at the slow corner.
+     - The sign-off's clocks check (run r21).
+   * - R22
+     - The plan says every register lies seven cells below the port, but a
+       lane's group has four cells under its gate and the ingress group
+       five, and a gate with one buffer takes 0.19 to 0.21 ns where a
+       buffer into eight spread nodes takes 0.25 to 0.44 ns.
+     - minor
+     - The plan states five to seven cells as counted. Sizing inverters by
+       timed arrival was tried and dropped, since it narrowed the spread
+       from 0.71 to 0.53 ns only at about 10% more tree power (run r19).
+     - Own skew script (run r21).

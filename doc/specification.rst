@@ -369,8 +369,10 @@ clusters of at most eight, the kit's fanout limit, by repeated halving
 across the longer side, and a few rounds then move each sink to the nearest
 cluster centre with room. A leaf cluster spans at most 150 um (half the
 perimeter of its sinks' box) and a cluster of the level above at most
-300 um, since a far sink costs more wire than one more small inverter. One
-cell stands at the centre of each cluster. The level above groups those
+300 um, since a far sink costs more wire than one more small inverter. A
+cluster of fewer than four nodes at those levels then joins the nearest
+cluster with room, since a nearly empty leaf clocks its registers early.
+One cell stands at the centre of each cluster. The level above groups those
 cells in the same way, until eight nodes or fewer remain, and a gate or
 the mux joins the core tree at the level that its own group's height gives,
 so that every register lies the same number of cells below the port.
@@ -379,11 +381,14 @@ The two lowest levels are inverters and the levels above are buffers. An
 inverter takes about a third of the internal energy of a buffer of the same
 drive (1.7 fJ for ``sg13g2_inv_1`` and 9.9 fJ for ``sg13g2_buf_2`` a
 transition at the typical corner), and the pair keeps each register's
-edge. The clock gates then see the true clock. A leaf of eight flops, about
-22 fF of clock pins and up to 25 fF of wire, stays on ``sg13g2_inv_1``,
-whose input is half that of ``sg13g2_inv_2``, with a slew of 0.23 to
-0.31 ns at the slow corner. The other cells are sized by their estimated
-load for a slew of about 0.2 ns.
+edge. The clock gates then see the true clock. A leaf of eight flops carries
+about 22 fF of clock pins and up to 25 fF of wire. It starts on
+``sg13g2_inv_1``, whose input is half that of ``sg13g2_inv_2``, and goes up
+one size where the timer's estimate before routing reads its slew above
+0.22 ns at the slow corner. The sign-off holds the registers' clock pins to
+150 ps at the typical corner, which such an estimate overstates by 1.4 to
+2.2 times (run r20). The other cells are sized by their estimated load for
+a slew of about 0.2 ns.
 
 The read data of a symbol buffer has 1.36 ns for wire and setup (section 9),
 so the clock pins of the three 512x32 macros join the lowest buffer level,
@@ -393,7 +398,7 @@ the worst symbol-buffer read would keep about 0.5 ns against the 0.73 ns of
 release 1.1. The clip list and the twiddle tables have 2.62 ns, so each of
 them takes its clock pins through one ``sg13g2_buf_2`` of its own from that
 level, which gives back about one stage of the lead to the skew. Hold into
-the macros' address and data pins is repaired with a margin of 0.15 ns.
+the macros' address and data pins is repaired with a margin of 0.2 ns.
 
 A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
 edge, drives the top nodes. The trunk and every net above the two inverter
@@ -412,21 +417,20 @@ Metal4   0.63         0.166         1.32 mm
 Metal5   0.68         0.086         1.76 mm
 =======  ===========  ============  ======================
 
-The project's skew script counts five to seven cells from the port to a
+The project's skew script counts four to six cells from the port to a
 sink: the trunk buffer, buffer levels or a clock gate and its buffer, and
 the two inverters, with the macros two levels higher. Every register of
 one group lies the same number of cells below the port, but the count
 differs between groups by one, and cells of one level differ in delay. The
 plan expects an insertion delay of about 1.6 ns at the slow corner and
-about 1,300 cells against release 1.1's 2,119. The flops' clock pins,
+about 1,000 cells against release 1.1's 2,119. The flops' clock pins,
 6,109 of 2.98 fF at the typical corner, switch 3.1 mW at 1.2 V and 120 MHz
 whatever the tree, and the leaf wire, at least 64,600 um, about 1.6 mW
-more, so the tree's power on the virus is expected at about 6.4 mW, with
-little margin under 6.5 mW, against release 1.1's 11.3 mW. With the
-symbol buffers' lead of about 0.45 ns, the registers must arrive within
-about 0.15 ns of one another for a skew of 0.6 ns, which the plan does not
-reach: the trials measured 0.616 to 0.672 ns (run r19). The measured
-figures of the release are given in the README and run r20.
+more, so the tree's power on the virus is expected at about 6 mW against
+release 1.1's 11.3 mW. With the symbol buffers' lead of about 0.45 ns,
+the registers must arrive within about 0.15 ns of one another for a skew
+of 0.6 ns, which leaves the skew little margin. The measured figures are
+given in the README and run r21.
 
 tck reaches the TAP's clock mux from its port through one buffer, and the
 TAP's own tree below the mux is the group listed above.

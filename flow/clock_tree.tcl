@@ -275,6 +275,47 @@ proc clock_split {cluster limit} {
            [clock_split [lrange $sorted $half end] $limit]
 }
 
+# A cluster of fewer than four nodes drives so little that its registers
+# come early, so it joins the nearest cluster with room for it.
+proc clock_merge {clusters} {
+    set centres {}
+    foreach cluster $clusters {
+        set x 0.0
+        set y 0.0
+        foreach node $cluster {
+            set x [expr {$x + [lindex $node 1]}]
+            set y [expr {$y + [lindex $node 2]}]
+        }
+        lappend centres [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+    }
+    set order [lsort -integer -indices [lmap cluster $clusters { llength $cluster }]]
+    foreach index $order {
+        set cluster [lindex $clusters $index]
+        set count [llength $cluster]
+        if {$count == 0 || $count >= 4} {
+            continue
+        }
+        lassign [lindex $centres $index] x y
+        set best {}
+        set position 0
+        foreach target $clusters centre $centres {
+            if {$position != $index && [llength $target] > 0 && [llength $target] + $count <= $::clock_fanout} {
+                set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $position]
+                }
+            }
+            incr position
+        }
+        if {$best ne {}} {
+            set position [lindex $best 1]
+            lset clusters $position [concat [lindex $clusters $position] $cluster]
+            lset clusters $index {}
+        }
+    }
+    return [lsearch -all -inline -not -exact $clusters {}]
+}
+
 # One level: a buffer for each cluster of nodes. Clusters of the inverter
 # levels are kept within their span, since a far node costs more wire than
 # another small inverter.
@@ -282,7 +323,7 @@ proc clock_level {group level nodes} {
     set clusters [clock_refine [clock_clusters $nodes] 8]
     if {$level <= 2} {
         set limit [lindex $::clock_spans [expr {$level - 1}]]
-        set clusters [concat {*}[lmap cluster $clusters { clock_split $cluster $limit }]]
+        set clusters [clock_merge [concat {*}[lmap cluster $clusters { clock_split $cluster $limit }]]]
     }
     set upper {}
     foreach cluster $clusters {
@@ -430,6 +471,32 @@ foreach node $nodes {
     [lindex $node 0] connect $trunk
 }
 lappend ::clock_cells $driver
+
+# -----------------------------------------------------------------------------
+# Leaf slew
+# -----------------------------------------------------------------------------
+# The sign-off holds the registers' clock pins to 150 ps at the typical
+# corner. Before routing, the timer's estimate at the slow corner reads such
+# a leaf 1.4 to 2.2 times higher, and no leaf under 0.235 ns passed 150 ps
+# once routed (run r20). A leaf inverter whose estimate passes 0.22 ns
+# therefore goes up one size, which left the worst pin at 147 ps (run r19).
+set leaf_slew 0.22
+set larger    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set resized 0
+foreach inst $::clock_cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^clock_[a-z0-9]+_1_} [$inst getName]] || ![dict exists $larger $master]} {
+        continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slew_max] > $leaf_slew} {
+        $inst swapMaster [$db findMaster [dict get $larger $master]]
+        incr resized
+    }
+}
+unset_propagated_clock [all_clocks]
+puts "clock_tree.tcl: $resized leaf inverters one size up for slew"
 
 # -----------------------------------------------------------------------------
 # Keep
