@@ -220,14 +220,14 @@ findings.
        0.27 to 0.34 ns between a normal and a long leaf. A trial measured
        0.594 ns.
      - serious
-     - The clip list and the twiddle tables, whose read data has 2.62 ns,
-       take their clock through one buffer of their own and give back one
-       stage of the lead. The symbol buffers keep it, because their worst
+     - The twiddle tables, whose read data has 2.62 ns, take their clock
+       through one buffer of their own and give back one stage of the
+       lead. The symbol buffers keep it, because their worst
        read measured +0.897 ns with it (run r19), about 0.45 ns more than
        without it, and the target is +0.730 ns. The skew still measures
        0.616 ns in that design. Clusters of fewer than four nodes now join
        a neighbour, since a nearly empty leaf clocks its registers early,
-       and with larger leaves for slew the skew measures 0.537 ns.
+       and with larger leaves for slew the skew measures 0.551 ns.
      - Own skew script (runs r19 and r21).
    * - R20
      - The plan's power arithmetic counts 6,032 flops at the slow corner's

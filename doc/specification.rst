@@ -395,10 +395,12 @@ so the clock pins of the three 512x32 macros join the lowest buffer level,
 above the two inverter levels, and the macro is clocked about two stages
 ahead of the registers that take its read data. Clocked with its registers,
 the worst symbol-buffer read would keep about 0.5 ns against the 0.73 ns of
-release 1.1. The clip list and the twiddle tables have 2.62 ns, so each of
-them takes its clock pins through one ``sg13g2_buf_2`` of its own from that
-level, which gives back about one stage of the lead to the skew. Hold into
-the macros' address and data pins is repaired with a margin of 0.2 ns.
+release 1.1. The clip list keeps the same lead, because its data inputs
+from the ingress FIFO need it for hold at the fast corner. The twiddle
+tables have 2.62 ns, so each takes its clock pins through one
+``sg13g2_buf_2`` of its own from that level, which gives back about one
+stage of the lead to the skew. Hold into the macros' address and data pins
+is repaired with a margin of 0.15 ns.
 
 A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
 edge, drives the top nodes. The trunk and every net above the two inverter

@@ -341,14 +341,16 @@ proc clock_level {group level nodes} {
 # two inverter levels of the registers, so that the macro is clocked ahead
 # of the registers that take its read data. The symbol buffers' read data
 # has 1.36 ns for wire and setup at the slow corner and takes the whole
-# lead of about two stages. The other macros have 2.62 ns, so a buf_2 of
-# their own gives back one stage of it, which the skew needs.
+# lead of about two stages. The twiddle tables have 2.62 ns, so a buf_2 of
+# their own gives back one stage of it, which the skew needs. The clip list
+# keeps the whole lead too, because its data inputs from the ingress FIFO
+# need it for hold at the fast corner.
 proc macro_nodes {group pins} {
     set nodes {}
     set by_macro {}
     foreach node $pins {
         set inst [[lindex $node 0] getInst]
-        if {[string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]]} {
+        if {[regexp {^RM_IHPSG13_1P_(512x32|64x64)_} [[$inst getMaster] getName]]} {
             lappend nodes $node
         } else {
             dict lappend by_macro [$inst getName] $node

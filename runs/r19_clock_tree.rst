@@ -62,7 +62,12 @@ I. As H, with clusters of fewer than four nodes at the inverter levels
 J. As I, with a leaf moved up a size from an estimated slew of 0.22 ns,
    and the hold margin of the repairs at 0.2 ns. At 0.22 ns alone the
    clip list's data input kept 0.038 ns of hold at the fast corner, on the
-   one buffer that clocks it a stage later than the symbol buffers.
+   one buffer that clocked it a stage later than the symbol buffers. Run
+   r21 signed this design off but measured 54.5% utilization, over the
+   project's 52 +- 2%, from 2,300 more hold buffers.
+K. As J, with the clip list clocked like the symbol buffers, without a
+   buffer of its own, and the hold margin back at 0.15 ns. This is the
+   design of release 1.2.
 
 The routed designs measured as below at the sign-off's corners. Skew and
 latency are the project's skew script on the sign-off's parasitics, over
@@ -81,23 +86,24 @@ G      72.18   6.33    1.753   0.616   0.291     +0.837, +0.837, +1.002      +0.
 H      72.68   6.43    1.855   0.618   0.332     +0.933, +0.933, +0.791      +0.048
 I      72.00   6.04    1.654   0.598   0.290     +0.822, +0.822, +1.205      +0.064
 J      72.63   6.18    1.623   0.537   0.285     +0.839, +0.839, +0.954      +0.079
+K      72.28   6.12    1.623   0.551   0.289     +0.884, +0.884, +1.124      +0.041
 ====== ======= ======= ======= ======= ========= =========================== ========
 
 The power check of design E did not run, and design C's fast skew was not
 measured. Design D was built twice and gave the same figures. Designs H and
 I were timed with the pins of release 1.1, and their worst clock-pin slew
 at the typical corner was 149.6 and 148.9 ps against 150 ps, design J's
-146.7 ps.
+146.7 ps and design K's 143.3 ps.
 
 2. Diagnosis
 ============
 
-Design J's tree has 1,004 cells on the clk_core path, 832 of them leaf
-drivers, and spends 3.89 mW in the leaf drivers (0.43 mW of it internal)
-and 2.22 mW above them, 6.18 mW in all with the clock gates. Most of the
+Design K's tree has 1,003 cells on the clk_core path, 832 of them leaf
+drivers, and spends 3.89 mW in the leaf drivers (0.45 mW of it internal)
+and 2.17 mW above them, 6.12 mW in all with the clock gates. Most of the
 rest is the switching of the flops' clock pins, which no tree changes.
 
-The earliest sinks are the symbol buffers' clock pins, 1.086 ns at the slow
+The earliest sinks are the symbol buffers' clock pins, 1.072 ns at the slow
 corner, two inverter stages ahead of the registers by design, and the
 latest is a lane 3 register at 1.623 ns. The symbol buffers' lead cannot
 be given up: their worst read path is the worst setup path of the block,
@@ -108,7 +114,8 @@ whose trees differ by a level.
 3. Outcome
 ==========
 
-Design J is taken for release 1.2 and met every target of the release in
-its trial, with 0.063 ns of margin on the skew and 3.3 ps on the
-clock-pin slew. Not tried: balancing the groups by delay rather than by
-cell count, which would widen the skew's margin.
+Design K is taken for release 1.2 and met every target of the release in
+its trial, with 0.049 ns of margin on the skew, 6.7 ps on the clock-pin
+slew and 0.002 ns on hold at the fast corner, on a data input of lane 6's
+table. Not tried: balancing the groups by delay rather than by cell count,
+which would widen the skew's margin.
