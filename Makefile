@@ -307,7 +307,7 @@ check-skew:
 	    SKEW_CORNER=$$corner LAYOUT_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	    FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef SKEW_REPORT=$(OWN)/skew_$$corner.txt \
 	        $(LAYOUT_SHELL) scripts/check_skew.tcl > $(OWN)/skew_$$corner.log 2>&1 || failed=1; \
-	    grep -A4 -E '^(PASS|FAIL) skew' $(OWN)/skew_$$corner.log || tail -n 5 $(OWN)/skew_$$corner.log; \
+	    grep -A4 -E '^(PASS|FAIL) (skew|latency|tree)' $(OWN)/skew_$$corner.log || tail -n 5 $(OWN)/skew_$$corner.log; \
 	done; \
 	[ $$failed -eq 0 ]
 

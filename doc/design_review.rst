@@ -228,7 +228,7 @@ findings.
        0.616 ns in that design. Clusters of fewer than four nodes now join
        a neighbour, since a nearly empty leaf clocks its registers early,
        and with larger leaves for slew the skew measures 0.551 ns.
-     - Own skew script (runs r19 and r21).
+     - Own skew script (runs r19 and r22).
    * - R20
      - The plan's power arithmetic counts 6,032 flops at the slow corner's
        2.75 fF. At the typical corner, which the power figure uses, 6,171
@@ -240,7 +240,7 @@ findings.
        tree power is measured from the sign-off's instance table by the
        skew script, against 6.5 mW, and the sign-off's clock power is a
        goal of its configuration.
-     - Own tree power and the goal on clock_power_mw (runs r19 and r21).
+     - Own tree power and the goal on clock_power_mw (runs r19 and r22).
    * - R21
      - A leaf of eight flops on ``sg13g2_inv_1`` with 22.3 fF of pins and
        10 fF of wire has a slew of 0.228 ns at the slow corner, over the
@@ -251,7 +251,7 @@ findings.
        at the typical corner, which design G missed at 168 ps (run r20). A
        leaf now goes up one size where the estimate before routing reads
        its slew above 0.22 ns at the slow corner.
-     - The sign-off's clocks check (run r21).
+     - The sign-off's clocks check (run r22).
    * - R22
      - The plan says every register lies seven cells below the port, but a
        lane's group has four cells under its gate and the ingress group
@@ -261,4 +261,4 @@ findings.
      - The plan states five to seven cells as counted. Sizing inverters by
        timed arrival was tried and dropped, since it narrowed the spread
        from 0.71 to 0.53 ns only at about 10% more tree power (run r19).
-     - Own skew script (run r21).
+     - Own skew script (run r22).

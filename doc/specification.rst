@@ -432,7 +432,7 @@ more, so the tree's power on the virus is expected at about 6 mW against
 release 1.1's 11.3 mW. With the symbol buffers' lead of about 0.45 ns,
 the registers must arrive within about 0.15 ns of one another for a skew
 of 0.6 ns, which leaves the skew little margin. The measured figures are
-given in the README and run r21.
+given in the README and run r22.
 
 tck reaches the TAP's clock mux from its port through one buffer, and the
 TAP's own tree below the mux is the group listed above.

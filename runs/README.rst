@@ -17,7 +17,9 @@ the layout with every hot-spot fix of its record on; "+ pad" marks the
 clock-buffer padding of r13, which was later left out. Row r10 gives the
 layout that r14 signed off, on which its after figures were measured. Row
 r16 gathers the trials of the ECO on the working tree before its commits,
-and r17 gives the ECO layout of release 1.1.
+and r17 gives the ECO layout of release 1.1. Row r19 gives the worst
+setup and hold among the routed trials of release 1.2's clock tree, whose
+sign-off ran only the slack, power, clocks and frozen checks.
 
 The table lists the runs so far.
 
@@ -42,6 +44,10 @@ r15   86a7126          release, clean       +0.730   0.00     +0.039    0       
 r16   b5f615f + edits  ECO trials           n/a      n/a      n/a       0        0     n/a    n/a
 r17   c984295          ECO, make signoff    +0.730   0.00     +0.039    0        0     53.9   55,893
 r18   84297f7          release 1.1, clean   +0.730   0.00     +0.039    0        0     53.9   55,893
+r19   975d9d1 + edits  tree trials, GDS     +0.822   0.00     +0.038    0        n/a   n/a    n/a
+r20   b973b8e          make signoff, clean  +0.837   0.00     +0.054    0        0     53.7   56,153
+r21   2eb4812          make signoff, clean  +0.839   0.00     +0.079    0        0     54.5   58,507
+r22   6a25299          make signoff, clean  +0.884   0.00     +0.041    0        0     53.7   56,051
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -79,3 +85,11 @@ The records are listed below.
   with the record, against release 1.0.
 - r18_release.rst: the release run and ``make signoff`` from a clean checkout
   of release 1.1.
+- r19_clock_tree.rst: the designs of release 1.2's clock tree, with their
+  figures.
+- r20_first_signoff.rst: the first whole sign-off of release 1.2's layout,
+  which failed on the pins and the clock-pin slew.
+- r21_utilization.rst: the sign-off of design J, over the utilization
+  target.
+- r22_signoff.rst: ``make signoff`` of release 1.2 from a clean checkout with
+  the record.
