@@ -48,6 +48,7 @@ r19   975d9d1 + edits  tree trials, GDS     +0.822   0.00     +0.038    0       
 r20   b973b8e          make signoff, clean  +0.837   0.00     +0.054    0        0     53.7   56,153
 r21   2eb4812          make signoff, clean  +0.839   0.00     +0.079    0        0     54.5   58,507
 r22   6a25299          make signoff, clean  +0.884   0.00     +0.041    0        0     53.7   56,051
+r23   2d3602e          release 1.2, clean   +0.884   0.00     +0.041    0        0     53.7   56,051
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -93,3 +94,5 @@ The records are listed below.
   target.
 - r22_signoff.rst: ``make signoff`` of release 1.2 from a clean checkout with
   the record.
+- r23_release.rst: the release run and ``make signoff`` from a clean checkout
+  of release 1.2.

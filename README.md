@@ -21,8 +21,13 @@ tree designed from the floorplan for power. The RTL, outline, pins, macros
 and grid are those of release 1.1. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 6a25299 (run r22) gave SIGNOFF PASS with 31 checks, the fault check and the
 frozen check against release 1.1 included, passed every own check and read
-the views back at every corner. The release commit adds the record of that
-run, and every target of the release is met with the figures below.
+the views back at every corner. Commit 2d3602e adds the record of that run
+and is the release commit. On its layout, `signoff run
+signoff/listowel_tre.toml --release` gave SIGNOFF PASS with 32 checks and
+the record 21 of 21, and `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of it gave SIGNOFF PASS with 31 checks, passed every own check and
+built the same layout (run r23). Later commits change documents only. Every
+target of the release is met, with the figures below from run r22.
 [signoff/pending](signoff/pending) is empty, and the runs are recorded in
 [runs/](runs/README.rst).
 
@@ -156,7 +161,7 @@ weaknesses, are in [doc/integration.rst](doc/integration.rst). Its section
 |---|---|---|---|
 | 1.0 | 86a7126 | `make release-1.0` (that commit's own Makefile) | first signed-off layout (runs r14, r15) |
 | 1.1 | 84297f7 | `make release-1.1` (that commit's `make eco`, which rebuilds 1.0) | TAP update edge, as an ECO on 1.0 (runs r16 to r18) |
-| 1.2 | the release commit | `make signoff` | clock tree for power, new layout (runs r19 to r22) |
+| 1.2 | 2d3602e | `make signoff` | clock tree for power, new layout (runs r19 to r23) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
