@@ -5,11 +5,23 @@
 # -----------------------------------------------------------------------------
 # clk_core
 # -----------------------------------------------------------------------------
-# Scan shift runs the core tree at 50 MHz, every other mode at 120 MHz.
+# Scan shift runs the core tree at 50 MHz. Every other mode runs at the
+# speed grade's clock, 8.33 ns for 120 MHz unless CLK_CORE_PERIOD gives the
+# 140 MHz grade's 7.14 ns.
+set speed_period 8.33
+if {[info exists ::CLK_CORE_PERIOD]} {
+    set speed_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set speed_period $::env(CLK_CORE_PERIOD)
+}
+if {$speed_period ni {8.33 7.14}} {
+    error "clocks.sdc: no speed grade has a clk_core period of $speed_period ns"
+}
+
 if {$mode eq "shift"} {
     set clk_core_period 20.0
 } else {
-    set clk_core_period 8.33
+    set clk_core_period $speed_period
 }
 create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 

@@ -4,8 +4,8 @@
 
 set tck_edge [at_mean_arrival tck]
 
-# Shift gives the scan pins 40% of the tck period. That exceeds the 8.33 ns
-# clock of the other modes, which give them 40% of clk_core instead.
+# Shift gives the scan pins 40% of the tck period. That exceeds the clk_core
+# period of the other modes, which give them 40% of clk_core instead.
 if {$mode eq "shift"} {
     set scan_budget 16.0
 } else {
@@ -36,9 +36,9 @@ set_input_delay {*}$tap_edge -max $tap_budget $jtag_inputs
 set_input_delay {*}$tap_edge -min 0.0         $jtag_inputs
 
 # On clk_core the budget of jtag_tdo counts from the falling edge, on which
-# it leaves. From the rising edge, half of the 8.33 ns capture cycle less the
-# 3.33 ns outside and the uncertainty would leave 0.6 ns for the flop and
-# the port buffer.
+# it leaves. From the rising edge, half of the capture cycle less 40% of it
+# outside and the uncertainty would leave 0.6 ns for the flop and the port
+# buffer at 120 MHz, and 0.46 ns at 140 MHz.
 set_output_delay {*}$tdo_edge -max $tap_budget [get_ports jtag_tdo]
 set_output_delay {*}$tdo_edge -min 0.0         [get_ports jtag_tdo]
 

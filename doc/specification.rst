@@ -622,6 +622,112 @@ capture and 20 ns on tck, and are timed with no exception. In shift ``scan_en`` 
 of ``jtag_trst_n`` leaves 1.5 ns in shift and 0.4 ns in capture for its
 path to that flop.
 
+9.1 140 MHz speed grade
+-----------------------
+
+The faster members of the chip family run the engine at 140 MHz. The same
+layout is signed off at both grades, so it is built for the 7.14 ns period,
+and the 120 MHz sign-off then has about 1.19 ns more in every path that
+runs at speed. Shift stays at 20 ns and tck at 40 ns. The ingress input
+delay (3.3 ns) and the egress output delay (4.2 ns) are absolute, because
+the neighbours' own clock-to-output and setup times do not shrink with the
+period. The cycle budgets of section 4 are the same at both grades, so one
+RTL serves both.
+
+Release 1.2's routed layout was timed at 7.14 ns with its own parasitics
+before any change (run r24). Only three classes of path failed, all at the
+slow corner and in every mode that runs at speed. Hold does not depend on
+the period and was unchanged. The budgets below are for 7.14 ns less the
+0.25 ns setup uncertainty, with the late derate of 5% on the macros'
+clock-to-data times from their Liberty at the slow corner (512x32: 6.38 to
+6.69 ns, 256x32: 5.13 to 5.44 ns, 64x64: 5.15 to 5.46 ns).
+
+==============================  ===================================  ===========  ==========
+Class                           Budget at 7.14 ns                    Run r24      Fix
+==============================  ===================================  ===========  ==========
+512x32 read data to register    6.89 - 6.45 × 1.05 + lead            -0.309 ns    placement,
+                                = 0.12 ns + lead                     64 fail      clock tree
+Lane multiplier                 6.89 ns less clock-to-output and     -0.210 ns    synthesis
+                                setup, about 6.1 ns                  29 fail      and repair
+Update scaling multiplier       as the lane                          -0.121 ns    synthesis
+                                                                     8 fail       and repair
+Ingress input to register       6.89 - 3.3 = 3.59 ns                 +0.218 ns    none
+Twiddle table read data         6.89 - 5.2 × 1.05 + lead = 1.43 ns   +0.661 ns    none
+                                + lead
+Clip list read data             as the twiddle tables                +1.324 ns    none
+Address, data and enables       6.89 - lead - setup (up to 0.85 ns)  +1.345 ns    none
+into the macros
+Egress register to output       6.89 - 4.2 = 2.69 ns                 +1.433 ns    none
+TAP half cycle in capture       3.57 - 0.25 = 3.32 ns                +0.742 ns    none
+BIST compare                    one cycle                            +1.300 ns    none
+Scan and TAP pins in capture    40% of 7.14 = 2.86 ns outside        +1.686 ns    none
+==============================  ===================================  ===========  ==========
+
+The symbol buffers' read data cannot pass through logic at this period, and
+the read register already sits behind the macro with nothing ahead of it,
+so no pipeline stage helps. The two stages of clock lead that the macros
+have over the registers (section 6.1) gave 0.31 ns after the derates and
+the clock reconvergence credit, and the path then lost 0.34 ns to a wire of
+up to 500 um and a repair buffer, because the placer drew each register
+towards the pool's read mux. The fix is twofold. Before global placement
+each read register is put just outside its macro's halo under its own
+``A_DOUT`` pin and held there, and the detailed placer legalizes it. The
+long wire then lies on the register's output, where the next path has the
+time. Each read register's leaf inverter is also driven through one more
+buffer, which clocks these 96 registers about 0.15 ns after the others. The
+read registers sat in the early half of the leaves' spread (1.37 ns against
+a latest sink of 1.62 ns in release 1.2), so the later leaf costs no skew.
+Only the read registers move, so the macros' own input timing is unchanged.
+With the lead at about 0.46 ns and a setup time of 0.31 ns for a sharp data
+edge, the read keeps about 0.2 ns. A larger lead for the macros themselves
+would cost the skew, which the macros' clock pins count in.
+
+The lane's 16 x 16 multiplier and the update's scaling multiplier close in
+one cycle once synthesis and repair aim at 7.14 ns. In run r24 the worst
+lane path spent 1.6 ns in a ``sg13g2_sdfrbpq_1`` driving 157 fF and its
+first inverter, and the update path 1.4 ns in a chain of ``sg13g2_buf_1``,
+because the layout had been repaired to 0.8 ns at 8.33 ns, about 7.5 ns in
+effect. The layout flow now synthesizes and repairs at 7.14 ns with a setup
+margin of 0.15 ns. The architecture allows the multipliers a second stage,
+which would cost one cycle in each projection slot and each correction
+group (about 70 cycles an iteration at 16 tones). It is kept in reserve and
+not built, since repair closed both classes in the first layout.
+
+No pipeline stage is added, so the cycle counts of the bench (iteration
+2,219 of 2,300, latency 6,384 of 7,200 and symbol 6,373 of 7,390 cycles in
+release 1.2) and every latency seen at the ports stay as they are.
+
+The layout flow read the TAP on tck, on which the paths between its
+rising-edge and falling-edge flops have 20 ns, and a separate repair in the
+capture mode rewrote the tree stage's database. The flow now holds the
+TAP's clock select on clk_core instead, so its own repairs time those paths
+at half the period, and the separate repair is gone. In the flow,
+``test_mode`` is free and reaches the outputs through the reset bypass and
+the flops' asynchronous resets, a path that no mode has, so that path is
+cut in the flow's reading alone.
+
+The repair at 7.14 ns sizes up the cells of the longest paths, and the
+utilization of 53.7% in release 1.2 leaves 0.3 points below the check's
+54%. Hold repair keeps its margin of 0.15 ns. The hold buffers are most of
+the repair area and do not depend on the period, so the growth is expected
+to stay within the check.
+
+The virus power at 140 MHz scales with the clock, since leakage is small at
+the typical corner: about 72.3 × 140 / 120 = 84 mW. Static drop scales with
+current, so release 1.2's 0.71% (VDD) and 0.59% (VSS) become about 0.82%
+and 0.69%, and 1.03% and 0.86% at 1.25 times the power, against the limit
+of 1.6% at the virus power. Four engines at 140 MHz take about 340 mW from
+the chip's grid.
+
+Every exception was read again at 7.14 ns. The crossings and ``rst_n`` are
+bounded by one period of the grade (``set_max_delay`` of 7.14 ns). The
+multicycle paths of the TAP are unchanged in logic. In capture
+``jtag_trst_n`` may change 2.86 ns after the rising edge, which leaves
+3.57 - 2.86 - 0.25 = 0.46 ns to reach the falling-edge flops, so they take
+its release one falling edge late (section 7), as at 120 MHz with 0.4 ns.
+``scan_en`` is held by case analysis in capture, so its multicycle path to
+the TDO flop applies in shift alone, at 20 ns.
+
 10. Power and IR drop
 =====================
 

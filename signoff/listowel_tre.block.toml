@@ -1,0 +1,138 @@
+# =============================================================================
+# listowel_tre.block.toml    Layout and checks shared by both speed grades
+# =============================================================================
+
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Built files
+# -----------------------------------------------------------------------------
+[vars]
+results = "build/flow/results/ihp-sg13g2/listowel_tre/base"
+synth   = "build/synth"
+
+[files]
+synth = "$synth/listowel_tre.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+# One constraint file; the mode selects the case analysis, and the speed
+# grade's clk_core period comes from the configuration that includes this.
+[[mode]]
+name = "func"
+sdc  = ["constraints/listowel_tre.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/listowel_tre.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/listowel_tre.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/listowel_tre.sdc"]
+vars = { CLK_CORE_PERIOD = "$clk_core_period" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The window is the virus's back-to-back iterations.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
+
+# The five TopMetal1 feeds of each rail, where the chip's TopMetal2 grid
+# drops its via arrays: three along the bottom edge, two along the left.
+sources.VDD = [["TopMetal1",  337.44,   21.80], ["TopMetal1", 1074.54,   21.80], ["TopMetal1", 1754.94,   21.80],
+               ["TopMetal1",   14.04,  450.00], ["TopMetal1",   14.04, 1350.00]]
+sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1055.64,   34.80], ["TopMetal1", 1792.74,   34.80],
+               ["TopMetal1",   27.04,  450.00], ["TopMetal1",   27.04, 1350.00]]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# In test mode the reset bypasses its synchroniser and reaches every flop
+# from the tester, so the test modes list it first.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the tester drives the core reset through the bypass of the reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.status", "u_mbist.bist_ack", "u_tap.bist_request"]
+reason = "sticky status flags and the two levels of the BIST handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.bist_fail"]
+to     = ["u_tap.fail_capture"]
+reason = "the fail flags are held while the acknowledge is high, and the TAP captures them only while its synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_work.u_iteration.iteration_cycles_max"]
+to     = ["u_tap.data_shift"]
+reason = "the longest iteration changes only when an iteration ends, and the interface requires it to be read while no symbol is working"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The locked limits list these macros too, so each one stands twice and the
+# layout reads its LEF twice. The model of the later entry is the one
+# simulated. It is the bench's own, which wraps the kit's behavioural core
+# with a fault layer and the kit's rule on A_BIST_EN.
+[[macro]]
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# -----------------------------------------------------------------------------
+# Frozen
+# -----------------------------------------------------------------------------
+# The chip keeps release 1.1's abstract, so the pins, their order and the
+# outline stay those of release 1.1's layout, rebuilt from its commit.
+[frozen]
+start  = "build/releases/1.1/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the chip keeps the abstract of release 1.1"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# The bench must fail on the TAP of release 1.0, which updates on the rising
+# edge that leaves Update-IR and Update-DR.
+[[fault]]
+patch = "tests/faults/release_1_0_tap.patch"
+fails = "bench"
