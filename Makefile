@@ -12,6 +12,10 @@ FLOW_WORK = $(CURDIR)/$(BUILD)/flow
 RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/listowel_tre/base
 FLOW_RUN  = $(foreach folder,results logs objects reports,$(FLOW_WORK)/$(folder))
 
+# One layout serves both speed grades, so synthesis and the layout flow
+# read the constraints at the 140 MHz grade's clk_core period.
+export CLK_CORE_PERIOD = 7.14
+
 # The RTL in design.json's order, package and wrappers first
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES  = $(wildcard constraints/*.sdc)
@@ -28,7 +32,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: ci function signoff views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
-        check-floorplan equivalence early picture picture-routed clean
+        check-floorplan check-grade-design grade-design equivalence early picture picture-routed clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -50,8 +54,16 @@ ci:
 # Sign-off checks of the sources
 # -----------------------------------------------------------------------------
 # The lock, the design description, the bench runs, coverage and mutants need
-# no layout, so every landing runs them.
-SIGNOFF_CONFIG = signoff/listowel_tre.toml
+# no layout, so every landing runs them. They are the same at both speed
+# grades, so the 120 MHz configuration runs them.
+#
+# One layout is signed off at two speed grades, each by its own
+# configuration. GRADE picks the configuration that the targets of one
+# grade read (make check-skew GRADE=listowel_tre_140).
+GRADES         = listowel_tre listowel_tre_140
+GRADE          = listowel_tre
+GRADE_PERIOD   = $(if $(filter listowel_tre_140,$(GRADE)),7.14,8.33)
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 6
@@ -88,7 +100,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 PLACE_HOOKS = flow/config.mk flow/tracks.tcl flow/scan.tcl flow/macros.tcl flow/rows.tcl \
-              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_chains.tcl flow/scan_enable.tcl \
+              flow/pdn.tcl flow/feeds.tcl flow/pins.tcl flow/pin_places.tcl flow/read_registers.tcl \
+              flow/scan_chains.tcl flow/scan_enable.tcl \
               flow/repair.tcl
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FILES) $(PLACE_HOOKS)
@@ -117,7 +130,6 @@ place: $(RESULTS)/1_2_yosys.v
 # that is newer than its stage's database removes that database, so the flow
 # redoes the stage and every later one.
 CLOCK_HOOKS  = flow/clock_tree.tcl flow/clock.tcl
-SETUP_SLACK_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' flow/config.mk)
 ROUTE_HOOKS  = flow/route.tcl flow/route_repair.tcl
 FINAL_DEF    = $(FINAL_RESULTS)/6_final.def
 
@@ -125,21 +137,9 @@ restart = for hook in $(2); do \
               if [ $$hook -nt $(RESULTS)/$(1).odb ]; then rm -f $(RESULTS)/$(1).odb; fi; \
           done
 
-# The capture mode's setup repair rewrites the tree stage's database once,
-# and a marker beside it records that.
-CAPTURE_MARK = $(RESULTS)/4_cts.capture
-
 cts: place
 	$(call restart,4_1_cts,$(CLOCK_HOOKS))
 	$(FLOW) cts
-	if [ ! -f $(CAPTURE_MARK) ] || [ $(RESULTS)/4_cts.odb -nt $(CAPTURE_MARK) ] || [ flow/capture_repair.tcl -nt $(CAPTURE_MARK) ]; then \
-	    LAYOUT_DB=$(RESULTS)/4_cts.odb CONSTRAINTS_DIR=$(CURDIR)/constraints SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-	    SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
-	        $(LAYOUT_SHELL) flow/capture_repair.tcl > $(FLOW_LOGS)/4_2_capture.log 2>&1 \
-	        || { tail -20 $(FLOW_LOGS)/4_2_capture.log; exit 1; }; \
-	    grep '^capture_repair.tcl:' $(FLOW_LOGS)/4_2_capture.log; \
-	    touch $(CAPTURE_MARK); \
-	fi
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
 
 route: cts
@@ -170,7 +170,20 @@ stage-report: finish
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-checks: check-constraints check-floorplan equivalence
+checks: check-constraints check-floorplan check-grade-design equivalence
+
+# The 140 MHz grade's design description is design.json with its own clock.
+# It is committed, since the sign-off reads it, and must be what the script
+# writes from design.json.
+grade-design:
+	python3 scripts/grade_design.py design.json 7.14 design_140.json
+
+check-grade-design:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/grade_design.py design.json 7.14 $(BUILD)/checks/design_140.json
+	@cmp design_140.json $(BUILD)/checks/design_140.json \
+	    && echo "PASS design_140.json is design.json at 7.14 ns" \
+	    || { echo "FAIL design_140.json differs from design.json at 7.14 ns: make grade-design"; exit 1; }
 
 # Each mode reads the constraints in a session of its own. "flow" is the
 # layout flow's reading, with the test inputs left free.
@@ -206,36 +219,54 @@ equivalence: place
 
 # Constraints and taps of the placed design, in every mode and corner
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	@failed=0; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early_$$grade || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The whole sign-off of the layout, rebuilt to GDS, then the project's own
-# checks of what the command does not measure and the hand-off views. All
-# run even if one fails, and make signoff fails if any does. Release 1.1's
-# layout is rebuilt first, since the pins and outline are held to it.
-SIGNOFF_OUT   = $(BUILD)/signoff/listowel_tre
+# The whole sign-off of the layout at both grades, rebuilt to GDS, then the
+# project's own checks of what the command does not measure and the hand-off
+# views of each grade. All run even if one fails, and make signoff fails if
+# any does. Release 1.2's layout is rebuilt first, since the pins and
+# outline are held to it. The two grades are judged side by side, each in a
+# log of its own, except when they record their figures, since both then
+# rewrite runs/signoff.csv.
+SIGNOFF_OUT   = $(BUILD)/signoff/$(GRADE)
 SIGNOFF_FLAGS =
+SIGNOFF_JOBS  = 7
 
-# make signoff SIGNOFF_FLAGS=--record writes the run's figures to
+# make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv.
-signoff: finish release-1.1
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+signoff: finish release-1.2
+	@mkdir -p $(BUILD)/signoff; \
+	failed=0; pids=""; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade -j $(SIGNOFF_JOBS) \
+	        > $(BUILD)/signoff/$$grade.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	    case "$(SIGNOFF_FLAGS)" in *--record*) wait $$! || failed=1; pids="" ;; esac; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for grade in $(GRADES); do echo "=== signoff $$grade"; cat $(BUILD)/signoff/$$grade.log; done; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
-	$(MAKE) --no-print-directory views || failed=1; \
-	$(MAKE) --no-print-directory views-readback || failed=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory views views-readback GRADE=$$grade || failed=1; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # GDS, abstract, a timing view for each corner, netlist, parasitics and the
-# constraints, for the chip top. The timing views read the sign-off run's
-# parasitics, so make signoff comes first. Each corner's view is written in a
-# session of its own.
-VIEWS        = $(BUILD)/views
+# constraints, for the chip top, in a folder for each grade. The timing
+# views read the sign-off run's parasitics, so make signoff comes first.
+# Each corner's view is written in a session of its own. The grade's SDC
+# sets the clk_core period and reads the mode constraints beside it.
+VIEWS        = $(BUILD)/views/$(GRADE)
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -251,6 +282,7 @@ views:
 	    esac; \
 	    lef=""; [ $$corner = slow_1p08V_125C ] && lef=$(VIEWS)/abstract.lef; \
 	    LAYOUT_DB=$(FINAL_DB) LIBERTY="$$liberty" SDC=constraints/listowel_tre.sdc CORNER=$$corner \
+	    CLK_CORE_PERIOD=$(GRADE_PERIOD) \
 	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef VIEW_LIB=$(VIEWS)/listowel_tre_$$corner.lib VIEW_LEF=$$lef \
 	        $(LAYOUT_SHELL) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
@@ -261,11 +293,14 @@ views:
 	cp $(FINAL_GDS) $(VIEWS)/listowel_tre.gds
 	cp $(FINAL_NETLIST) $(VIEWS)/listowel_tre.v
 	cp constraints/*.sdc $(VIEWS)/constraints/
+	printf '%s\n' "# $(GRADE).sdc    clk_core at $(GRADE_PERIOD) ns, modes as in constraints/" \
+	    "set ::CLK_CORE_PERIOD $(GRADE_PERIOD)" \
+	    "source [file join [file dirname [info script]] constraints listowel_tre.sdc]" > $(VIEWS)/$(GRADE).sdc
 	ls -l $(VIEWS)
 
 # The views read back as the chip top reads them, in a session a corner: the
 # technology LEF and the abstract, then the timing view under a small top.
-READBACK = $(BUILD)/views_readback
+READBACK = $(BUILD)/views_readback/$(GRADE)
 
 views-readback:
 	@mkdir -p $(READBACK)
@@ -289,32 +324,45 @@ FINAL_DB      = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-OWN_CHECKS    = check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state
+
+# The checks of the layout are the same at both grades and run once. The
+# checks of a grade read its own sign-off run.
+LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 scan-shift four-state
+GRADE_CHECKS  = check-skew ir-map
 
 signoff-own:
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(LAYOUT_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "=== $$check failed"; }; \
+	done; \
+	for grade in $(GRADES); do \
+	    for check in $(GRADE_CHECKS); do \
+	        echo "=== $$check $$grade"; \
+	        $(MAKE) --no-print-directory $$check GRADE=$$grade || { failed=$$((failed + 1)); echo "=== $$check $$grade failed"; }; \
+	    done; \
 	done; \
 	echo "own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Skew at every corner. At 120 MHz the latest sink and the tree power are
+# held to release 1.2's targets too.
 check-skew:
-	@mkdir -p $(OWN)
+	@mkdir -p $(OWN)/$(GRADE)
 	@failed=0; \
 	for corner in $(SKEW_CORNERS); do \
-	    SKEW_CORNER=$$corner LAYOUT_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) \
-	    FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef SKEW_REPORT=$(OWN)/skew_$$corner.txt \
-	        $(LAYOUT_SHELL) scripts/check_skew.tcl > $(OWN)/skew_$$corner.log 2>&1 || failed=1; \
-	    grep -A4 -E '^(PASS|FAIL) (skew|latency|tree)' $(OWN)/skew_$$corner.log || tail -n 5 $(OWN)/skew_$$corner.log; \
+	    SKEW_CORNER=$$corner LAYOUT_DB=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) CLK_CORE_PERIOD=$(GRADE_PERIOD) \
+	    TREE_TARGETS=$(if $(filter listowel_tre,$(GRADE)),1,0) \
+	    FLOW_SPEF=$(FINAL_RESULTS)/6_final.spef SKEW_REPORT=$(OWN)/$(GRADE)/skew_$$corner.txt \
+	        $(LAYOUT_SHELL) scripts/check_skew.tcl > $(OWN)/$(GRADE)/skew_$$corner.log 2>&1 || failed=1; \
+	    grep -A4 -E '^(PASS|FAIL) (skew|latency|tree)' $(OWN)/$(GRADE)/skew_$$corner.log || tail -n 5 $(OWN)/$(GRADE)/skew_$$corner.log; \
 	done; \
 	[ $$failed -eq 0 ]
 
 # Utilization over the L-shaped core, with the rest of the floorplan checks
-# and the macros' places against release 1.1
+# and the macros' places against release 1.2
 check-utilization:
-	LAYOUT_DB=$(FINAL_DB) FLOW_CONFIG=flow/config.mk REFERENCE_DEF=$(RELEASE_1_1_DEF) \
+	LAYOUT_DB=$(FINAL_DB) FLOW_CONFIG=flow/config.mk REFERENCE_DEF=$(RELEASE_1_2_DEF) \
 	    $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 
 check-feeds:
@@ -325,10 +373,10 @@ check-topmetal2:
 	LAYOUT_DB=$(FINAL_DB) GDS=$(FINAL_GDS) \
 	    $(LAYOUT_SHELL) scripts/check_topmetal2.tcl
 
-# One picture a rail, build/listowel_tre_ir_VDD.png and _VSS.png. RUN_NAME
-# names the run in the pictures (make ir-map RUN_NAME=r08).
+# One picture a rail and grade, build/GRADE_ir_VDD.png and _VSS.png.
+# RUN_NAME names the run in the pictures (make ir-map RUN_NAME=r08).
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/listowel_tre_ir \
+	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/$(GRADE)_ir \
 	    $(if $(RUN_NAME),--run $(RUN_NAME))
 
 scan-shift:
@@ -364,14 +412,17 @@ picture-routed: finish
 # takes release 1.0 from the repository too, so GIT_DIR points it there.
 RELEASE_1_0     = 86a7126
 RELEASE_1_1     = 84297f7
+RELEASE_1_2     = 2d3602e
 RELEASES        = $(BUILD)/releases
 RELEASE_1_0_DIR = $(RELEASES)/1.0
 RELEASE_1_1_DIR = $(RELEASES)/1.1
 RELEASE_1_0_DEF = $(RELEASE_1_0_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def
 RELEASE_1_1_DEF = $(RELEASE_1_1_DIR)/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def
 RELEASE_1_1_SRC = $(RELEASE_1_1_DIR)/build/eco/source
+RELEASE_1_2_DIR = $(RELEASES)/1.2
+RELEASE_1_2_DEF = $(RELEASE_1_2_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def
 
-.PHONY: release-1.0 release-1.1 release-1.1-source release-equivalence pin-places
+.PHONY: release-1.0 release-1.1 release-1.1-source release-1.2 release-equivalence pin-places
 
 $(RELEASE_1_0_DEF):
 	rm -rf $(RELEASE_1_0_DIR)
@@ -395,6 +446,17 @@ $(RELEASE_1_1_DEF): $(RELEASE_1_1_DIR)/Makefile
 release-1.1-source: $(RELEASE_1_1_SRC)/design.json
 
 release-1.1: $(RELEASE_1_1_DEF)
+
+# Release 1.2 is a layout of its own sources. The speed grade's period that
+# this Makefile exports is taken away, so that nothing of this release
+# reaches it.
+$(RELEASE_1_2_DEF):
+	rm -rf $(RELEASE_1_2_DIR)
+	mkdir -p $(RELEASE_1_2_DIR)
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)
+	env -u CLK_CORE_PERIOD $(MAKE) -C $(RELEASE_1_2_DIR) finish
+
+release-1.2: $(RELEASE_1_2_DEF)
 
 # The signal pins of release 1.1, which the layout keeps. The file is
 # committed, so this runs only when release 1.1's pins are taken again.

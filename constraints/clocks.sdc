@@ -37,17 +37,19 @@ create_clock -name tck -period 40.0 [get_ports jtag_tck]
 # clk_core in shift and capture, so that chain 7 shifts on the core tree. The
 # case analysis of each mode picks one branch, and the mux output needs no
 # clock of its own.
-if {$case_analysis && $mode in {shift capture}} {
-    set tap_clock clk_core
-} else {
+if {$case_analysis && $mode in {func mbist}} {
     set tap_clock tck
+} else {
+    set tap_clock clk_core
 }
 
 # The layout flow leaves test_mode free, which would pass both clocks to the
-# TAP. Its select is held on tck there, so that the flow sees the TAP as in
-# mission mode. The shift and capture modes time the scan-test branch.
+# TAP. Its select is held on clk_core there, since the paths between the
+# TAP's rising-edge and falling-edge flops get half a clk_core period in
+# scan capture against half of 40 ns on tck. The flow then repairs the
+# capture mode's TAP paths with the rest.
 if {!$case_analysis} {
-    set_case_analysis 0 [get_pins {u_tap_clock.mux/S}]
+    set_case_analysis 1 [get_pins {u_tap_clock.mux/S}]
 }
 
 # -----------------------------------------------------------------------------

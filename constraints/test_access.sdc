@@ -81,6 +81,13 @@ set test_mode_budget [expr {0.4 * $clk_core_period}]
 set_input_delay {*}$core_edge -max $test_mode_budget [get_ports test_mode]
 set_input_delay {*}$core_edge -min 0.0               [get_ports test_mode]
 
+# The layout flow leaves test_mode free. Through the reset bypass and the
+# flops' asynchronous resets it then reaches the outputs, a path that no
+# mode has, since every mode holds test_mode by case analysis.
+if {!$case_analysis} {
+    set_false_path -from [get_ports test_mode] -to [all_outputs]
+}
+
 # -----------------------------------------------------------------------------
 # Scan chain on the TAP clock
 # -----------------------------------------------------------------------------

@@ -276,8 +276,10 @@ proc clock_split {cluster limit} {
 }
 
 # A cluster of fewer than four nodes drives so little that its registers
-# come early, so it joins the nearest cluster with room for it.
-proc clock_merge {clusters} {
+# come early, so it joins the nearest cluster with room for it, if that
+# cluster's centre lies within the level's span. A leaf that took in a far
+# cluster drove 216 fF and missed the clock-pin slew (run r25).
+proc clock_merge {clusters limit} {
     set centres {}
     foreach cluster $clusters {
         set x 0.0
@@ -301,7 +303,7 @@ proc clock_merge {clusters} {
         foreach target $clusters centre $centres {
             if {$position != $index && [llength $target] > 0 && [llength $target] + $count <= $::clock_fanout} {
                 set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-                if {$best eq {} || $distance < [lindex $best 0]} {
+                if {$distance <= $limit && ($best eq {} || $distance < [lindex $best 0])} {
                     set best [list $distance $position]
                 }
             }
@@ -323,7 +325,7 @@ proc clock_level {group level nodes} {
     set clusters [clock_refine [clock_clusters $nodes] 8]
     if {$level <= 2} {
         set limit [lindex $::clock_spans [expr {$level - 1}]]
-        set clusters [clock_merge [concat {*}[lmap cluster $clusters { clock_split $cluster $limit }]]]
+        set clusters [clock_merge [concat {*}[lmap cluster $clusters { clock_split $cluster $limit }]] $limit]
     }
     set upper {}
     foreach cluster $clusters {
@@ -400,6 +402,10 @@ foreach iterm [net_loads $port_net] {
 }
 
 # Height of each gated group: the levels of buffers below its driver
+proc sink_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set ::group_sinks [dict create]
 set heights {}
 foreach inst $gated {
     set master [[$inst getMaster] getName]
@@ -417,6 +423,9 @@ foreach inst $gated {
         } else {
             lappend sinks [pin_node $iterm]
         }
+    }
+    if {$group ne "tap"} {
+        dict set ::group_sinks [$inst getName] [lmap node $sinks { sink_name [lindex $node 0] }]
     }
     set nodes [clock_level $group 1 $sinks]
     set nodes [clock_level $group 2 $nodes]
@@ -440,11 +449,86 @@ foreach inst $gated {
 }
 
 # -----------------------------------------------------------------------------
+# Read registers of the symbol buffers
+# -----------------------------------------------------------------------------
+# At 7.14 ns the symbol buffers' read data needs more than the macros' lead
+# of two stages, so the registers that take it sit on leaves of their own,
+# each behind one more buffer. They are then clocked about 0.15 ns after
+# the other registers, which stays inside the spread of the leaves.
+# The data input is traced back through any buffers that repair put there.
+proc is_read_register {inst} {
+    set input [$inst findITerm D]
+    while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set driver NULL
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match RM_IHPSG13_1P_512x32_* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set input [$driver findITerm A]
+    }
+    return 0
+}
+
+proc clock_delay {group nodes} {
+    set delayed {}
+    set master [$::db findMaster sg13g2_buf_2]
+    foreach node $nodes {
+        lassign $node iterm x y
+        set index  [incr ::clock_count($group,delay)]
+        set inst   [odb::dbInst_create $::block $master clock_${group}_delay_${index}]
+        set left   [expr {min(max(int($x * $::micron), [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+        set bottom [expr {min(max(int($y * $::micron) + [$master getHeight], [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block clock_${group}_delay_${index}_net]
+        $net setSigType CLOCK
+        [output_iterm $inst] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lappend ::clock_cells $inst
+        lappend delayed [pin_node [$inst findITerm A]]
+    }
+    return $delayed
+}
+
+set read_sinks  {}
+set other_sinks {}
+foreach node $core_sinks {
+    if {[is_read_register [[lindex $node 0] getInst]]} {
+        lappend read_sinks $node
+    } else {
+        lappend other_sinks $node
+    }
+}
+if {[llength $read_sinks] != 96} {
+    error "clock_tree.tcl: [llength $read_sinks] read registers of the symbol buffers, 96 expected"
+}
+
+# -----------------------------------------------------------------------------
 # clk_core tree
 # -----------------------------------------------------------------------------
 # Each gated group's driver joins the core tree's nodes at its own height,
 # so every sink sits the same number of cells below the root.
-set nodes [clock_level core 1 $core_sinks]
+set core_names [lmap node $core_sinks { sink_name [lindex $node 0] }]
+
+# The read registers stand in rows along the macros' pin edges, so a leaf
+# of eight spans about 100 um of wire. Their leaves take four each, which
+# keeps the clock pins' slew within the sign-off's 150 ps (run r25).
+set ::clock_fanout 4
+set read_leaves [clock_level core 1 $read_sinks]
+set ::clock_fanout 8
+set nodes [concat [clock_level core 1 $other_sinks] [clock_delay core $read_leaves]]
 set nodes [clock_level core 2 $nodes]
 set nodes [concat $nodes [macro_nodes core $core_macros]]
 set level 2
@@ -482,7 +566,9 @@ lappend ::clock_cells $driver
 # a leaf 1.4 to 2.2 times higher, and no leaf under 0.235 ns passed 150 ps
 # once routed (run r20). A leaf inverter whose estimate passes 0.22 ns
 # therefore goes up one size, which left the worst pin at 147 ps (run r19).
-set leaf_slew 0.22
+# At 0.22 ns a lane's leaf still reached 155 ps (run r25), so the step is
+# taken from 0.21 ns.
+set leaf_slew 0.21
 set larger    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -499,6 +585,106 @@ foreach inst $::clock_cells {
 }
 unset_propagated_clock [all_clocks]
 puts "clock_tree.tcl: $resized leaf inverters one size up for slew"
+
+# -----------------------------------------------------------------------------
+# Group balance
+# -----------------------------------------------------------------------------
+# Every group lies the same number of cells below the port, yet the large
+# gated groups, the coefficient file and the ingress datapath, came 0.2 to
+# 0.3 ns ahead of the core tree's registers, while the skew limit counts
+# every sink (run r25). So a gated group whose median arrival lies more than
+# 0.08 ns before the registers' median, by the timer's estimate at the slow
+# corner, gets one buffer in front of its gate, and again, at most three.
+# The ingress FIFO, which feeds the clip list, then comes later than the
+# macro, which its hold needs.
+proc median_arrival {names} {
+    set arrivals [lsort -real [lmap name $names { get_property [get_pins $name] arrival_max_rise }]]
+    lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+
+set_propagated_clock [all_clocks]
+set gate_delays [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set target [median_arrival [concat $core_names {*}[dict values $::group_sinks]]]
+    set added 0
+    dict for {gate names} $::group_sinks {
+        set median [median_arrival $names]
+        if {$median >= $target - 0.08} {
+            continue
+        }
+        set inst   [$block findInst $gate]
+        set clock  [$inst findITerm CLK]
+        set master [$db findMaster sg13g2_buf_2]
+        set index  [incr ::clock_count(balance)]
+        set buffer [odb::dbInst_create $block $master clock_balance_${index}]
+        lassign [$inst getLocation] x y
+        $buffer setLocation [expr {max($x - [$master getWidth], [$core xMin])}] $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_balance_${index}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock getNet]
+        $clock disconnect
+        $clock connect $net
+        [$buffer findITerm X] connect $net
+        lappend ::clock_cells $buffer
+        dict incr gate_delays $gate
+        puts [format "clock_tree.tcl: round %d, %s median %.3f ns against %.3f ns, one buffer more" \
+            $round $gate $median $target]
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+}
+# A group more than 0.1 ns after the registers' median has its inverters
+# above the leaves one size up. The lanes farthest from their gates' tap on
+# the trunk came last, with 0.33 ns in an inv_8 at the second level (run
+# r25), and the latest sink is held to 1.8 ns at 120 MHz.
+estimate_parasitics -placement
+set target [median_arrival [concat $core_names {*}[dict values $::group_sinks]]]
+set larger_inverter {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+dict for {gate names} $::group_sinks {
+    set median [median_arrival $names]
+    if {$median <= $target + 0.1} {
+        continue
+    }
+    set drivers [dict create]
+    foreach name $names {
+        set slash    [string last / $name]
+        set sink     [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        set leaf_net [[$sink findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set above [[[$iterm getInst] findITerm A] getNet]
+                foreach driver [$above getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        dict set drivers [[$driver getInst] getName] 1
+                    }
+                }
+            }
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $larger_inverter $master]} {
+            $inst swapMaster [$db findMaster [dict get $larger_inverter $master]]
+            incr resized
+        }
+    }
+    puts [format "clock_tree.tcl: %s median %.3f ns against %.3f ns, %d inverters of the second level one size up" \
+        $gate $median $target $resized]
+}
+
+estimate_parasitics -placement
+set target [median_arrival [concat $core_names {*}[dict values $::group_sinks]]]
+dict for {gate names} $::group_sinks {
+    puts [format "clock_tree.tcl: %-40s median %.3f ns, registers' median %.3f ns, %d delay buffers" \
+        $gate [median_arrival $names] $target [expr {[dict exists $gate_delays $gate] ? [dict get $gate_delays $gate] : 0}]]
+}
+unset_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Keep

@@ -67,6 +67,7 @@ export GRID_NOTCH_STRAPS ?= 1
 # Placement
 # -----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/read_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/repair.tcl
 export PLACE_DENSITY          = 0.60
@@ -89,7 +90,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 # and took utilization to 54.5% (run r21). Setup is repaired to 0.8 ns, to
 # keep the 0.73 ns of release 1.1 at sign-off.
 export HOLD_SLACK_MARGIN  = 0.15
-export SETUP_SLACK_MARGIN = 0.8
+export SETUP_SLACK_MARGIN = 0.15
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -38,11 +38,18 @@ set band [expr {[$core xMin] - [$die xMin]}]
 # Power sources of the IR analysis
 # -----------------------------------------------------------------------------
 # Each entry of power.sources is a layer and a point in um.
+# The entries may stand in a file that the configuration includes.
 set read_sources {
 import sys, tomllib
-with open(sys.argv[1], "rb") as stream:
-    sources = tomllib.load(stream).get("power", {}).get("sources", {})
-for net, points in sources.items():
+def sources(path):
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    found = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found.update(sources(name))
+    return found
+for net, points in sources(sys.argv[1]).items():
     for layer, x, y in points:
         print(net, layer, float(x), float(y))
 }

@@ -5,10 +5,12 @@
 set corner $::env(SKEW_CORNER)
 set limit  0.6
 
-# Release 1.2 targets: latest sink at the slow corner, and the power of the
-# tree's buffers, inverters and clock gates on the power virus
+# Release 1.2 targets at 120 MHz: latest sink at the slow corner, and the
+# power of the tree's buffers, inverters and clock gates on the power virus.
+# The 140 MHz grade reports both and judges only the skew.
 set latency_limit 1.8
 set power_limit   6.5
+set tree_targets  [expr {![info exists ::env(TREE_TARGETS)] || $::env(TREE_TARGETS)}]
 
 # -----------------------------------------------------------------------------
 # Libraries of the corner
@@ -203,9 +205,10 @@ set failed [expr {$skew > $limit}]
 # Levels count the cells from the port to a sink, the TAP's clock mux
 # included. A leaf driver is a tree cell that drives a sink.
 set depths [lsort -integer [lmap entry $latencies { lindex $entry 3 }]]
-set late_ok [expr {$corner ne "slow_1p08V_125C" || $latest <= $latency_limit}]
-puts [format "%-4s latency %-13s latest sink %.3f ns, earliest %.3f ns, limit %.1f ns at the slow corner" \
-    [expr {$late_ok ? "PASS" : "FAIL"}] $corner $latest $earliest $latency_limit]
+set late_ok [expr {!$tree_targets || $corner ne "slow_1p08V_125C" || $latest <= $latency_limit}]
+puts [format "%-4s latency %-13s latest sink %.3f ns, earliest %.3f ns, limit %s" \
+    [expr {$late_ok ? "PASS" : "FAIL"}] $corner $latest $earliest \
+    [expr {$tree_targets ? "$latency_limit ns at the slow corner" : "none at this grade"}]]
 puts [format "     levels   %d to %d" [lindex $depths 0] [lindex $depths end]]
 if {!$late_ok} {
     set failed 1
@@ -276,12 +279,14 @@ if {$corner eq "slow_1p08V_125C"} {
         exit 1
     }
     set tree_power [expr {[dict get $totals leaf] + [dict get $totals above] + [dict get $totals gates]}]
-    puts [format "%-4s tree power %.2f mW: leaf drivers %.2f, above them %.2f, clock gates %.2f; limit %.1f mW" \
-        [expr {$tree_power <= $power_limit ? "PASS" : "FAIL"}] $tree_power \
-        [dict get $totals leaf] [dict get $totals above] [dict get $totals gates] $power_limit]
+    set power_ok   [expr {!$tree_targets || $tree_power <= $power_limit}]
+    puts [format "%-4s tree power %.2f mW: leaf drivers %.2f, above them %.2f, clock gates %.2f; limit %s" \
+        [expr {$power_ok ? "PASS" : "FAIL"}] $tree_power \
+        [dict get $totals leaf] [dict get $totals above] [dict get $totals gates] \
+        [expr {$tree_targets ? "$power_limit mW" : "none at this grade"}]]
     puts [format "     internal %.2f mW in the leaf drivers, %.2f mW above them; the rest is the switching of their nets" \
         [dict get $internal leaf] [dict get $internal above]]
-    if {$tree_power > $power_limit} {
+    if {!$power_ok} {
         set failed 1
     }
 }

@@ -173,10 +173,24 @@ def read_run(signoff_out):
     return supply, levels, corner, power, reported
 
 
+def read_power_sources(config_path):
+    """power.sources of a configuration and of the files that it includes,
+    whose paths count from the project's root."""
+    with open(config_path, "rb") as stream:
+        config = tomllib.load(stream)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        for rail, entries in read_power_sources(Path(path)).items():
+            if rail in sources:
+                fail(f"power.sources.{rail} stands in {path} and in a file beside it")
+            sources[rail] = entries
+    return sources
+
+
 def read_sources(config_path):
     """Feed points of each rail, in um, as the IR check was given them."""
-    with open(config_path, "rb") as stream:
-        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    sources = read_power_sources(config_path)
     points = {}
     for rail in RAILS:
         entries = sources.get(rail, [])
@@ -421,6 +435,9 @@ def main():
         write_png(path, picture)
         print(f"{rail}: worst static drop {highest:.2f} mV ({share:.2f}% of {supply:.2f} V, {corner}) "
               f"at {x:.1f}, {y:.1f} um, {len(feeds[rail])} feeds; wrote {path}")
+
+        # Static drop scales with the current, so with the power
+        print(f"{rail}: at 1.25 times the virus power ({1.25 * power:.1f} mW), {1.25 * share:.2f}%")
 
 
 if __name__ == "__main__":

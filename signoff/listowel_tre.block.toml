@@ -2,8 +2,6 @@
 # listowel_tre.block.toml    Layout and checks shared by both speed grades
 # =============================================================================
 
-design  = "design.json"
-
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
@@ -121,12 +119,13 @@ model = ["tb/listowel_tre_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2
 # -----------------------------------------------------------------------------
 # Frozen
 # -----------------------------------------------------------------------------
-# The chip keeps release 1.1's abstract, so the pins, their order and the
-# outline stay those of release 1.1's layout, rebuilt from its commit.
+# The chip keeps the abstract of releases 1.1 and 1.2, so the pins, their
+# order and the outline stay those of release 1.2's layout, rebuilt from its
+# commit.
 [frozen]
-start  = "build/releases/1.1/build/eco/flow/results/ihp-sg13g2/listowel_tre/eco/6_final.def"
+start  = "build/releases/1.2/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the chip keeps the abstract of release 1.1"
+reason = "the chip keeps the abstract of releases 1.1 and 1.2"
 
 # -----------------------------------------------------------------------------
 # Faults

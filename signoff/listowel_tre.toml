@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = ["signoff/listowel_tre.limits.toml", "signoff/listowel_tre.block.toml"]
+design  = "design.json"
 
 [vars]
 clk_core_period = "8.33"
