@@ -13,7 +13,9 @@ the test or run that covers it. Testbench runs are named by their ``+test``
 argument. A cover marked planned has not run yet. The clock plan of
 release 1.2 (Listowel-TRE Specification, section 6.1) was reviewed in the
 same way by one reviewer who had no part in it, and R19 to R22 are its
-findings.
+findings. The plan of the 140 MHz speed grade (section 9.1) was reviewed
+likewise against its first layout (run r25, design A), and R23 to R26 are
+that reviewer's findings.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +264,50 @@ findings.
        timed arrival was tried and dropped, since it narrowed the spread
        from 0.71 to 0.53 ns only at about 10% more tree power (run r19).
      - Own skew script (run r22).
+   * - R23
+     - The plan keeps the macros' input timing, yet the rebuilt tree clocked
+       the clip list 0.143 ns after the ingress FIFO registers that feed it
+       at the fast corner (0.021 ns in release 1.2). Hold into its
+       ``A_DIN[14]`` measured +0.018 ns against the 120 MHz goal of
+       +0.039 ns, although the flow's repair reported its 0.15 ns margin as
+       met.
+     - serious
+     - The tree now balances its gated groups by the timer's estimate
+       (section 6.1). The ingress datapath's group, which came 0.25 ns
+       early, takes two delay buffers in front of its gate, so the FIFO is
+       clocked after the clip list again.
+     - Hold at the fast corner in both sign-offs, held to +0.039 ns by the
+       120 MHz goals: +0.066 ns into the clip list (run r25, design E, and
+       the release runs).
+   * - R24
+     - The read registers came 0.24 to 0.28 ns later, not 0.15 ns, and the
+       whole tree moved. Skew over every clk_core sink measured 0.616 ns at
+       the slow corner, from the coefficient file at 1.153 ns to lane 4 at
+       1.769 ns, and the latest sink kept 0.031 ns against 1.8 ns.
+     - serious
+     - Gated groups more than 0.08 ns ahead of the registers' median take
+       up to three delay buffers in front of their gates, groups more than
+       0.1 ns behind it have their second-level inverters one size up, and
+       a small leaf joins another only within the level's span.
+     - Own skew script at all three corners for both grades: 0.539 ns at
+       the slow corner, latest sink 1.779 ns (run r25, design E, and the
+       release runs).
+   * - R25
+     - Both grades share design.json, whose clk_core period of 8.33 ns the
+       sign-off gives the bench, so the 140 MHz virus ran at 120 MHz. Its
+       power read 72.0 mW where about 84 mW is expected, and the drop
+       would be judged at 86% of the grade's power.
+     - serious
+     - The 140 MHz configuration reads ``design_140.json``, which
+       ``scripts/grade_design.py`` writes from design.json with the grade's
+       period, so its bench and virus run at 7.14 ns.
+     - The power check of the 140 MHz sign-off, which holds the workload
+       to the SDC's period (it failed on design A, run r25), and
+       ``make check-grade-design`` in CI.
+   * - R26
+     - Utilization measured 53.94% against the check's 54%, which leaves
+       about 1,700 um2 for the fixes of R23 and R24 and any later repair.
+     - minor
+     - The fixes add buffers to the tree only (about 60 cells), and design
+       E measured 53.7%. The margin is stated in the README.
+     - Own floorplan check (run r25 and the release runs).

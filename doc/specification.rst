@@ -385,7 +385,7 @@ edge. The clock gates then see the true clock. A leaf of eight flops carries
 about 22 fF of clock pins and up to 25 fF of wire. It starts on
 ``sg13g2_inv_1``, whose input is half that of ``sg13g2_inv_2``, and goes up
 one size where the timer's estimate before routing reads its slew above
-0.22 ns at the slow corner. The sign-off holds the registers' clock pins to
+0.21 ns at the slow corner. The sign-off holds the registers' clock pins to
 150 ps at the typical corner, which such an estimate overstates by 1.4 to
 2.2 times (run r20). The other cells are sized by their estimated load for
 a slew of about 0.2 ns.
@@ -401,6 +401,25 @@ tables have 2.62 ns, so each takes its clock pins through one
 ``sg13g2_buf_2`` of its own from that level, which gives back about one
 stage of the lead to the skew. Hold into the macros' address and data pins
 is repaired with a margin of 0.15 ns.
+
+The 96 read registers of the symbol buffers stand in rows along the
+macros' pin edges (section 9.1). Their leaves take four registers each,
+since a leaf of eight along a pin edge spans about 100 um, and each leaf
+inverter is driven through one ``sg13g2_buf_2``, which clocks them about
+0.25 ns after the other registers and gives the 140 MHz read its time.
+
+Counting cells does not balance the groups. The large gated groups, the
+coefficient file and the ingress datapath, came 0.25 to 0.3 ns ahead of
+the core tree's registers, and the lanes farthest from the trunk came last
+(run r25). Once the trees are built, the timer's estimate at the slow
+corner therefore sets each gated group against the median arrival of all
+registers. A group whose median lies more than 0.08 ns ahead takes one
+``sg13g2_buf_2`` in front of its gate, in up to three rounds, and a group
+more than 0.1 ns behind has the inverters of its second level one size up.
+A small cluster joins a neighbour only within the level's span, since a
+leaf that took in a far cluster drove 216 fF and missed the clock-pin
+slew. The ingress FIFO, which feeds the clip list, then comes after the
+macro again, which its hold at the fast corner needs.
 
 A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
 edge, drives the top nodes. The trunk and every net above the two inverter
@@ -670,17 +689,19 @@ have over the registers (section 6.1) gave 0.31 ns after the derates and
 the clock reconvergence credit, and the path then lost 0.34 ns to a wire of
 up to 500 um and a repair buffer, because the placer drew each register
 towards the pool's read mux. The fix is twofold. Before global placement
-each read register is put just outside its macro's halo under its own
-``A_DOUT`` pin and held there, and the detailed placer legalizes it. The
-long wire then lies on the register's output, where the next path has the
-time. Each read register's leaf inverter is also driven through one more
-buffer, which clocks these 96 registers about 0.15 ns after the others. The
-read registers sat in the early half of the leaves' spread (1.37 ns against
-a latest sink of 1.62 ns in release 1.2), so the later leaf costs no skew.
-Only the read registers move, so the macros' own input timing is unchanged.
-With the lead at about 0.46 ns and a setup time of 0.31 ns for a sharp data
-edge, the read keeps about 0.2 ns. A larger lead for the macros themselves
-would cost the skew, which the macros' clock pins count in.
+each read register is put on the nearest free site of the three rows just
+outside its macro's halo, within 30 um of its own ``A_DOUT`` pin, and held
+there (``FIRM``) to the end, since the detailed placer's own improvement
+moved registers that were only placed there by up to 225 um. The long wire
+then lies on the register's output, where the next path has the time. Each
+read register's leaf inverter is also driven through one more buffer, so
+that these 96 registers are clocked about 0.25 ns after the others. The
+tree is balanced by group (section 6.1), which keeps them inside the
+leaves' spread. Only the read registers move, so the macros' own input
+timing is that of the tree. With the lead at about 0.35 ns and a setup
+time of 0.32 ns for a sharp data edge, the read keeps about 0.1 ns. A
+larger lead for the macros themselves would cost the skew, which counts
+the macros' clock pins.
 
 The lane's 16 x 16 multiplier and the update's scaling multiplier close in
 one cycle once synthesis and repair aim at 7.14 ns. In run r24 the worst
