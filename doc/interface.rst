@@ -24,7 +24,7 @@ output while the reset of its domain is asserted.
 ===============  ====  =====  ============  =====  ===================================
 Port             Dir   Width  Clock         Reset  Function
 ===============  ====  =====  ============  =====  ===================================
-``clk_core``     in    1                           core clock, 120 MHz
+``clk_core``     in    1                           core clock, 120 MHz (140 MHz grade)
 ``rst_n``        in    1      asynchronous         core reset, active low
 ``in_valid``     in    1      clk_core             ingress beat valid
 ``in_ready``     out   1      clk_core      0      ingress beat accepted

@@ -16,7 +16,8 @@ scaled by an adaptive step. Only the reserved tones change, so the data tones
 leave the engine as they entered.
 
 The engine is built in the IHP SG13G2 process at 120 MHz as one hardened
-level with the top module ``listowel_tre``. It was planned at about 33,000
+level with the top module ``listowel_tre``, and the same layout is signed
+off at a 140 MHz speed grade too (section 9.1). It was planned at about 33,000
 standard cells, holds about 55,000 as routed (section 11) and 12 single-port
 SRAM macros. Symbols are worked one at a time in arrival order, so they
 leave in the order they arrived. The ports, packets and registers are specified in the Listowel-TRE Interface. The reference
@@ -264,8 +265,9 @@ The two clocks are asynchronous to each other and are listed below.
 =========  =============  =============================  ==============================
 Clock      Port           Period                         Domain
 =========  =============  =============================  ==============================
-clk_core   ``clk_core``   8.33 ns, 20 ns in scan shift   everything but the TAP, and the
-                                                         TAP in scan test
+clk_core   ``clk_core``   8.33 ns (7.14 ns at the        everything but the TAP, and the
+                          140 MHz grade), 20 ns in       TAP in scan test
+                          scan shift
 tck        ``jtag_tck``   40 ns                          TAP controller and its
                                                          registers in mission mode
 =========  =============  =============================  ==============================
@@ -306,7 +308,8 @@ mbist      8.33 ns    tck        ``test_mode`` = 0, ``scan_en`` = 0, BIST-active
                                  register = 1
 =========  =========  =========  =====================================================
 
-tck is 40 ns in every mode. The case analysis on ``test_mode`` selects the
+At the 140 MHz grade, func, capture and mbist run clk_core at 7.14 ns. tck
+is 40 ns in every mode. The case analysis on ``test_mode`` selects the
 TAP's clock, so the mux output carries no clock of its own. The mbist mode
 sets the BIST-active state at the register that drives it. No case analysis
 is placed on the macros' A_BIST_EN pins, because no arc of the macros'
@@ -451,7 +454,7 @@ more, so the tree's power on the virus is expected at about 6 mW against
 release 1.1's 11.3 mW. With the symbol buffers' lead of about 0.45 ns,
 the registers must arrive within about 0.15 ns of one another for a skew
 of 0.6 ns, which leaves the skew little margin. The measured figures are
-given in the README and run r22.
+given in the README and run r26.
 
 tck reaches the TAP's clock mux from its port through one buffer, and the
 TAP's own tree below the mux is the group listed above.
@@ -731,14 +734,16 @@ The repair at 7.14 ns sizes up the cells of the longest paths, and the
 utilization of 53.7% in release 1.2 leaves 0.3 points below the check's
 54%. Hold repair keeps its margin of 0.15 ns. The hold buffers are most of
 the repair area and do not depend on the period, so the growth is expected
-to stay within the check.
+to stay within the check. The layout of release 1.3 measured 53.7% with
+55,938 placed cells (run r26).
 
 The virus power at 140 MHz scales with the clock, since leakage is small at
 the typical corner: about 72.3 × 140 / 120 = 84 mW. Static drop scales with
 current, so release 1.2's 0.71% (VDD) and 0.59% (VSS) become about 0.82%
 and 0.69%, and 1.03% and 0.86% at 1.25 times the power, against the limit
 of 1.6% at the virus power. Four engines at 140 MHz take about 340 mW from
-the chip's grid.
+the chip's grid. Run r26 measured 83.84 mW and 0.81% (VDD) and 0.68% (VSS)
+with the virus at 7.14 ns.
 
 Every exception was read again at 7.14 ns. The crossings and ``rst_n`` are
 bounded by one period of the grade (``set_max_delay`` of 7.14 ns). The

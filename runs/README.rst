@@ -19,7 +19,10 @@ layout that r14 signed off, on which its after figures were measured. Row
 r16 gathers the trials of the ECO on the working tree before its commits,
 and r17 gives the ECO layout of release 1.1. Row r19 gives the worst
 setup and hold among the routed trials of release 1.2's clock tree, whose
-sign-off ran only the slack, power, clocks and frozen checks.
+sign-off ran only the slack, power, clocks and frozen checks. From r24 on,
+WNS and TNS are the 140 MHz grade's setup at 7.14 ns; r24 timed release
+1.2's layout there, r25 gives design E of the trials, and r26 the same
+layout built again from a clean checkout (120 MHz setup: +1.323 ns).
 
 The table lists the runs so far.
 
@@ -49,6 +52,9 @@ r20   b973b8e          make signoff, clean  +0.837   0.00     +0.054    0       
 r21   2eb4812          make signoff, clean  +0.839   0.00     +0.079    0        0     54.5   58,507
 r22   6a25299          make signoff, clean  +0.884   0.00     +0.041    0        0     53.7   56,051
 r23   2d3602e          release 1.2, clean   +0.884   0.00     +0.041    0        0     53.7   56,051
+r24   6a25299 layout   timing at 7.14 ns    -0.309   -11.39   +0.041    n/a      n/a   53.7   56,051
+r25   5d43beb          140 MHz trials, GDS  +0.133   0.00     +0.066    0        0     53.7   55,938
+r26   0d4d693          make signoff, clean  +0.133   0.00     +0.066    0        0     53.7   55,938
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -96,3 +102,9 @@ The records are listed below.
   the record.
 - r23_release.rst: the release run and ``make signoff`` from a clean checkout
   of release 1.2.
+- r24_speed_grade_study.rst: release 1.2's layout timed at 7.14 ns, with
+  the endpoints grouped by class of path.
+- r25_speed_grade_layout.rst: the layouts of release 1.3 for both grades,
+  with their figures.
+- r26_signoff.rst: ``make signoff`` of release 1.3 at both grades from a
+  clean checkout with the record.

@@ -72,23 +72,23 @@ The figures of the two grades are listed below. The own checks (``make
 signoff-own``) passed, and ``make views views-readback`` passed for both
 grades.
 
-===========================================  ===========  ===========
-Figure                                       120 MHz      140 MHz
-===========================================  ===========  ===========
-Setup, slow corner, func, capture, mbist     +1.323 ns    +0.133 ns
-Setup, slow corner, shift                    +1.078 ns    +1.078 ns
-Hold, fast corner, every mode                +0.066 ns    +0.066 ns
-Virus power                                  71.88 mW     83.84 mW
-Sign-off clock power                         6.15 mW      7.17 mW
-Tree power (own script)                      6.14 mW      7.16 mW
-Static drop, VDD and VSS                     0.69, 0.58%  0.81, 0.68%
-The same at 1.25 times the virus power       0.87, 0.73%  1.01, 0.85%
-Skew, slow, typical and fast corner          0.539, 0.355, 0.256 ns
-Latest and earliest sink, slow corner        1.779, 1.240 ns
-Clock-pin slew, typical corner               134.0 ps
-Utilization on the L-shaped core             53.7%
-Placed cells                                 55,938
-===========================================  ===========  ===========
+=========================================  ======================  ===========
+Figure                                     120 MHz                 140 MHz
+=========================================  ======================  ===========
+Setup, slow corner, func, capture, mbist   +1.323 ns               +0.133 ns
+Setup, slow corner, shift                  +1.078 ns               +1.078 ns
+Hold, fast corner, every mode              +0.066 ns               +0.066 ns
+Virus power                                71.88 mW                83.84 mW
+Sign-off clock power                       6.15 mW                 7.17 mW
+Tree power (own script)                    6.14 mW                 7.16 mW
+Static drop, VDD and VSS                   0.69, 0.58%             0.81, 0.68%
+The same at 1.25 times the virus power     0.87, 0.73%             1.01, 0.85%
+Skew, slow, typical and fast corner        0.539, 0.355, 0.256 ns  the same
+Latest and earliest sink, slow corner      1.779, 1.240 ns         the same
+Clock-pin slew, typical corner             134.0 ps                the same
+Utilization on the L-shaped core           53.7%                   the same
+Placed cells                               55,938                  the same
+=========================================  ======================  ===========
 
 The symbol-buffer read is the worst path at 140 MHz. In design E the tree
 clocked the symbol buffers at 1.244 to 1.277 ns and their read registers,
