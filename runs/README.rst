@@ -55,6 +55,7 @@ r23   2d3602e          release 1.2, clean   +0.884   0.00     +0.041    0       
 r24   6a25299 layout   timing at 7.14 ns    -0.309   -11.39   +0.041    n/a      n/a   53.7   56,051
 r25   5d43beb          140 MHz trials, GDS  +0.133   0.00     +0.066    0        0     53.7   55,938
 r26   0d4d693          make signoff, clean  +0.133   0.00     +0.066    0        0     53.7   55,938
+r27   804f245          release 1.3, clean   +0.133   0.00     +0.066    0        0     53.7   55,938
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -108,3 +109,5 @@ The records are listed below.
   with their figures.
 - r26_signoff.rst: ``make signoff`` of release 1.3 at both grades from a
   clean checkout with the record.
+- r27_release.rst: the release runs of both grades and ``make signoff`` from
+  a clean checkout of release 1.3.

@@ -23,9 +23,12 @@ clock and signed off at 120 MHz (`signoff/listowel_tre.toml`) and at
 order, the macros and the grid are those of releases 1.1 and 1.2.
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 0d4d693 (run r26) gave SIGNOFF PASS at both grades, passed every own check
-and read the views of both grades back at every corner. The commit that adds
-the record of that run is the release commit. The figures below come from
-run r26. [signoff/pending](signoff/pending) is empty, and the runs
+and read the views of both grades back at every corner. Commit 804f245 adds
+the record of that run and is the release commit. On its layout, `signoff
+run --release` gave SIGNOFF PASS with 32 checks and the record 21 of 21 for
+each configuration, and `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of it passed again and built the same layout (run r27). Later
+commits change documents only. The figures below come from run r26. [signoff/pending](signoff/pending) is empty, and the runs
 are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | 120 MHz | 140 MHz | Run |
@@ -153,7 +156,7 @@ weaknesses, are in [doc/integration.rst](doc/integration.rst). Its section
 | 1.0 | 86a7126 | `make release-1.0` (that commit's own Makefile) | first signed-off layout (runs r14, r15) |
 | 1.1 | 84297f7 | `make release-1.1` (that commit's `make eco`, which rebuilds 1.0) | TAP update edge, as an ECO on 1.0 (runs r16 to r18) |
 | 1.2 | 2d3602e | `make release-1.2` (that commit's `make finish`) | clock tree for power, new layout (runs r19 to r23) |
-| 1.3 | the commit of run r26's record | `make signoff` | 140 MHz grade on one layout with 120 MHz (runs r24 to r27) |
+| 1.3 | 804f245 | `make signoff` | 140 MHz grade on one layout with 120 MHz (runs r24 to r27) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
