@@ -713,9 +713,10 @@ first inverter, and the update path 1.4 ns in a chain of ``sg13g2_buf_1``,
 because the layout had been repaired to 0.8 ns at 8.33 ns, about 7.5 ns in
 effect. The layout flow now synthesizes and repairs at 7.14 ns with a setup
 margin of 0.15 ns. The architecture allows the multipliers a second stage,
-which would cost one cycle in each projection slot and each correction
-group (about 70 cycles an iteration at 16 tones). It is kept in reserve and
-not built, since repair closed both classes in the first layout.
+which would add at least one cycle of fill to every pass, and more wherever
+the iteration control waits on a lane's result. It is kept in reserve and
+was neither built nor counted, since repair closed both classes in the
+first layout.
 
 No pipeline stage is added, so the cycle counts of the bench (iteration
 2,219 of 2,300, latency 6,384 of 7,200 and symbol 6,373 of 7,390 cycles in
