@@ -499,6 +499,135 @@ picture-routed: finish
 	    openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # -----------------------------------------------------------------------------
+# Metal revision of the derivative: sources
+# -----------------------------------------------------------------------------
+# The derivative's released RTL, bench, model and cases stay as they are, so
+# that make rebuilds the base. The metal revision's changes are the patches
+# of eco/, applied in order to a copy. The copy's design description takes
+# the files that the patches changed from the copy and the rest from the
+# project, and its bench accepts IDCODE version 1. The revision's expected
+# outputs stand in eco/cases, written by the patched generator.
+ECO_6LANE   = $(BUILD)/eco_6lane
+ECO_SOURCE  = $(ECO_6LANE)/source
+ECO_DESIGN  = $(ECO_SOURCE)/design_6lane.json
+ECO_PATCHED = $(ECO_6LANE)/patched.txt
+ECO_NETLIST = $(ECO_6LANE)/synth/listowel_tre_6lane.v
+ECO_CONFIG  = signoff/listowel_tre_6lane_eco.toml
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_VERSION = 1
+ECO_CASES   = eco/cases
+ECO_COPIED  = design_6lane.json rtl tb model tests constraints scripts
+
+.PHONY: eco-source eco-synth check-eco-eight-lane eco-function eco-cases check-eco-cases eco-clamp-base eco-clamp
+
+# The derivative's top in the copy must still be what the script writes
+# from the copy's eight-lane top.
+$(ECO_PATCHED): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(ECO_SOURCE) $(ECO_6LANE)/derivative $@
+	mkdir -p $(ECO_SOURCE) $(ECO_6LANE)/derivative
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SOURCE) && python3 scripts/derivative_rtl.py rtl/listowel_tre.sv listowel_tre_6lane 6 \
+	    $(CURDIR)/$(ECO_6LANE)/derivative/listowel_tre_6lane.sv
+	cmp $(ECO_SOURCE)/rtl/listowel_tre_6lane.sv $(ECO_6LANE)/derivative/listowel_tre_6lane.sv
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+$(ECO_DESIGN): $(ECO_PATCHED) scripts/eco_design.py $(wildcard $(ECO_CASES)/*.hex)
+	python3 scripts/eco_design.py design_6lane.json $(ECO_SOURCE) --define IDCODE_VERSION=$(ECO_VERSION) --data $(ECO_CASES)
+
+eco-source: $(ECO_DESIGN)
+
+# The patched RTL's synthesis, the reference of the ECO's equivalence. The
+# clk_core period is the derivative's, whatever BLOCK exports.
+ECO_PERIOD = $(shell sed -n 's/^export CLK_CORE_PERIOD *= *//p' flow/listowel_tre_6lane.mk)
+
+$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl flow/listowel_tre_6lane.mk
+	mkdir -p $(ECO_6LANE)/synth
+	design=$(ECO_DESIGN); \
+	CLK_CORE_PERIOD=$(ECO_PERIOD) SYNTH_TOP=listowel_tre_6lane \
+	SYNTH_SDC=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' $$design) \
+	    $(call SYNTHESIZE,$(ECO_6LANE)/synth) $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) \
+	    2>&1 | tee $(ECO_6LANE)/synth/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# The eight-lane block synthesized from the patched RTL must be the released
+# netlist, byte for byte.
+ECO_EIGHT_LANE = $(ECO_6LANE)/synth_8
+
+check-eco-eight-lane: $(ECO_PATCHED) | $(BUILD)/synth/listowel_tre.v
+	rm -rf $(ECO_EIGHT_LANE)
+	mkdir -p $(ECO_EIGHT_LANE)
+	SYNTH_TOP=listowel_tre $(call SYNTHESIZE,$(ECO_EIGHT_LANE)) \
+	    $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	    > $(ECO_EIGHT_LANE)/synth.log 2>&1
+	@md5sum $(BUILD)/synth/listowel_tre.v $(ECO_EIGHT_LANE)/listowel_tre.v
+	@cmp -s $(BUILD)/synth/listowel_tre.v $(ECO_EIGHT_LANE)/listowel_tre.v \
+	    && echo "PASS the patched RTL gives the released eight-lane netlist" \
+	    || { echo "FAIL the patched RTL changes the eight-lane netlist"; exit 1; }
+
+# The bench, coverage and mutants of the patched sources
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-function -j 6
+
+# The revision's expected outputs, from the patched generator at six lanes.
+# They are committed, and must be what the generator writes. At eight lanes
+# the patched generator must still write the locked cases.
+eco-cases: $(ECO_PATCHED)
+	rm -f $(ECO_CASES)/*.hex
+	python3 $(ECO_SOURCE)/model/gen_cases.py --lanes 6 --out $(ECO_CASES)
+
+check-eco-cases: $(ECO_PATCHED)
+	@rm -rf $(ECO_6LANE)/cases $(ECO_6LANE)/cases_8
+	python3 $(ECO_SOURCE)/model/gen_cases.py --lanes 6 --out $(ECO_6LANE)/cases > $(ECO_6LANE)/cases.log
+	python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_6LANE)/cases_8 > $(ECO_6LANE)/cases_8.log
+	@diff -r -x README.rst $(ECO_CASES) $(ECO_6LANE)/cases > /dev/null \
+	    && echo "PASS $(ECO_CASES) is what the patched generator writes at six lanes" \
+	    || { echo "FAIL $(ECO_CASES) differs from what the patched generator writes at six lanes: make eco-cases"; exit 1; }
+	@diff -r -x README.rst tests/cases $(ECO_6LANE)/cases_8 > /dev/null \
+	    && echo "PASS the patched generator writes tests/cases unchanged at eight lanes" \
+	    || { echo "FAIL the patched generator changes tests/cases at eight lanes"; exit 1; }
+
+# The clamp case on release 1.4's derivative RTL, which runs three
+# iterations: the patched bench, accepting that RTL's IDCODE version 0, must
+# fail it on the output and on the latency. make eco-clamp runs the case on
+# the patched RTL, which must pass it.
+ECO_KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_BENCH_MODELS = $(ECO_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(ECO_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   tb/listowel_tre_sram_models.sv \
+                   $(ECO_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ECO_BENCH_FILES  = $(addprefix $(ECO_SOURCE)/tb/,listowel_tre_fault_pkg.sv listowel_tre_frame_decoder.sv \
+                   listowel_tre_stream_rules.sv listowel_tre_tap_driver.sv listowel_tre_tb.sv)
+ECO_CLAMP_RUN    = $(call SIMULATE_TOP,listowel_tre_tb) +define+DUT_MODULE=listowel_tre_6lane \
+                   $(ECO_6LANE)/timescale.sv $(1) $(ECO_BENCH_MODELS) $(ECO_BENCH_FILES) +test=clamp
+
+# The bench sets no timescale, and the sign-off gives it 1ns/1ps. A file of
+# that one line, read first, does the same for the simulator here.
+$(ECO_6LANE)/timescale.sv: $(ECO_DESIGN)
+	printf '%s\n' '`timescale 1ns/1ps' > $@
+
+eco-clamp-base: $(ECO_6LANE)/timescale.sv
+	$(call ECO_CLAMP_RUN,+define+IDCODE_VERSION=0 $(shell python3 -c 'import json; print(" ".join(json.load(open("design_6lane.json"))["files"]))')) \
+	    > $(ECO_6LANE)/clamp_base.log 2>&1 || true
+	@grep -E '^(design|clamp|case|BENCH)' $(ECO_6LANE)/clamp_base.log | head -n 8
+	@grep -q '^clamp: iteration count 3' $(ECO_6LANE)/clamp_base.log \
+	    && grep -q '^BENCH FAIL symbol 0 beat' $(ECO_6LANE)/clamp_base.log \
+	    && ! grep -q '^BENCH PASS' $(ECO_6LANE)/clamp_base.log \
+	    && echo "PASS the clamp case fails on release 1.4's derivative RTL ($(ECO_6LANE)/clamp_base.log)" \
+	    || { echo "FAIL the clamp case did not fail on its outputs on release 1.4's derivative RTL"; exit 1; }
+
+eco-clamp: $(ECO_6LANE)/timescale.sv
+	$(call ECO_CLAMP_RUN,+define+IDCODE_VERSION=$(ECO_VERSION) $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))) \
+	    > $(ECO_6LANE)/clamp.log 2>&1 || true
+	@grep -E '^(design|clamp|case|BENCH)' $(ECO_6LANE)/clamp.log | head -n 8
+	@tail -n 1 $(ECO_6LANE)/clamp.log | grep -q '^BENCH PASS' \
+	    && echo "PASS the clamp case passes on the patched RTL ($(ECO_6LANE)/clamp.log)" \
+	    || { echo "FAIL the clamp case fails on the patched RTL"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Earlier releases
 # -----------------------------------------------------------------------------
 # Each release is rebuilt from its commit by that commit's own Makefile, in
@@ -508,6 +637,7 @@ RELEASE_1_0     = 86a7126
 RELEASE_1_1     = 84297f7
 RELEASE_1_2     = 2d3602e
 RELEASE_1_3     = 804f245
+RELEASE_1_4     = 27ff81d
 RELEASES        = $(BUILD)/releases
 RELEASE_1_0_DIR = $(RELEASES)/1.0
 RELEASE_1_1_DIR = $(RELEASES)/1.1
@@ -519,8 +649,11 @@ RELEASE_1_2_DEF = $(RELEASE_1_2_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/
 RELEASE_1_3_DIR = $(RELEASES)/1.3
 RELEASE_1_3_DEF = $(RELEASE_1_3_DIR)/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def
 RELEASE_1_3_SRC = $(RELEASES)/1.3-source
+RELEASE_1_4_DIR = $(RELEASES)/1.4
+RELEASE_1_4_DEF = $(RELEASE_1_4_DIR)/build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/base/6_final.def
 
-.PHONY: release-1.0 release-1.1 release-1.1-source release-1.2 release-1.3 release-1.3-source release-equivalence pin-places
+.PHONY: release-1.0 release-1.1 release-1.1-source release-1.2 release-1.3 release-1.3-source release-1.4 release-equivalence pin-places \
+        check-compare-masks
 
 $(RELEASE_1_0_DEF):
 	rm -rf $(RELEASE_1_0_DIR)
@@ -573,6 +706,16 @@ $(RELEASE_1_3_SRC)/design.json:
 
 release-1.3-source: $(RELEASE_1_3_SRC)/design.json
 
+# Release 1.4 added the six-lane derivative, which its Makefile builds under
+# BLOCK with the derivative's own clk_core period.
+$(RELEASE_1_4_DEF):
+	rm -rf $(RELEASE_1_4_DIR)
+	mkdir -p $(RELEASE_1_4_DIR)
+	git archive $(RELEASE_1_4) | tar -x -C $(RELEASE_1_4_DIR)
+	env -u CLK_CORE_PERIOD $(MAKE) -C $(RELEASE_1_4_DIR) finish BLOCK=listowel_tre_6lane
+
+release-1.4: $(RELEASE_1_4_DEF)
+
 # The signal pins of release 1.1, which the layout keeps. The file is
 # committed, so this runs only when release 1.1's pins are taken again.
 pin-places: $(RELEASE_1_1_DEF)
@@ -596,6 +739,27 @@ release-equivalence: $(NETLIST) release-1.3-source
 	cp -r $(SYNTH)/stages $(RELEASE_EQUIVALENCE_DIR)/in/stages
 	$(call EQUIVALENCE_JOB,$(RELEASE_EQUIVALENCE_DIR))
 	$(call EQUIVALENCE,$(RELEASE_EQUIVALENCE_DIR))
+
+# Mask comparison on a layout against itself, which must pass, and against a
+# copy with one inverter moved by 2 um, which must fail on its base layers
+# (make check-compare-masks BLOCK=listowel_tre_6lane MASK_GDS=FILE).
+MASKS       = $(BUILD)/masks
+MASK_GDS    = $(FINAL_GDS)
+MASK_PYTHON = $(or $(PYTHON_EXE),python3)
+MOVED_GDS   = $(MASKS)/moved_cell.gds
+
+check-compare-masks:
+	@mkdir -p $(MASKS)
+	$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.cell(sys.argv[3]); instance = next(item for item in top.each_inst() if item.cell.name.startswith("sg13g2_inv")); \
+	    print("moved", instance.cell.name, "at", instance.trans, "by 2 um in x"); \
+	    instance.transform(db.Trans(round(2 / layout.dbu), 0)); layout.write(sys.argv[2])' $(MASK_GDS) $(MOVED_GDS) $(TOP)
+	$(MASK_PYTHON) scripts/compare_masks.py $(MASK_GDS) $(MASK_GDS) $(TOP) --report $(MASKS)/itself.txt
+	grep -qx 'Changed layers: none' $(MASKS)/itself.txt
+	$(MASK_PYTHON) scripts/compare_masks.py $(MASK_GDS) $(MOVED_GDS) $(TOP) --report $(MASKS)/moved_cell.txt; \
+	    [ $$? -eq 1 ] || { echo "FAIL check-compare-masks: the moved cell was not found"; exit 1; }
+	grep -q '^FAIL compare_masks: base layers changed: ' $(MASKS)/moved_cell.txt
+	@echo "PASS check-compare-masks: the layout equals itself, and the moved inverter changed its base layers"
 
 # -----------------------------------------------------------------------------
 # Clean

@@ -504,31 +504,48 @@ ITERATION_CYCLES reads the longest iteration at both lane counts, and its
 10.2 Iteration count of 3 at six lanes
 --------------------------------------
 
-The derivative accepts an iteration count of 3 and runs three iterations,
-as the eight-lane block does. At 16 tones and 64 clip entries a symbol
-then takes 8,905 cycles of the work side and leaves 8,920 cycles after its
-last sample arrived. That exceeds the latency bound of 7,200 cycles on
-every such symbol. Four ports at three iterations need a symbol every
-7,390 cycles and get one every 8,905, so they fall behind the line rate.
-The buffer pool then fills and ``in_ready`` stays low until a buffer is
-free, so the source is held and nothing is lost. No STATUS flag is set. At
-six lanes a port should therefore be configured for at most two
-iterations where four ports run at the line rate.
+The derivative has two revisions with the same ports, packets and registers.
+They differ only in what an iteration count of 3 does, and test software
+tells them apart by the IDCODE version field, as listed below.
 
-The testbench's ``virus`` run works three iterations back to back and
-measures this case. It prints the cycles a symbol and the latency on a
-plain line of its own, not as sign-off figures, so the sign-off goals of
-section 10.1 read only the two-iteration workload. The six-lane figures
-of run r30, which the six-lane function run of commit e185302 repeated,
-are listed below beside the estimates of the Listowel-TRE Specification,
-section 13.2, and the eight-lane block's figures from the eight-lane
-function run of the same commit.
+===========================  ==========  =======  ================================
+Revision                     IDCODE      Version  Iteration count of 3
+===========================  ==========  =======  ================================
+Base, release 1.4            0x0A176001  0        stored as 3, three iterations
+Metal revision, release 1.5  0x1A176001  1        stored as 2, two iterations
+===========================  ==========  =======  ================================
 
-===============================  ====================  ======================  =====================
-Figure at three iterations       Estimate, six lanes   Measured, six lanes     Measured, eight lanes
-===============================  ====================  ======================  =====================
-Cycles a symbol, four ports      about 8,940           8,905                   6,670
-Latency, last in to first out    about 8,960 without   8,920                   6,685
-                                 contention
-Longest iteration                about 2,976           2,964                   2,219
-===============================  ====================  ======================  =====================
+On the metal revision an iteration count packet with a count of 3 is
+accepted as usual and stored as 2. Every later symbol of that port runs at
+most two iterations until the next iteration count packet. Counts of 0, 1
+and 2 are stored as they come, and no STATUS flag is set. No register reads
+the count back, and the clamp shows only in the output samples and their
+timing. The eight-lane block keeps version 0 and runs three iterations.
+
+With every port at a count of 3 the metal revision keeps the line rate and
+the latency limit of section 10.1. The base revision runs three iterations,
+which take 8,905 cycles of the work side a symbol at 16 tones and 64 clip
+entries, against the 7,390 cycles that four ports need. Four such ports
+then fall behind the line rate. The buffer pool fills and ``in_ready`` stays
+low until a buffer is free, so the source is held and nothing is lost. No
+STATUS flag is set. On the base revision a port should be configured for at
+most two iterations where four ports run at the line rate.
+
+The testbench's ``virus`` run configures every port for 3 and keeps the
+clip lists full at 16 tones. Its figures are listed below beside the
+estimates of the Listowel-TRE Specification, section 13.2. The base figures
+are those of run r30, which the six-lane function run of commit e185302
+repeated, and the eight-lane figures come from the eight-lane function run
+of the same commit. The metal revision's figures come from its function
+check (``make eco-function``).
+
+===========================  ============  =======  ==============  ===========
+Figure at a count of 3       Estimate,     Base     Metal revision  Eight lanes
+                             six lanes
+===========================  ============  =======  ==============  ===========
+Iterations a symbol          3             3        2               3
+Cycles a symbol, four ports  about 8,940   8,905    5,939           6,670
+Latency, last in to first    about 8,960   8,920    5,954           6,685
+out, without contention
+Longest iteration            about 2,976   2,964    2,964           2,219
+===========================  ============  =======  ==============  ===========
