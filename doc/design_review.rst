@@ -441,3 +441,84 @@ below in the same form as section 1.
        shows them taking 132 cycles at eight lanes and 187 at six
        (function runs of commit e185302). A run of the six-lane RTL with
        the eight-lane delay failed it, with a tail of 18 cycles.
+
+3. Spare cells and the metal revision
+=====================================
+
+The plan of the spare cells and of the derivative's metal revision
+(Listowel-TRE Specification, section 14) was reviewed by one reviewer who
+had no part in it, against the released RTL, testbench, cases and
+floorplan check and the sign-off command's help. The clamp at the
+configuration write, the clamp in metal on each count register's own
+inputs, the IDCODE version bit in metal (at part 0xA176 the capture value
+of bit 27 is the IDCODE selection itself), the timing and scan of the
+rewired logic, the structure and constraint checks on tied spares, the
+kept placement, the layers that may change and the rebuilds of both
+starting layouts were worked through and passed. The four faults found
+are listed below in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The testbench aborts unless the IDCODE version is 0, and every run
+       reads the IDCODE first. At version 1 all twelve runs fail on the
+       patched RTL and in the simulation of the ECO netlist, the ``mbist``
+       run among them. The four-state bench accepts only the two base
+       IDCODEs.
+     - serious
+     - The patches carry both benches, which take the expected version
+       from the design description (define ``IDCODE_VERSION``) and reject
+       every other.
+     - ``make eco-function`` on the patched sources, bench 16 of 16
+       (run r35). On the patched RTL the patched ``+test=peaks`` fails
+       with version 0 or 2 in the define and passes with 1, and the
+       four-state bench fails with 0 (run r35, by hand with the
+       simulator). The
+       runs on the ECO netlist are planned with the sign-off of the four
+       configurations (run r36).
+   * - E2
+     - The virus configures a count of 3 on all four ports, and the
+       ``config`` and ``overlap`` cases on two. Their expected outputs and
+       peaks assume three iterations, so the clamped derivative fails
+       them, the locked power workload included.
+     - serious
+     - The model clamps below eight lanes, and the metal revision has
+       expected outputs of its own in ``eco/cases`` for every case that
+       sets 3, written by the patched generator. ``tests/cases`` stays for
+       the eight-lane block and the derivative with spares. On the metal
+       revision the virus runs two iterations back to back, and the
+       specification says so.
+     - ``make check-eco-cases``. ``make eco-function``, in which the
+       virus ran two iterations at 5,939 cycles a symbol with its power
+       window over both, and ``+test=clamp``, which fails on release 1.4's
+       RTL at a latency of 8,919 cycles and passes on the patched RTL at
+       5,953 (run r35).
+   * - E3
+     - The frozen clock-tree item lists every instance whose cell has a
+       clock pin, whatever drives that pin. Each spare flip-flop is then
+       an added sink against releases 1.3 and 1.4, although its clock is
+       tied low.
+     - serious
+     - The spare cells, their flip-flops among them, are named in the
+       ``except`` list of the three configurations with spares, with
+       their reason. The start of the metal revision already holds them.
+     - The frozen check in the sign-off of the four configurations
+       (run r36).
+   * - E4
+     - The plan took the eight-lane utilization as 53.7%, which is
+       53.74% rounded (853,104 um2 of cells and 685,557 um2 of macros over
+       2,863,334 um2 of core). It then allowed about 8,500 um2 of spares,
+       where 7,539 um2 remain below the band's edge at 54%.
+     - minor
+     - The budget is 7,539 um2, or 54 groups of 137.9 um2, and it sets the
+       eight-lane reach at 160 um (Listowel-TRE Specification,
+       section 14.3).
+     - The floorplan check of the eight-lane layout with spares: 52
+       groups, 7,170.5 um2 and 53.99% (run r34).

@@ -1427,3 +1427,293 @@ BLOCK=listowel_tre_6lane``, which every landing now runs) passed the lock,
 design, bench, coverage and mutant checks in 4 min 36 s. Coverage measured
 98.6% of lines and 96.4% of branches at both lane counts, and the mutant
 survivors are those of section 12.3.
+
+14. Spare cells and the metal revision
+======================================
+
+A block that has gone to masks can be changed only in its metal. Both
+blocks therefore carry spare cells in their base layers, and the first
+metal-only change is made on the six-lane derivative. That change stores an
+iteration count of 3 as 2, so that software written for the eight-lane
+block cannot make the derivative fall behind the line rate (section 13.2),
+and it sets the IDCODE version to 1. The spares are added to the routed
+layouts of releases 1.3 and 1.4 as make rebuilds them. The figures below
+were measured on the first build of the spare stage on both blocks
+(run r34) and on the patched sources of the metal revision (run r35).
+
+14.1 Spare group
+----------------
+
+Each group holds the cells below, from which the usual fixes can be built.
+The areas are those of the kit's LEF.
+
+===================  =====  ===========  ======
+Cell                 Count  Area (um2)   Inputs
+===================  =====  ===========  ======
+``sg13g2_inv_1``     2      5.44 each    2
+``sg13g2_nand2_1``   1      7.26         2
+``sg13g2_nor2_1``    1      7.26         2
+``sg13g2_a21oi_1``   1      9.07         3
+``sg13g2_mux2_1``    1      18.14        3
+``sg13g2_xor2_1``    1      14.52        2
+``sg13g2_dfrbpq_1``  1      48.99        3
+``sg13g2_tielo``     3      7.26 each
+Group                11     137.9        17
+===================  =====  ===========  ======
+
+Every input of a group is tied low by a tie cell of the same group, and
+every output is left open. The kit's Liberty sets a default fanout limit of
+8, so the 17 inputs take three tie cells, with 8, 8 and 1 loads. The
+flip-flop is a plain ``sg13g2_dfrbpq_1`` without a scan input. Its D, CLK
+and RESET_B pins are tied low, so it is held in reset with Q at 0, the
+clock tree does not reach it and it belongs to no scan chain. The stage
+leaves the chains and ``scan_chains.txt`` as they are.
+
+The mix was first planned with a buffer as well. It is left out because
+two inverters make one, and because the eight-lane budget of section 14.3
+holds 54 groups of 137.9 um2 but only 51 with a buffer and its 18th input
+(145.2 um2).
+
+Cells are named by group and kind, with a count where a kind repeats
+(``spare_07_nand2``, ``spare_07_inv_2``). Tie cell ``spare_07_tie_1``
+drives the net ``spare_07_low_1``.
+
+14.2 Placement
+--------------
+
+The spare stage (``make spares``) runs on the routed database of each
+block. It takes free sites only, so no placed cell moves and the floorplan,
+grid, clock tree and routing stay. The fill is removed and every placed
+cell is locked, so the legalizer places only the spares, near their
+group's point. Hard placement blockages over every macro halo, and over the
+channel between the table columns wherever tables stand on both sides, keep
+the spares out of both while the legalizer runs, and are removed after it.
+The notch lies outside the core and holds no site. Only the new tie nets
+are routed, incrementally, and the fill is then placed again.
+
+The group points are chosen in three steps:
+
+1. One group stands beside each unit where functional fixes are most
+   likely, at the free point nearest to the centre of the unit's cells. The
+   units are the configuration's port registers (``u_config.port_registers*``),
+   the TAP (``u_tap.*``) and the iteration control
+   (``u_work.u_iteration.*``).
+2. Groups stand on lines at the pitch, with every other line moved by half
+   a pitch. A point that falls in a keep-out moves to the nearest free point
+   within half a pitch. It is dropped where no such point is free, or where
+   it would lie within 40 um of a group already placed.
+3. Every cell outside the channel that is farther than the reach from all
+   group points gets a group at the free point nearest to it, until no such
+   cell remains.
+
+The cells in the channel are the repeaters of the broadcast buses. They are
+flanked by tables and halos, so no point outside the channel reaches them
+within 150 um, and the reach is not applied to them.
+
+The floorplan check measures each cell's distance to the nearest spare
+cell, since the legalizer spreads a group's cells around its point. It
+fails on a cell outside the channel beyond the reach, on a spare in a halo,
+the channel or the notch, and on a spare input that is not on a tie net of
+its own group. The settings and the check's figures of run r34 are listed
+below. The offset places the first point from the core's lower-left corner.
+
+=========================================  ==================  ======================
+Quantity                                   ``listowel_tre``    ``listowel_tre_6lane``
+=========================================  ==================  ======================
+Pitch, x and y                             300 x 220 um        260 x 220 um
+Offset, x and y                            150, 110 um         130, 165 um
+Reach                                      160 um              150 um
+Groups beside units                        3                   3
+Groups at the pitch                        39                  38
+Groups added for the reach                 10                  10
+Groups in all                              52                  51
+Spare cells                                572                 561
+Spare area                                 7,170.5 um2         7,032.6 um2
+Farthest cell outside the channel          155.4 um            141.9 um
+Farthest cell in the channel               237.7 um            216.2 um
+Utilization with spares                    53.99%              53.19%
+=========================================  ==================  ======================
+
+Utilization counts cells and macros over the L-shaped core as in section 8.
+With spares the eight-lane layout holds 860,274 um2 of cells and
+685,557 um2 of macros over 2,863,334 um2, and the derivative 759,383 um2
+and 586,580 um2 over 2,530,701 um2.
+
+14.3 Utilization and reach
+--------------------------
+
+The spare area counts toward utilization, which must stay within
+52 ± 2%. Before the spares the eight-lane layout holds 853,104 um2 of cells
+and 685,557 um2 of macros over 2,863,334 um2 of core, which is 53.74%. That
+leaves 7,539 um2 below 54.0%, or 54 groups of 137.9 um2. A reach of
+150 um, as first planned, needed about 56 groups, so the
+eight-lane reach is set at 160 um, which 52 groups meet. The derivative
+holds 752,350 um2 of cells and 586,580 um2 of macros (run r30), which
+leaves about 27,600 um2 below 54.0%. It meets a reach of 150 um with a
+closer pitch and 51 groups.
+
+The spares switch nothing and draw only leakage. By the kit's Liberty a
+group leaks 1.52 nW at the typical corner and 6.12 nW at the slow corner,
+so 52 groups draw 79 nW at the typical corner and 318 nW at the slow one,
+against the eight-lane virus power of 71.88 mW (run r26). The virus power
+and the static drop therefore do not change beyond noise.
+
+14.4 Sign-off with spares
+-------------------------
+
+Both grades of the eight-lane block and the derivative are signed off
+again on their layouts with spares. Each configuration holds the layout to
+the final DEF of its release before the spares, which make rebuilds from
+the release's commit (``make release-1.3``, ``make release-1.4``), in a
+``[frozen]`` table. The metal revision is held to the derivative with
+spares in the same way. The tables are listed below.
+
+============================  =================  ==================================  ==============  ============
+Configuration                 Start              Kept                                Layers kept     Except
+============================  =================  ==================================  ==============  ============
+``listowel_tre``,             release 1.3        placement, pins, pin_order,         TopMetal1,      ``spare_*``
+``listowel_tre_140``                             outline, clock_tree, netlist        TopVia1
+``listowel_tre_6lane``        release 1.4        as above                            as above        ``spare_*``
+``listowel_tre_6lane-eco``    derivative with    base_layers, pins, pin_order,       as above        none
+                              spares             outline, clock_tree
+============================  =================  ==================================  ==============  ============
+
+The exception ``spare_*`` covers the spare cells and their tie cells. The
+frozen clock-tree item counts every cell that has a clock pin, whatever
+drives that pin, so each spare flip-flop counts as an added sink unless it
+is named there, and the reason in the table says that its clock is tied
+low. The start of the metal revision already holds the spares.
+
+Release 1.5 is to hold both blocks with spares, signed off at their grades,
+and the derivative's metal revision, signed off as the ECO. The released
+builds of 1.3 and 1.4 keep building.
+
+14.5 Iteration clamp and IDCODE version
+---------------------------------------
+
+Below eight lanes each port's count register stores {next1, next0 AND NOT
+next1}, where next is the written value in the cycle that the port's count
+is written and the held value otherwise. A count of 3 is therefore stored
+and used as 2, and the iteration control and every later symbol see 2. The
+clamp acts on the register's input, hold included, so that the RTL is the
+same function as the spare gates that the ECO wires to the registers' D
+inputs.
+The counts stored are listed below.
+
+=============  ===========  ===========================
+Count written  Eight lanes  Six lanes, metal revision
+=============  ===========  ===========================
+0, 1 or 2      as written   as written
+3              3            2
+=============  ===========  ===========================
+
+The IDCODE version field tells the metal revision from the base. The
+IDCODEs are listed below.
+
+=================================================  ==============
+Block                                              IDCODE
+=================================================  ==============
+``listowel_tre``, every release                    0x0A175001
+``listowel_tre_6lane``, release 1.4 and with       0x0A176001
+spares
+``listowel_tre_6lane``, metal revision             0x1A176001
+=================================================  ==============
+
+Both changes are made in the RTL first, by the patches
+``eco/1_iteration_clamp.patch`` and ``eco/2_idcode_version.patch``, which
+make applies to a copy of the sources. The released RTL and scripts stay as
+they are, so that make rebuilds the base. At eight lanes the patched RTL
+synthesizes to the released netlist byte for byte (md5 5ec8e4f9...,
+run r35). The patched RTL's synthesis at six lanes is the reference of the
+ECO's equivalence, and its rtl check reads the patched RTL.
+
+14.6 Model, cases and testbench
+-------------------------------
+
+The model clamps the count below eight lanes (``eco/4_model_clamp.patch``).
+Every case whose packets configure a count of 3 (``virus``, ``config``,
+``overlap`` and ``bypass``) has expected outputs of its own for the metal
+revision in ``eco/cases``, written by the patched generator, and so has the
+new case ``clamp_6lane``. The eight-lane block and the derivative with
+spares keep ``tests/cases``. The virus still configures three iterations on
+every port, as section 10 defines it. On the metal revision it runs two
+back to back, the most that it can, and its power window covers those two.
+
+The testbench and the four-state bench take the IDCODE version from the
+design description (define ``IDCODE_VERSION``). They accept an IDCODE with
+that version and reject any other (``eco/3_bench_revision.patch``). On the
+metal revision the ``config`` run also plays ``clamp_6lane``, whose first
+symbol, alone in the engine, must leave within the latency limit of
+7,200 cycles, and ``+test=clamp`` plays that case alone.
+
+The expected figures of the metal revision, measured in run r35, are
+listed below against release 1.4's derivative RTL. The release's virus
+and workload figures are those of run r30.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.4's RTL     Metal revision
+=====================================  ====================  ====================
+IDCODE                                 0x0A176001            0x1A176001
+Iterations at a count of 3             3                     2
+Virus, cycles a symbol                 8,905                 5,939
+Virus, latency                         8,920 cycles          5,954 cycles
+``clamp_6lane``, first latency         8,919 cycles, fails   5,953 cycles
+Workload, symbol / latency /           5,648 / 5,656 /       5,648 / 5,656 /
+longest iteration                      2,964 cycles          2,964 cycles
+=====================================  ====================  ====================
+
+14.7 The ECO in metal
+---------------------
+
+The ECO stage (``flow/metal_eco.tcl``, ``make eco-layout``) starts from the
+derivative's routed layout with spares and rewires spare cells into the
+logic. No cell is added, removed, moved or resized. Only the nets whose
+pins change lose their wires and are routed again, incrementally. An
+antenna fault stops the stage, because a diode would be a new cell.
+
+For each port, bit 0 of the count register takes bit 0 AND NOT bit 1 of
+the register's inputs, which already carry the write or the hold value.
+The stage takes the nearest group that still has one of three forms: a mux
+whose A1 input stays tied low, an inverter into a NOR2, or an inverter
+into an AND-OR-invert with both AND inputs joined. At part 0xA176 bit 27
+of the IDCODE is 1, so in Capture-DR bit 27's input carries the IDCODE
+selection itself. Bit 28 takes that value through a spare mux in
+Capture-DR and its own input otherwise. The mux's select is the inverted
+Capture-DR decode, which the stage finds in bit 27's input logic.
+
+The spares used on the derivative's layout of run r34 are listed below.
+The distance runs from the register to the centre of the group's cells.
+
+===================  =========  ==============  ==========================================  ========
+Function             Group      Cells           Connection                                  Distance
+===================  =========  ==============  ==========================================  ========
+Port 0 count clamp   spare_02   mux2            S on bit 1's input, A0 on bit 0's input,    86 um
+                                                A1 tied low
+Port 1 count clamp   spare_02   inv, nor2       NOR of bit 0's input inverted and bit 1's   77 um
+                                                input
+Port 2 count clamp   spare_02   inv_2, a21oi    A1 and A2 on bit 0's input inverted, B1 on  62 um
+                                                bit 1's input
+Port 3 count clamp   spare_31   mux2            as port 0                                   118 um
+IDCODE bit 28        spare_01   mux2            S on the inverted Capture-DR decode         27 um
+                                                (``net10901``), A0 on bit 27's input, A1
+                                                on bit 28's input
+===================  =========  ==============  ==========================================  ========
+
+Seven spares are used and 22 nets are routed again. The layers that the
+ECO may change are listed below.
+
+=========================================  ====================================
+Layers                                     In the ECO
+=========================================  ====================================
+Metal1 to Metal5, Via1 to Via4             may change, signal routing
+TopMetal1, TopVia1                         stay, the grid alone
+TopMetal2                                  stays, not drawn by the block
+Activ, GatPoly, Cont, implants and wells   must not change
+=========================================  ====================================
+
+The GDS of the derivative with spares and that of the metal revision are
+compared layer by layer (``make check-masks``, ``scripts/compare_masks.py``),
+which fails when a base layer differs, and the frozen table holds the base
+layers as well. The floorplan check of the metal revision leaves the
+spares that the ECO's patch lists out of its tie test, and holds every
+other spare to its ties.
