@@ -13,10 +13,12 @@ SHELL       := /bin/bash
 # BLOCK picks the hardened block that the build, check and view targets
 # serve (make place BLOCK=listowel_tre_6lane). Its settings stand in
 # flow/BLOCK.mk, and its build folders carry the block's suffix.
+# listowel_tre_6lane_eco is the derivative's metal revision, whose checks
+# and views read the ECO's layout.
 BLOCKS = listowel_tre listowel_tre_6lane
 BLOCK  = listowel_tre
-ifeq ($(filter $(BLOCK),$(BLOCKS)),)
-$(error BLOCK must be one of $(BLOCKS))
+ifeq ($(filter $(BLOCK),$(BLOCKS) listowel_tre_6lane_eco),)
+$(error BLOCK must be one of $(BLOCKS) listowel_tre_6lane_eco)
 endif
 include flow/$(BLOCK).mk
 
@@ -40,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -48,7 +50,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # -----------------------------------------------------------------------------
 # Every step runs even after one fails, and the last line counts them. The
 # derivative's placed design is checked too, and make early places it.
-CI_STEPS = function checks release-equivalence derivative-checks early
+CI_STEPS = function checks release-equivalence derivative-checks eco-checks early
 
 ci:
 	@passed=0; failed=0; \
@@ -161,6 +163,37 @@ route: cts
 
 finish: route
 	$(FLOW) finish
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# A stage on the routed database places the block's spare groups on free
+# sites, ties their inputs and routes the tie nets alone, then fills again.
+# The flow's own last steps write the final database, netlist, parasitics
+# and GDS of this variant, whose layout is the one signed off.
+SPARES         = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/spares
+SPARES_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/spares
+SPARES_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/spares
+SPARES_FLOW    = $(FLOW) FLOW_VARIANT=spares
+
+$(SPARES)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/spares.tcl flow/route.tcl flow/$(BLOCK).mk
+	rm -rf $(SPARES) $(SPARES_LOGS) $(SPARES_REPORTS)
+	mkdir -p $(SPARES) $(SPARES_LOGS) $(SPARES_REPORTS)
+	cp $(RESULTS)/6_final.sdc $(SPARES)/6_1_fill.sdc
+	cp $(RESULTS)/scan_chains.txt $(SPARES)/scan_chains.txt
+	SPARE_START_DB=$(RESULTS)/6_final.odb SPARE_REPORT=$(SPARES)/spares.txt \
+	SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE=$(SPARE_TIE) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \
+	SPARE_PITCH="$(SPARE_PITCH)" SPARE_OFFSET="$(SPARE_OFFSET)" SPARE_REACH=$(SPARE_REACH) \
+	SPARE_BESIDE="$(SPARE_BESIDE)" FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DIR=$(CURDIR)/flow \
+	RESULTS_DIR=$(SPARES) REPORTS_DIR=$(SPARES_REPORTS) \
+	    $(LAYOUT_SHELL) flow/spares.tcl > $(SPARES_LOGS)/spares.log 2>&1 || { tail -20 $(SPARES_LOGS)/spares.log; exit 1; }
+	grep '^spares.tcl:' $(SPARES_LOGS)/spares.log
+
+$(SPARES)/6_final.odb: $(SPARES)/6_1_fill.odb
+	$(SPARES_FLOW) do-6_report do-gds > $(SPARES_LOGS)/finish.log 2>&1 || { tail -20 $(SPARES_LOGS)/finish.log; exit 1; }
+
+spares: finish
+	$(MAKE) --no-print-directory $(SPARES)/6_final.odb
 
 # Timing, size, congestion and routing violations of every saved stage
 STAGES       = 3_place 4_cts 5_1_grt 5_route 6_final
@@ -306,25 +339,33 @@ early-block: place
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The whole sign-off of both blocks, each rebuilt to GDS: the eight-lane
-# layout at both grades and the derivative at 120 MHz. Then the project's
-# own checks of what the command does not measure, and the hand-off views
-# of each grade. All run even if one fails, and make signoff fails if any
-# does. Release 1.2's layout is rebuilt first, since the eight-lane pins and
-# outline are held to it. The configurations are judged side by side, each
-# in a log of its own, except when they record their figures, since each
-# then rewrites runs/signoff.csv.
-SIGNOFF_GRADES = listowel_tre listowel_tre_140 listowel_tre_6lane
+# The whole sign-off of both blocks, each rebuilt to GDS with its spares:
+# the eight-lane layout at both grades, the derivative at 120 MHz, and the
+# derivative's metal revision, the ECO on its layout with spares. Then the
+# project's own checks of what the command does not measure, and the
+# hand-off views of each grade, the derivative's from its metal revision.
+# All run even if one fails, and make signoff fails if any does. Releases
+# 1.3 and 1.4 are rebuilt first, since each layout with spares is held to
+# its release without them. The configurations are judged side by side,
+# each in a log of its own, except when they record their figures, since
+# each then rewrites runs/signoff.csv.
+SIGNOFF_GRADES = listowel_tre listowel_tre_140 listowel_tre_6lane listowel_tre_6lane_eco
 SIGNOFF_OUT    = $(BUILD)/signoff/$(GRADE)
 SIGNOFF_FLAGS  =
 SIGNOFF_JOBS   = 7
+OWN_BLOCKS     = listowel_tre listowel_tre_6lane listowel_tre_6lane_eco
+VIEW_BLOCKS    = listowel_tre listowel_tre_6lane_eco
+
+# Three runs side by side take about 36 GB of memory.
+SIGNOFF_SIDE_BY_SIDE = 3
 
 # make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv.
-signoff: release-1.2
+signoff: release-1.3 release-1.4
 	@for block in $(BLOCKS); do \
-	    $(MAKE) --no-print-directory finish BLOCK=$$block || exit 1; \
+	    $(MAKE) --no-print-directory spares BLOCK=$$block || exit 1; \
 	done
+	@$(MAKE) --no-print-directory eco-layout eco-synth || exit 1
 	@mkdir -p $(BUILD)/signoff; \
 	failed=0; pids=""; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -332,11 +373,15 @@ signoff: release-1.2
 	        > $(BUILD)/signoff/$$grade.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	    case "$(SIGNOFF_FLAGS)" in *--record*) wait $$! || failed=1; pids="" ;; esac; \
+	    set -- $$pids; \
+	    if [ $$# -ge $(SIGNOFF_SIDE_BY_SIDE) ]; then wait $$1 || failed=1; shift; pids="$$*"; fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for grade in $(SIGNOFF_GRADES); do echo "=== signoff $$grade"; cat $(BUILD)/signoff/$$grade.log; done; \
-	for block in $(BLOCKS); do \
+	for block in $(OWN_BLOCKS); do \
 	    $(MAKE) --no-print-directory signoff-own BLOCK=$$block || failed=1; \
+	done; \
+	for block in $(VIEW_BLOCKS); do \
 	    $(MAKE) --no-print-directory signoff-views BLOCK=$$block || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
@@ -413,7 +458,7 @@ views-readback:
 # files, so make signoff runs them after the command. Every check runs even
 # after one fails.
 OWN           = $(BUILD)/own$(SUFFIX)
-FINAL_RESULTS = $(RESULTS)
+FINAL_RESULTS = $(or $(LAYOUT_RESULTS),$(SPARES))
 FINAL_DB      = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
@@ -421,7 +466,7 @@ SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The checks of the layout are the same at both grades and run once. The
 # checks of a grade read its own sign-off run.
-LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 scan-shift four-state
+LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 scan-shift four-state $(BLOCK_CHECKS)
 GRADE_CHECKS  = check-skew ir-map
 
 signoff-own:
@@ -456,7 +501,8 @@ check-skew:
 # Utilization over the L-shaped core, with the rest of the floorplan checks.
 # The eight-lane macros are held to their places in release 1.2 too.
 check-utilization:
-	LAYOUT_DB=$(FINAL_DB) REFERENCE_DEF=$(FLOORPLAN_REFERENCE) $(FLOORPLAN_CHECK)
+	LAYOUT_DB=$(FINAL_DB) REFERENCE_DEF=$(FLOORPLAN_REFERENCE) SPARE_REACH=$(SPARE_REACH) SPARE_PATCH=$(SPARE_PATCH) \
+	    $(FLOORPLAN_CHECK)
 
 check-feeds:
 	LAYOUT_DB=$(FINAL_DB) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
@@ -477,9 +523,11 @@ scan-shift:
 	SIMULATE="$(call SIMULATE_TOP,scan_shift_tb) +define+DUT_MODULE=$(TOP)" \
 	    scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_RESULTS)/scan_chains.txt $(OWN)/scan_shift
 
+FOUR_STATE_SCRIPT ?= scripts/four_state.sh
+
 four-state:
 	SIMULATE="$(call SIMULATE_TOP,four_state_tb) +define+DUT_MODULE=$(TOP)" DESIGN=$(DESIGN_FILE) \
-	    scripts/four_state.sh $(OWN)/four_state $(FINAL_NETLIST)
+	    $(FOUR_STATE_SCRIPT) $(OWN)/four_state $(FINAL_NETLIST)
 
 # Depth and insertion delay of the scan-enable trees at the slow corner, on
 # the sign-off run's parasitics
@@ -518,7 +566,7 @@ ECO_VERSION = 1
 ECO_CASES   = eco/cases
 ECO_COPIED  = design_6lane.json rtl tb model tests constraints scripts
 
-.PHONY: eco-source eco-synth check-eco-eight-lane eco-function eco-cases check-eco-cases eco-clamp-base eco-clamp
+.PHONY: eco-source eco-synth check-eco-eight-lane eco-checks eco-function eco-cases check-eco-cases eco-clamp-base eco-clamp
 
 # The derivative's top in the copy must still be what the script writes
 # from the copy's eight-lane top.
@@ -567,6 +615,16 @@ check-eco-eight-lane: $(ECO_PATCHED) | $(BUILD)/synth/listowel_tre.v
 	@cmp -s $(BUILD)/synth/listowel_tre.v $(ECO_EIGHT_LANE)/listowel_tre.v \
 	    && echo "PASS the patched RTL gives the released eight-lane netlist" \
 	    || { echo "FAIL the patched RTL changes the eight-lane netlist"; exit 1; }
+
+# The metal revision's sources in CI: its cases, the eight-lane netlist of
+# the patched RTL, the clamp case against release 1.4's RTL, and the bench,
+# coverage and mutants of the patched sources
+eco-checks:
+	@failed=0; \
+	for step in check-eco-cases check-eco-eight-lane eco-clamp-base eco-function; do \
+	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step failed"; }; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The bench, coverage and mutants of the patched sources
 eco-function: $(ECO_DESIGN)
@@ -626,6 +684,50 @@ eco-clamp: $(ECO_6LANE)/timescale.sv
 	@tail -n 1 $(ECO_6LANE)/clamp.log | grep -q '^BENCH PASS' \
 	    && echo "PASS the clamp case passes on the patched RTL ($(ECO_6LANE)/clamp.log)" \
 	    || { echo "FAIL the clamp case fails on the patched RTL"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Metal revision of the derivative: layout
+# -----------------------------------------------------------------------------
+# The ECO starts from the derivative's layout with spares and rewires spare
+# cells into the logic: no cell is added, removed, moved or resized, and
+# only the touched nets are routed again. The flow's own last steps write
+# the final database, netlist, parasitics and GDS of the variant.
+ECO_LAYOUT  = $(abspath $(ECO_6LANE))/flow
+ECO_START   = $(BUILD)/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares
+ECO_RESULTS = $(ECO_LAYOUT)/results/ihp-sg13g2/listowel_tre_6lane/eco
+ECO_LOGS    = $(ECO_LAYOUT)/logs/ihp-sg13g2/listowel_tre_6lane/eco
+ECO_REPORTS = $(ECO_LAYOUT)/reports/ihp-sg13g2/listowel_tre_6lane/eco
+ECO_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/config_6lane.mk \
+              WORK_HOME=$(ECO_LAYOUT) \
+              FLOW_VARIANT=eco \
+              OPENROAD_EXE=$(LAYOUT_EXE)
+
+.PHONY: eco-layout check-masks
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb flow/metal_eco.tcl flow/route.tcl
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(ECO_START)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	ECO_START_DB=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/patch.txt FLOW_DIR=$(CURDIR)/flow \
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	    $(LAYOUT_SHELL) flow/metal_eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep '^metal_eco.tcl:' $(ECO_LOGS)/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+
+eco-layout:
+	$(MAKE) --no-print-directory spares BLOCK=listowel_tre_6lane
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
+
+# The mask list: the ECO's GDS against its start's, layer by layer. Only
+# metal and via layers may differ.
+check-masks:
+	@mkdir -p $(BUILD)/own_6lane_eco
+	$(MASK_PYTHON) scripts/compare_masks.py $(ECO_START)/6_final.gds $(ECO_RESULTS)/6_final.gds listowel_tre_6lane \
+	    --report $(BUILD)/own_6lane_eco/masks.txt
 
 # -----------------------------------------------------------------------------
 # Earlier releases

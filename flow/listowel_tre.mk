@@ -13,6 +13,21 @@ BLOCK_HOOKS = flow/config.mk flow/pin_places.tcl
 GRADES = listowel_tre listowel_tre_140
 export CLK_CORE_PERIOD = 7.14
 
-# The chip keeps the abstract of releases 1.1 and 1.2, so the macros' places
-# are held to release 1.2's layout.
-FLOORPLAN_REFERENCE = $(RELEASE_1_2_DEF)
+# The chip keeps the abstract of releases 1.1 to 1.3, so the macros' places
+# are held to release 1.3's layout, which kept release 1.2's.
+FLOORPLAN_REFERENCE = $(RELEASE_1_3_DEF)
+
+# Spare cell groups go onto free sites of the routed layout, each with its
+# own tie cells, at most the kit's fanout limit of 8 on a tie. Lines of
+# groups stand at the pitch, every other line moved by half a pitch, and
+# more groups fill in wherever a cell outside the channel is farther than
+# the reach from a group. 54 groups of this mix (137.9 um2) fit below 54%
+# utilization, which sets the reach of 160 um (specification section 14).
+SPARE_CELLS      = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
+                   sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_dfrbpq_1
+SPARE_TIE        = sg13g2_tielo
+SPARE_TIE_FANOUT = 8
+SPARE_PITCH      = 300 220
+SPARE_OFFSET     = 150 110
+SPARE_REACH      = 160
+SPARE_BESIDE     = u_config.port_registers* u_tap.* u_work.u_iteration.*

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 verdict utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target 52 +- 2)" \
+    [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target 52 +- 2)" \
         $utilization $cell_area $macro_area $core_area]
 
 # -----------------------------------------------------------------------------
@@ -316,6 +316,142 @@ foreach inst [$block getInsts] {
     }
 }
 verdict halos [expr {$intruders == 0}] "[llength $macros] macros, $intruders cells inside a $halo um halo"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Groups by the name spare_NN. Each cell outside the channel must lie within
+# the block's reach of a spare cell; the channel's own cells are reported. No spare may stand in a halo, the channel or the notch, and each
+# input of a spare is tied by a tie cell of its own group.
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+    set reach [expr {double($::env(SPARE_REACH))}]
+    set table_boxes {}
+    foreach inst $tables {
+        set box [$inst getBBox]
+        lappend table_boxes [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+                                  [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+    }
+    set columns [lsort -real -unique [lmap box $table_boxes { lindex $box 0 }]]
+    set channel_left  [expr {[lindex $columns 0] + [lindex $table_boxes 0 2] - [lindex $table_boxes 0 0]}]
+    set channel_right [lindex $columns 1]
+    proc in_channel {x y} {
+        if {$x <= $::channel_left || $x >= $::channel_right} {
+            return 0
+        }
+        foreach box $::table_boxes {
+            if {$y > [lindex $box 1] - $::halo && $y < [lindex $box 3] + $::halo} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    # Spares that an ECO used, from its patch, take logic nets in place of
+    # their ties.
+    set used {}
+    if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+        set patch_file [open $::env(SPARE_PATCH)]
+        foreach line [split [read $patch_file] \n] {
+            if {[regexp {^use\s+(\S+)} $line -> name]} {
+                lappend used $name
+            }
+        }
+        close $patch_file
+        if {[llength $used] == 0} {
+            verdict spare_patch 0 "no spare used in $::env(SPARE_PATCH)"
+        }
+    }
+
+    set spare_area 0.0
+    set spare_count 0
+    set misplaced {}
+    set untied {}
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set x [expr {[$box xCenter] / $micron}]
+        set y [expr {[$box yCenter] / $micron}]
+        incr spare_count
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+        dict lappend groups $group [list $x $y]
+        if {[in_channel $x $y] || ($x > $notch_x / $micron && $y > $notch_y / $micron)} {
+            lappend misplaced [$inst getName]
+        }
+        foreach macro $macros {
+            set keep [$macro getBBox]
+            if {[$box xMax] > [$keep xMin] - $halo * $micron && [$box xMin] < [$keep xMax] + $halo * $micron &&
+                [$box yMax] > [$keep yMin] - $halo * $micron && [$box yMin] < [$keep yMax] + $halo * $micron} {
+                lappend misplaced [$inst getName]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal] || [$inst getName] in $used} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match ${group}_low_* [$net getName]]} {
+                lappend untied [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    # A group's cells lie within a few um of its centre, so only groups whose
+    # centre is within 30 um of the nearest one can hold the nearest cell.
+    set centres {}
+    dict for {group points} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}] $points]
+    }
+
+    set farthest 0.0
+    set farthest_channel 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {[$box xCenter] / $micron}]
+        set y [expr {[$box yCenter] / $micron}]
+        set centre_distances {}
+        foreach centre $centres {
+            lappend centre_distances [list [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}] [lindex $centre 2]]
+        }
+        set centre_distances [lsort -real -index 0 $centre_distances]
+        set bound [expr {[lindex $centre_distances 0 0] + 30.0}]
+        set nearest 1e9
+        foreach entry $centre_distances {
+            if {[lindex $entry 0] > $bound} {
+                break
+            }
+            foreach point [lindex $entry 1] {
+                set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+            }
+        }
+        if {[in_channel $x $y]} {
+            set farthest_channel [expr {max($farthest_channel, $nearest)}]
+        } else {
+            set farthest [expr {max($farthest, $nearest)}]
+        }
+    }
+    verdict spare_groups [expr {[dict size $groups] > 0}] \
+        [format "%d groups, %d cells, %.1f um2" [dict size $groups] $spare_count $spare_area]
+    verdict spare_reach [expr {[dict size $groups] > 0 && $farthest <= $reach}] \
+        [format "farthest cell outside the channel %.1f um from a spare cell (reach %.0f um), in the channel %.1f um" \
+             $farthest $reach $farthest_channel]
+    verdict spare_places [expr {[llength $misplaced] == 0}] \
+        "[llength [lsort -unique $misplaced]] spares in a halo, the channel or the notch[expr {[llength $misplaced] ? ": [lrange [lsort -unique $misplaced] 0 9]" : ""}]"
+    verdict spare_ties [expr {[llength $untied] == 0}] \
+        "[llength $used] spares used by the ECO; [llength $untied] inputs of the others not on a tie net of their group[expr {[llength $untied] ? ": [lrange $untied 0 9]" : ""}]"
+}
 
 # -----------------------------------------------------------------------------
 # Supply

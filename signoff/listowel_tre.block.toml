@@ -6,7 +6,7 @@
 # Built files
 # -----------------------------------------------------------------------------
 [vars]
-results = "build/flow/results/ihp-sg13g2/listowel_tre/base"
+results = "build/flow/results/ihp-sg13g2/listowel_tre/spares"
 synth   = "build/synth"
 
 [files]
@@ -32,10 +32,15 @@ sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1055.64,   34.80],
 # -----------------------------------------------------------------------------
 # Frozen
 # -----------------------------------------------------------------------------
-# The chip keeps the abstract of releases 1.1 and 1.2, so the pins, their
-# order and the outline stay those of release 1.2's layout, rebuilt from its
-# commit.
+# The spares go onto free sites of release 1.3's routed layout, rebuilt from
+# its commit. No other cell moves or changes, and its pins, their order and
+# outline, which the chip keeps from release 1.1 on, stay. TopMetal1 and its
+# vias carry only the grid. The spare groups (spare_NN_*) are new cells,
+# with new nets to their own tie cells, and each group's flip-flop is a new
+# cell with a clock pin, tied low.
 [frozen]
-start  = "build/releases/1.2/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the chip keeps the abstract of releases 1.1 and 1.2"
+start  = "build/releases/1.3/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["spare_*"]
+reason = "spare groups added on free sites: gates, tie cells and one flip-flop each, held in reset with its clock tied low"

@@ -7,7 +7,7 @@ design  = "design_6lane.json"
 
 [vars]
 clk_core_period = "8.33"
-results         = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/base"
+results         = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares"
 synth           = "build/synth_6lane"
 
 # -----------------------------------------------------------------------------
@@ -43,3 +43,18 @@ sources.VSS = [["TopMetal1",  299.64,   34.80], ["TopMetal1",  961.14,   34.80],
 [[goal]]
 figure = "die_area_um2"
 max    = 3486600
+
+# -----------------------------------------------------------------------------
+# Frozen
+# -----------------------------------------------------------------------------
+# The spares go onto free sites of release 1.4's routed layout, rebuilt from
+# its commit. No other cell moves or changes, and the pins, their order and
+# the outline stay. TopMetal1 and its vias carry only the grid. The spare
+# groups (spare_NN_*) are new cells, with new nets to their own tie cells,
+# and each group's flip-flop is a new cell with a clock pin, tied low.
+[frozen]
+start  = "build/releases/1.4/build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/base/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["spare_*"]
+reason = "spare groups added on free sites: gates, tie cells and one flip-flop each, held in reset with its clock tied low"
