@@ -8,9 +8,13 @@
 include flow/listowel_tre_6lane.mk
 
 SUFFIX         = _6lane_eco
-DESIGN_FILE    = $(ECO_DESIGN)
+DESIGN_FILE    = build/eco_6lane/source/design_6lane.json
 GRADES         = listowel_tre_6lane_eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
+
+# The revision is not synthesized or placed under this name, so its RTL
+# list stays empty here; make eco-synth reads the patched copy.
+RTL_FILES =
 
 # The patched four-state bench accepts the revision's IDCODE version, and
 # the ECO's layers are compared with the layout it started from.
