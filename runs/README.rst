@@ -25,7 +25,9 @@ WNS and TNS are the 140 MHz grade's setup at 7.14 ns; r24 timed release
 layout built again from a clean checkout (120 MHz setup: +1.323 ns).
 Rows marked "6 lanes" give the six-lane derivative, timed at 8.33 ns, its
 only grade. Row r29 gives its committed design from the flow's own
-extraction, as the stage report reads it.
+extraction, as the stage report reads it. Row r34 gives the eight-lane
+layout with spares, which was not timed, and r35 the synthesis of the
+derivative's patched RTL.
 
 The table lists the runs so far.
 
@@ -65,6 +67,8 @@ r30   628b84c          6 lanes, sign-off    +0.774   0.00     +0.082    0       
 r31   4c68375          make signoff, clean  +0.133   0.00     +0.066    0        0     53.7   55,938
 r32   e185302          make signoff, clean  +0.133   0.00     +0.066    0        0     53.7   55,938
 r33   e185302          release 1.4, clean   +0.133   0.00     +0.066    0        0     53.7   55,938
+r34   1953f30 + edits  spares, both blocks  n/a      n/a      n/a       n/a      n/a   53.99  56,510
+r35   d2aa7a4 + edits  6 lanes, ECO sources n/a      n/a      n/a       n/a      n/a   n/a    41,104
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -132,3 +136,8 @@ The records are listed below.
   configurations, from a clean checkout with the record.
 - r33_release.rst: the release runs of the three configurations of
   release 1.4.
+- r34_spare_cells.rst: the spare groups of both blocks, their first try in
+  the halos and the reach that the budget allows.
+- r35_metal_revision_sources.rst: the patched sources of the derivative's
+  metal revision, the clamp case on both RTLs and the benches' version
+  check.
