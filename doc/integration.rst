@@ -24,11 +24,13 @@ Release 1.4 adds a derivative of the same engine with six MAC lanes,
 two iterations a symbol. It sits beside the same IFFT engine and has the
 same ports, but it is 193 um narrower and holds ten macros. Section 8.8
 gives what differs, and the rest of these notes describe the eight-lane
-block.
+block. Release 1.5 adds spare cells to both blocks (section 8.9) and hands
+off the derivative as its metal revision (section 8.10).
 
-``make views`` writes the hand-off views to ``build/views/`` from the final
-layout and the sign-off run's extraction, and ``make views-readback`` reads
-them back as the chip top would (section 7). The views are listed below.
+``make views`` writes the hand-off views to ``build/views/listowel_tre/``
+from the final layout and the sign-off run's extraction, and
+``make views-readback`` reads them back as the chip top would (section 7).
+The views are listed below.
 
 ============================== ==============================================
 File                           Content
@@ -109,7 +111,7 @@ own wiring and gates, so the chip's antenna check and repair count what
 lies inside the block.
 
 The table below is written by ``scripts/pin_table.py`` from the abstract
-(``python3 scripts/pin_table.py build/views/listowel_tre.lef
+(``python3 scripts/pin_table.py build/views/listowel_tre/listowel_tre.lef
 doc/integration.rst --run NAME``), and only the generator should change it.
 
 .. begin generated pin table
@@ -797,8 +799,9 @@ Each block has a full IEEE 1149.1 controller with its own ``jtag_tdi`` and
 ``jtag_tdo``, and no boundary-scan register. The chip must chain or select
 the controllers of its four blocks. Every eight-lane block reads the same
 IDCODE (0x0A175001), and every six-lane derivative 0x0A176001 (section
-8.8.6). The manufacturer field is 0x000 in both hardened layouts, so the
-chip cannot set its own code there without a new layout.
+8.8.6), or 0x1A176001 in its metal revision (section 8.10). The
+manufacturer field is 0x000 in both hardened layouts, so the chip cannot
+set its own code there without a new layout.
 
 8.8 The six-lane derivative
 ---------------------------
@@ -824,7 +827,8 @@ reads back its views alone. They stand in
 ``build/views/listowel_tre_6lane/`` and are listed below. The LEF macro, the
 Liberty cell, the netlist module and the one top cell of the GDS are all
 named ``listowel_tre_6lane``, and the two blocks can stand in one chip
-library.
+library. From release 1.5 ``make signoff`` writes the views of the metal
+revision in place of these (section 8.10).
 
 ==================================== =========================================
 File                                 Content
@@ -1076,7 +1080,7 @@ configured for three iterations still runs them, but four ports at three
 iterations fall behind the line rate, and ``in_ready`` then holds the source
 (Listowel-TRE Interface, section 10.2). The chip's controller should
 therefore configure at most two iterations where four ports run at the line
-rate.
+rate. The metal revision stores a count of 3 as 2 (section 8.10).
 
 The scan chains follow the rules of section 8.3. In the final layout chains
 0 to 6 hold 786 or 787 flops of clk_core each, and chain 7 holds the 75
@@ -1128,6 +1132,190 @@ Speed grades                     120 and 140 MHz              120 MHz
 The weaknesses of section 9 that concern the views, the fill, the static
 drop and the test access apply to the derivative as well. Its own timing
 margins are those of section 8.8.5.
+
+8.9 Spare cells
+---------------
+
+Release 1.5 adds spare cells to both blocks, so that a later change of the
+logic can be made in metal alone (Listowel-TRE Specification, section 14).
+The spares stand on free sites of the routed layouts of releases 1.3 and
+1.4, and no cell of those layouts moved. In run r36 the frozen check held
+each layout with spares to its release in placement, netlist, pins, pin
+order, outline, clock tree and TopMetal1, with the spares alone as the
+exception, and passed at both grades of the eight-lane block and on the
+derivative. The chip's floorplan, feeds and TopVia2 arrays therefore stand,
+but the netlist, GDS and parasitics hold the spares, and every view must be
+taken again.
+
+The groups lie on a regular pitch over the standard-cell area of the L,
+with none in a macro halo, in the channel between the table columns or in
+the notch. Every standard cell outside the channel lies within the reach of
+a spare cell. The groups of each block are listed below, from the spare
+stage built for run r36, whose figures equal those of run r34.
+
+====================== ====== ============ ====== =========== ===========
+Block                  Groups Pitch        Reach  Spare area  Utilization
+====================== ====== ============ ====== =========== ===========
+``listowel_tre``       52     300 x 220 um 160 um 7,170.5 um2 53.99%
+``listowel_tre_6lane`` 51     260 x 220 um 150 um 7,032.6 um2 53.19%
+====================== ====== ============ ====== =========== ===========
+
+Utilization counts cells and macros over the L-shaped core and stays within
+52 ± 2%. Three of the groups stand beside the units where a functional fix
+is most likely. They are listed below with their points in um from the
+die's origin.
+
+========================== ========= ===================== =====================
+Unit                       Group     ``listowel_tre``      ``listowel_tre_6lane``
+========================== ========= ===================== =====================
+Configuration registers    spare_00  (962.0, 1386.5)       (396.8, 1280.9)
+Test access port           spare_01  (986.2, 1294.8)       (536.5, 1145.1)
+Iteration control          spare_02  (1183.3, 1241.5)      (636.1, 1209.0)
+========================== ========= ===================== =====================
+
+Each group holds eleven cells of the kit, 137.9 um2 in all. Every input is
+tied low by one of the group's three tie cells, and every output is left
+open. The cells and the tie net of each input are listed below, for group
+07 as an example.
+
+=================== ===================== =====================================
+Cell                Instance              Inputs and tie net
+=================== ===================== =====================================
+``sg13g2_inv_1``    ``spare_07_inv``,     A on ``spare_07_low_1``
+                    ``spare_07_inv_2``
+``sg13g2_nand2_1``  ``spare_07_nand2``    A, B on ``spare_07_low_1``
+``sg13g2_nor2_1``   ``spare_07_nor2``     A, B on ``spare_07_low_1``
+``sg13g2_a21oi_1``  ``spare_07_a21oi``    A1, A2 on ``spare_07_low_1``, B1 on
+                                          ``spare_07_low_2``
+``sg13g2_mux2_1``   ``spare_07_mux2``     A0, A1, S on ``spare_07_low_2``
+``sg13g2_xor2_1``   ``spare_07_xor2``     A, B on ``spare_07_low_2``
+``sg13g2_dfrbpq_1`` ``spare_07_dfrbpq``   D, RESET_B on ``spare_07_low_2``,
+                                          CLK on ``spare_07_low_3``
+``sg13g2_tielo``    ``spare_07_tie_K``    drives ``spare_07_low_K``, K = 1 to 3
+=================== ===================== =====================================
+
+The flip-flop is held in reset with Q at 0 and its clock low. It has no
+scan input and belongs to no scan chain, and the clock tree does not reach
+it, so the scan chains of sections 8.3 and 8.8.6 are unchanged. The spares
+switch nothing and draw only leakage (Listowel-TRE Specification, section
+14.3), so the power and the drop of sections 4.4 and 8.8.4 stand.
+
+A later metal-only ECO uses the spares as follows:
+
+1. Take the nearest group whose needed cells are unused. A cell is unused
+   while each of its inputs is on a tie net of its own group.
+2. Move each input that the fix needs from its tie net (``spare_NN_low_K``)
+   to the logic net, and connect the output to the pin that it must drive,
+   which leaves its old net.
+3. Leave every other input on its tie net, and keep every tie cell, since
+   the group's unused cells still hang on it.
+4. Route only the nets whose pins changed, incrementally, on the signal
+   layers. No cell may be added, removed, moved or resized, so an antenna
+   fault must be cleared by routing, not by a diode.
+
+The spare flip-flop can be used only with its CLK connected to a leaf net
+of the clk_core tree and its RESET_B to the core reset, because it
+otherwise stays in reset. Its clock pin then adds a sink to the tree, so
+the ECO must be timed and its skew measured again, and its frozen table
+must name that flop in its exceptions with the reason.
+
+The masks that such an ECO changes are those of the signal metal and vias,
+Metal1 to Metal5 and Via1 to Via4, and the chip keeps every other mask. A
+metal ECO must keep the items below, which its own sign-off holds in a
+frozen table against the layout with spares.
+
+=========================== ===================================================
+Item                        Kept
+=========================== ===================================================
+Base layers                 every cell in its place, fill included, so that
+                            no base mask changes
+Pins and pin order          the shapes of every pin, and their edges and order
+Outline                     die and core
+Clock tree                  its cells, their places and its sinks
+TopMetal1, TopVia1          the grid and the ten feeds
+=========================== ===================================================
+
+8.10 Metal revision of the derivative
+-------------------------------------
+
+The derivative's metal revision is the first metal-only ECO on the
+derivative's layout with spares (Listowel-TRE Specification, section 14.7).
+It changes two things that the chip sees, and nothing of the eight-lane
+block, which keeps its IDCODE of 0x0A175001 and its three iterations. Test
+software tells the revisions apart by the IDCODE version field
+(Listowel-TRE Interface, section 10.2). The changes are listed below, for
+the base of release 1.4 and the metal revision of release 1.5.
+
+=================================== ====================== ======================
+Figure                              Base                   Metal revision
+=================================== ====================== ======================
+IDCODE                              0x0A176001             0x1A176001
+Iteration count 3, as stored        3                      2
+Iterations a symbol at a count of 3 3                      2
+Cycles a symbol, limit 7,390        8,905, over the limit  5,939
+Latency, limit 7,200 cycles         8,920 cycles, over     5,954 cycles
+                                    the limit
+=================================== ====================== ======================
+
+The cycle figures are those of the ``virus`` run, every port at a count of
+3 with full clip lists, in run r30 for the base and run r35 for the metal
+revision. A count of 0, 1 or 2 is stored as written, and no STATUS flag is
+set. With all four ports at a count of 3 the metal revision therefore keeps
+the line rate and the latency limit, and the advice of section 8.8.6
+applies only to the base.
+
+The revision has the derivative's pins, pin order, outline and TopMetal1,
+feeds included, which its frozen check held in run r36. Its timing views and
+abstract replace the base's, and the base with spares is signed off but
+not handed off. ``make signoff`` writes the revision's views to
+``build/views/listowel_tre_6lane_eco/`` with the files of section 8.8.1.
+Every view still names the cell ``listowel_tre_6lane``, so the base and the
+revision cannot stand in one chip library. The top SDC file is
+``listowel_tre_6lane_eco.sdc``, which sets ``CLK_CORE_PERIOD`` to 8.33 and
+reads ``constraints/listowel_tre.sdc``. The pin times of the revision's
+views and their read-back (section 7) have not yet been measured.
+
+The GDS of the derivative with spares and that of the metal revision were
+compared layer by layer (``make check-masks``) on the build of run r36. The
+layers that changed are listed below with the area of their difference.
+
+============== ======== ========== ========
+Layer          GDS      XOR (um2)  Polygons
+============== ======== ========== ========
+Metal2         10/0     31.90      295
+Via1           19/0     0.81       66
+Via2           29/0     2.17       60
+Metal3         30/0     135.05     147
+Via3           49/0     0.97       27
+Metal4         50/0     62.49      58
+Via4           66/0     0.43       12
+Metal5         67/0     64.27      20
+============== ======== ========== ========
+
+The other 27 of the 35 layers compared are the same, among them every base
+layer, Metal1, TopVia1 and TopMetal1 and the pin and text layers. The block
+draws no TopVia2 or TopMetal2, so the chip's masks of those layers do not
+depend on the revision. A chip that moves from the base to the metal
+revision therefore needs new masks for Metal2 to Metal5 and Via1 to Via4
+alone.
+
+The ECO used seven spare cells of three groups and routed 22 nets again.
+The cells are listed below, from the ECO's patch of run r36. The distance
+runs from the register to the centre of the group's cells.
+
+====================== ========= ======================== ========
+Function               Group     Cells                    Distance
+====================== ========= ======================== ========
+Port 0 count clamp     spare_02  mux2                     86 um
+Port 1 count clamp     spare_02  inv, nor2                77 um
+Port 2 count clamp     spare_02  inv_2, a21oi             62 um
+Port 3 count clamp     spare_31  mux2                     118 um
+IDCODE version, bit 28 spare_01  mux2                     27 um
+====================== ========= ======================== ========
+
+Group ``spare_02``, beside the iteration control, keeps its NAND2, XOR and
+flip-flop, and ``spare_01``, beside the TAP, keeps all but its mux. A later
+ECO on the revision starts from its layout and the remaining spares.
 
 9. Known weaknesses
 ===================

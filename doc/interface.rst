@@ -290,8 +290,8 @@ The instructions are listed below.
 ==========  ==================  ====  ==========  ========================================
 IR          Register            Bits  Access      Content
 ==========  ==================  ====  ==========  ========================================
-0001        IDCODE              32    read        0x0A175001, or 0x0A176001 at six
-                                                  lanes
+0001        IDCODE              32    read        0x0A175001, 0x0A176001 at six lanes,
+                                                  0x1A176001 in the metal revision
 1000        BIST_CONTROL        1     read/write  BIST request
 1001        BIST_STATUS         13    read        BIST done and fail flags, 11 bits
                                                   at six lanes
@@ -312,7 +312,7 @@ The fields of the data registers are given below.
 =================  ======  ======================================================
 Register           Bits    Field
 =================  ======  ======================================================
-IDCODE             31:28   version, 0
+IDCODE             31:28   version, 0, or 1 in the six-lane metal revision
 IDCODE             27:12   part number, 0xA175, or 0xA176 at six lanes
 IDCODE             11:1    manufacturer, 0x000, set by the chip's integrator
 IDCODE             0       1
@@ -336,7 +336,8 @@ has L + 5 bits. The values of both blocks are listed below.
 =============================  ==================  ======================
 Field                          ``listowel_tre``    ``listowel_tre_6lane``
 =============================  ==================  ======================
-IDCODE                         0x0A175001          0x0A176001
+IDCODE                         0x0A175001          0x0A176001, metal
+                                                   revision 0x1A176001
 BIST_STATUS length             13 bits             11 bits
 Done                           bit 0               bit 0
 Symbol buffers 0 to 2          bits 3:1            bits 3:1
@@ -344,7 +345,8 @@ Lane twiddle tables            bits 11:4, 0 to 7   bits 9:4, 0 to 5
 Clip list                      bit 12              bit 10
 =============================  ==================  ======================
 
-Test software tells the blocks apart by the IDCODE's part number. The fail
+Test software tells the blocks apart by the IDCODE's part number, and the
+derivative's two revisions by its version field (section 10.2). The fail
 bits are valid while done is 1. When done returns to 0 they keep the last
 result until a new request or ``jtag_trst_n`` clears them. Each
 STATUS bit is synchronized into tck on its own, which is safe because the
@@ -482,7 +484,8 @@ Figure                             ``listowel_tre``           ``listowel_tre_6la
 =================================  =========================  =========================
 MAC lanes and twiddle tables       8                          6
 Macros tested by the BIST          12                         10
-IDCODE                             0x0A175001                 0x0A176001
+IDCODE                             0x0A175001                 0x0A176001, metal
+                                                              revision 0x1A176001
 BIST_STATUS                        13 bits, clip list at 12   11 bits, clip list at 10
 Speed grades of ``clk_core``       120 and 140 MHz            120 MHz
 Iterations a symbol at the line    3                          2
