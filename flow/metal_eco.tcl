@@ -16,6 +16,24 @@ proc record {args} {
     puts $::patch [join $args "  "]
 }
 
+# Every net's wires as they stand, to find the nets that the router moves
+# beside the rewired ones
+proc wire_prints {} {
+    set prints {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            set print {}
+            for {set index 0} {$index < [$wire length]} {incr index} {
+                lappend print [$wire getOpcode $index] [$wire getData $index]
+            }
+            dict set prints [$net getName] $print
+        }
+    }
+    return $prints
+}
+set wires_before [wire_prints]
+
 # Placement and fill stay, so only the routing state is opened.
 set_routing_layers -signal Metal2-Metal5
 source $::env(FLOW_DIR)/route.tcl
@@ -334,9 +352,20 @@ detailed_route {*}$route_arguments
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
     error "metal_eco.tcl: antenna faults on the rerouted nets"
 }
+
+# The router also moves the wires of neighbouring nets where it makes room
+# for the rewired ones. Each is listed.
+set rerouted_names [lsort -unique $touched_nets]
+set moved 0
+dict for {name print} [wire_prints] {
+    if {$name ni $rerouted_names && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $print)} {
+        record moved $name
+        incr moved
+    }
+}
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 close $patch
-puts "metal_eco.tcl: [llength $used] spares used, $rerouted nets rerouted"
+puts "metal_eco.tcl: [llength $used] spares used, $rerouted nets rerouted, $moved other nets moved"

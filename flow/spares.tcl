@@ -56,6 +56,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every net's wires as they stand, to find the nets that the router moves
+# beside the new ones
+proc wire_prints {} {
+    set prints {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            set print {}
+            for {set index 0} {$index < [$wire length]} {incr index} {
+                lappend print [$wire getOpcode $index] [$wire getData $index]
+            }
+            dict set prints [$net getName] $print
+        }
+    }
+    return $prints
+}
+set wires_before [wire_prints]
+
 # Fill gives way to the spares and is placed again at the end.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5
@@ -399,6 +417,17 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/spares_antennas.log
 
+# The router also moves the wires of neighbouring nets, clock nets among
+# them, where it makes room for the tie nets. Each is listed.
+set tie_names [lmap net $tie_nets { $net getName }]
+set moved 0
+dict for {name print} [wire_prints] {
+    if {$name ni $tie_names && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $print)} {
+        record moved $name
+        incr moved
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Fill and results
 # -----------------------------------------------------------------------------
@@ -409,5 +438,5 @@ check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 close $patch
-puts [format "spares.tcl: %d groups, %d cells, %.1f um2, %d tie nets routed" \
-          $group [llength $new_cells] $spare_area [llength $tie_nets]]
+puts [format "spares.tcl: %d groups, %d cells, %.1f um2, %d tie nets routed, %d other nets moved" \
+          $group [llength $new_cells] $spare_area [llength $tie_nets] $moved]
