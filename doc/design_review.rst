@@ -19,7 +19,7 @@ that reviewer's findings. The plan of the six-lane derivative is reviewed
 in section 2, whose findings are numbered D1 to D4. One more reviewer who
 had no part in the derivative's section of the specification (section 13)
 then worked cases through it, its locked limits and the RTL at six lanes,
-and R27 onwards, at the end of the table below, are that reviewer's
+and R27 and R28, at the end of the table below, are that reviewer's
 findings.
 
 .. list-table::
@@ -522,3 +522,77 @@ are listed below in the same form as section 1.
        section 14.3).
      - The floorplan check of the eight-lane layout with spares: 52
        groups, 7,170.5 um2 and 53.99% (run r34).
+
+4. Spare cells and the metal revision as built
+==============================================
+
+Section 14 of the Listowel-TRE Specification and the stages that build it
+were reviewed by one reviewer who had no part in them, against the layouts
+with spares of run r34, the ECO layout and the sign-off runs of the four
+configurations (run r36). The reach of the spare groups to the count
+registers (41 to 89 um to ``spare_02``, 118 um to ``spare_31``) and to
+IDCODE bits 27 and 28 (26 and 27 um to ``spare_01``), the cells that those
+groups hold, the utilization with spares (53.99% and 53.19%, with
+7,170.5 um2 of spares against the eight-lane budget of 7,539 um2), the
+setup and hold of the rewired paths at the slow and fast corners, the
+equality of the metal fix and the patched RTL, the spare flip-flops outside
+the scan chains, the scan shift and four-state checks of all three layouts,
+the tied clock pins in the crossing, timing and skew checks, and the frozen
+tables of the four configurations were worked through and passed. The two
+faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R29
+     - The stages route more than the nets that they change. A comparison
+       of each net's wires in the final DEFs before and after shows that
+       the spare stage changed 82 existing nets of the eight-lane layout
+       and 112 of the derivative's, among them 4 and 10 clock-tree nets
+       (``clock_tap_1_3_net``, ``clock_gate13_1_22_net``), where section
+       14.2 says that only the tie nets are routed and that the clock tree
+       and routing stay. The ECO changed 16 existing nets, and one of them
+       (``scan_en_flops_1_492``) is missing from the 22 that its patch
+       lists. The frozen check of run r36 counts the same, 238, 265 and 23
+       nets rerouted in all, against 156 and 153 tie nets and 22 listed
+       nets. Its tables hold only TopMetal1 and TopVia1, and the
+       clock-tree item only the tree's cells, places and sinks, so no
+       check fails on it.
+     - minor
+     - Fixed. The detailed router clears its own violations by moving
+       neighbouring wires, which only the signal layers carry. Each stage
+       now compares every net's wire data before and after routing and
+       lists each net that it did not route but whose wires moved: 82 and
+       112 in the spare stage, 1 in the ECO. Section 14 and run r34 say
+       that neighbours move. Timing, skew and routing are checked again
+       on the whole of every layout, so no limit rests on the old wires.
+     - Run r37: the stages' lists (156 + 82, 153 + 112 and 22 + 1 nets)
+       equal the frozen check's nets rerouted (238, 265 and 23), and
+       slack, routing, drc and lvs passed on every layout. Run r36: the
+       skew script on the eight-lane layout with spares gave 0.539 ns and
+       a latest sink of 1.779 ns, as in run r26.
+   * - R30
+     - The group beside the configuration stands at the centre of all 796
+       cells of ``u_config.port_registers*``, which spread over
+       881 x 412 um of the derivative. It lies 282 to 327 um from the eight
+       count registers that the ECO changes (154 to 222 um in the
+       eight-lane block), and only 240 of the 796 cells (200 in the
+       eight-lane block) lie within 150 um of it. The clamp took its cells
+       from the iteration control's group ``spare_02`` and from
+       ``spare_31``, which leaves ``spare_02`` with a NAND2, an XOR and
+       the flip-flop for any later fix of those registers.
+     - minor
+     - Open. The configuration's groups should stand beside each port's
+       control registers (count, threshold and steps), found by the
+       registers' own names, and not at the centre of the whole unit.
+       Every cell is still within the reach of section 14.2, so a later
+       fix is farther away but not out of reach.
+     - Open. The spare report of the next build, with a group within the
+       reach of the centre of each port's control registers, and the
+       floorplan check of that build.

@@ -1483,13 +1483,18 @@ drives the net ``spare_07_low_1``.
 
 The spare stage (``make spares``) runs on the routed database of each
 block. It takes free sites only, so no placed cell moves and the floorplan,
-grid, clock tree and routing stay. The fill is removed and every placed
+grid and clock tree stay. The fill is removed and every placed
 cell is locked, so the legalizer places only the spares, near their
 group's point. Hard placement blockages over every macro halo, and over the
 channel between the table columns wherever tables stand on both sides, keep
 the spares out of both while the legalizer runs, and are removed after it.
 The notch lies outside the core and holds no site. Only the new tie nets
-are routed, incrementally, and the fill is then placed again.
+are routed, incrementally, and the fill is then placed again. The detailed
+router moves the wires of some neighbouring nets on the signal layers to
+make room, clock nets among them: the stage compares every net's wires
+before and after and lists each such net in its report (82 nets in the
+eight-lane block, 4 of them clock nets, and 112 in the derivative, run
+r37).
 
 The group points are chosen in three steps:
 
@@ -1668,8 +1673,10 @@ longest iteration                      2,964 cycles          2,964 cycles
 The ECO stage (``flow/metal_eco.tcl``, ``make eco-layout``) starts from the
 derivative's routed layout with spares and rewires spare cells into the
 logic. No cell is added, removed, moved or resized. Only the nets whose
-pins change lose their wires and are routed again, incrementally. An
-antenna fault stops the stage, because a diode would be a new cell.
+pins change lose their wires and are routed again, incrementally; the
+router also moved one neighbouring net (``scan_en_flops_1_492``), which the
+patch lists beside them (run r37). An antenna fault stops the stage,
+because a diode would be a new cell.
 
 For each port, bit 0 of the count register takes bit 0 AND NOT bit 1 of
 the register's inputs, which already carry the write or the hold value.

@@ -13,8 +13,10 @@ stage's uncommitted edits (``flow/spares.tcl``, the spare settings of
 and the spare section of ``scripts/check_floorplan.tcl``). The flow first
 rebuilt each routed layout, whose final DEFs have release 1.3's md5
 (ebc8bb0e...) and release 1.4's derivative's (d560b3a0...). The stage then
-placed the groups on free sites of those databases and routed the tie nets
-alone. The settings and the rules are those of the Listowel-TRE
+placed the groups on free sites of those databases and routed the tie nets.
+The detailed router moved the wires of some neighbouring nets too, which
+this run did not yet list; from run r37 the stage lists them (82 and 112
+nets, design review R29). The settings and the rules are those of the Listowel-TRE
 Specification, section 14.2.
 
 The stage reported:
