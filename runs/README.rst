@@ -141,3 +141,5 @@ The records are listed below.
 - r35_metal_revision_sources.rst: the patched sources of the derivative's
   metal revision, the clamp case on both RTLs and the benches' version
   check.
+- r36_signoff_spares.rst: the first sign-off of the four configurations on
+  the layouts with spares, and their figures against runs r26 and r32.
