@@ -27,7 +27,9 @@ Rows marked "6 lanes" give the six-lane derivative, timed at 8.33 ns, its
 only grade. Row r29 gives its committed design from the flow's own
 extraction, as the stage report reads it. Row r34 gives the eight-lane
 layout with spares, which was not timed, and r35 the synthesis of the
-derivative's patched RTL.
+derivative's patched RTL. Row r36 has no 140 MHz figure, since that run
+stopped before its verdict; the eight-lane layout with spares gave
++1.323 ns at 120 MHz.
 
 The table lists the runs so far.
 
@@ -69,6 +71,7 @@ r32   e185302          make signoff, clean  +0.133   0.00     +0.066    0       
 r33   e185302          release 1.4, clean   +0.133   0.00     +0.066    0        0     53.7   55,938
 r34   1953f30 + edits  spares, both blocks  n/a      n/a      n/a       n/a      n/a   53.99  56,510
 r35   d2aa7a4 + edits  6 lanes, ECO sources n/a      n/a      n/a       n/a      n/a   n/a    41,104
+r36   1763e16 + edits  sign-off, spares     n/a      n/a      +0.066    0        0     53.99  56,510
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
