@@ -72,6 +72,8 @@ r33   e185302          release 1.4, clean   +0.133   0.00     +0.066    0       
 r34   1953f30 + edits  spares, both blocks  n/a      n/a      n/a       n/a      n/a   53.99  56,510
 r35   d2aa7a4 + edits  6 lanes, ECO sources n/a      n/a      n/a       n/a      n/a   n/a    41,104
 r36   1763e16 + edits  sign-off, spares     n/a      n/a      +0.066    0        0     53.99  56,510
+r37   fc1d4de          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
+r38   fc1d4de          release 1.5, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -146,3 +148,7 @@ The records are listed below.
   check.
 - r36_signoff_spares.rst: the first sign-off of the four configurations on
   the layouts with spares, and their figures against runs r26 and r32.
+- r37_signoff.rst: ``make signoff`` of release 1.5, all four
+  configurations, from a clean checkout with the record.
+- r38_release.rst: the release runs of the four configurations of
+  release 1.5.

@@ -13,130 +13,166 @@ out as an L beside the IFFT engine:
   family.
 - `listowel_tre_6lane`, the derivative with six MAC lanes and ten SRAM
   macros, for chips that run two iterations a symbol, signed off at 120 MHz.
+  Its metal revision, `listowel_tre_6lane-eco`, stores an iteration count of
+  3 as 2 and is the derivative's hand-off.
+
+Both blocks carry groups of spare cells in their base layers for later
+metal-only changes.
 
 The specification is in [doc/specification.rst](doc/specification.rst)
-(section 13 for the derivative) and the ports and registers of both blocks
+(section 13 for the derivative, section 14 for the spares and the metal
+revision) and the ports and registers of both blocks
 in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The routed eight-lane layout of releases 1.3 and 1.4 (run r26): lane tables
-in two columns at the lower left, symbol buffers under the notch, clip list at
-the top left. The derivative's routed layout is
+*The routed eight-lane layout of releases 1.3 and 1.4 (run r26), on whose
+free sites release 1.5 places its spare groups: lane tables in two columns at
+the lower left, symbol buffers under the notch, clip list at the top left. The derivative's routed layout is
 [doc/images/listowel_tre_6lane_routed.png](doc/images/listowel_tre_6lane_routed.png).*
 
 ## Status
 
-This is **release 1.4**. It adds the six-lane derivative,
-`listowel_tre_6lane`, signed off at 120 MHz by
-`signoff/listowel_tre_6lane.toml`. The eight-lane block keeps release 1.3's
-layout: the lane count became a parameter of the top, and synthesis writes
-the same netlist and the flow the same final DEF as release 1.3 (runs r29,
-r30). It stays signed off at 120 MHz (`signoff/listowel_tre.toml`) and at
-140 MHz (`signoff/listowel_tre_140.toml`) with release 1.3's goals.
+This is **release 1.5**. Both blocks now carry spare cells in their base
+layers, and the derivative has its first metal-only change:
+
+- Spare groups stand on free sites of each routed layout, added by a
+  scripted stage (`flow/spares.tcl`, `make spares`): 52 groups in the
+  eight-lane block and 51 in the derivative, each of eight spare cells and
+  three tie cells. No placed cell moved, and the layouts are held to releases
+  1.3 and 1.4 by the sign-off's frozen check. Specification section 14
+  gives the plan.
+- The derivative's metal revision stores an iteration count of 3 as 2 and
+  reads IDCODE 0x1A176001. The change is a patch in eco/ to a copy of the
+  sources, and a scripted ECO (`flow/metal_eco.tcl`, `make eco-layout`)
+  rewires seven spare cells on the derivative's layout with spares. Only
+  Metal2 to Metal5 and Via1 to Via4 differ from the base's GDS. Its sign-off
+  configuration is `signoff/listowel_tre_6lane_eco.toml`, and its views are
+  the derivative's hand-off views.
+
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-e185302 (run r32) gave SIGNOFF PASS for all three configurations, passed
-every own check of both blocks, read the views of all three configurations
-back at every corner and wrote the committed runs/signoff.csv unchanged. On
-the same layouts `signoff run --release` gave SIGNOFF PASS for each
-configuration, with the record 21 of 21 and nothing unrun (run r33). Run
-r31, a clean `make signoff` without the record of commit 4c68375, passed
-too. Later commits change documents, pictures and records only. The
-figures below come from run r32; the eight-lane figures equal those of run
-r26 and the derivative's those of run r30. [signoff/pending](signoff/pending) is empty, and the runs are
+fc1d4de (run r37) gave SIGNOFF PASS for all four configurations, passed
+every own check of the three layouts, read the hand-off views back at every
+corner and wrote runs/signoff.csv with the metal revision's first rows.
+`signoff run --release` then passed for each configuration (run r38).
+Later commits change documents and records only. The figures below come
+from run r37. [signoff/pending](signoff/pending) is empty, and the runs are
 recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
 targets. Where the derivative's goal differs, it is given in its column.
 
-| Target | Specification | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` 120 MHz |
-|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 8.33 ns; 7.14 ns | +1.323 ns | +0.133 ns | +0.774 ns |
-| Hold at slow and fast, 0.05 ns uncertainty | met | +0.066 ns (fast) | the same | +0.082 ns (fast) |
-| Scan shift on the core tree | 50 MHz | setup +1.078 ns | the same | setup +1.160 ns |
-| tck | 25 MHz, asynchronous | crossings bounded to 8.33 ns | to 7.14 ns | to 8.33 ns |
-| Modes | func, shift, capture, mbist | all four met at slow, typical and fast | the same | the same |
-| Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | met | met |
-| Test pins | 40% of the tck period | met | met | met |
-| Skew within clk_core, macro clock pins included | 0.6 ns | 0.539 / 0.355 / 0.256 ns (slow, typical, fast; own script) | the same | 0.501 / 0.317 / 0.232 ns |
-| Utilization on the L-shaped core | 52 +- 2% | 53.7% (own script) | the same layout | 52.9% |
-| Die area (bounding box) | 3,834,000 um2; derivative 3,486,600 um2 | 3,834,000 um2 (2,130 x 1,800 um) | the same | 3,486,600 um2 (1,937 x 1,800 um) |
-| Virus power | | 71.88 mW | 83.84 mW | 57.66 mW |
-| Clock power (`clock_power_mw`) | | 6.15 mW | 7.17 mW | 5.38 mW |
-| Static IR drop at the virus power | 1.6% per rail | 0.69% VDD, 0.58% VSS | 0.81%, 0.68% | 0.45%, 0.42% |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.87%, 0.73% | 1.01%, 0.85% | 0.56%, 0.52% |
-| Iteration | 2,300 cycles; derivative 3,450 | 2,219 cycles (virus) | the same | 2,964 cycles |
-| Latency, uncontended | 7,200 cycles at three iterations; two below eight lanes | 6,384 cycles | the same | 5,656 cycles at two iterations |
-| Cycles per symbol, four ports | at most 7,390 | 6,373 | the same | 5,648 at two iterations |
-| Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag |
-| DRC, LVS | clean | clean | the same layout | clean |
-| Size | 33,000 cells planned; derivative 27,400 | 55,938 placed, 48,046 synthesized | the same | 47,737 placed, 41,076 synthesized |
+| Target | Specification | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` 120 MHz | metal revision `listowel_tre_6lane-eco` |
+|---|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 8.33 ns; 7.14 ns | +1.323 ns | +0.133 ns | +0.774 ns | +0.774 ns |
+| Hold at slow and fast, 0.05 ns uncertainty | met | +0.066 ns (fast) | the same | +0.082 ns (fast) | +0.082 ns (fast) |
+| Scan shift on the core tree | 50 MHz | setup +1.078 ns | the same | setup +1.160 ns | setup +1.160 ns |
+| tck | 25 MHz, asynchronous | crossings bounded to 8.33 ns | to 7.14 ns | to 8.33 ns | to 8.33 ns |
+| Modes | func, shift, capture, mbist | all four met at slow, typical and fast | the same | the same | the same |
+| Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | met | met | met |
+| Test pins | 40% of the tck period | met | met | met | met |
+| Skew within clk_core, macro clock pins included | 0.6 ns | 0.539 / 0.355 / 0.256 ns (slow, typical, fast; own script) | the same | 0.501 / 0.317 / 0.232 ns | 0.501 / 0.317 / 0.232 ns |
+| Utilization on the L-shaped core, spares included | 52 +- 2% (at most 54.0%) | 53.99% (own script) | the same layout | 53.19% | 53.19% |
+| Die area (bounding box) | 3,834,000 um2; derivative 3,486,600 um2 | 3,834,000 um2 (2,130 x 1,800 um) | the same | 3,486,600 um2 (1,937 x 1,800 um) | the same |
+| Virus power | | 71.88 mW | 83.84 mW | 57.67 mW | 57.84 mW (two iterations) |
+| Clock power (`clock_power_mw`) | | 6.15 mW | 7.17 mW | 5.38 mW | 5.39 mW |
+| Static IR drop at the virus power | 1.6% per rail | 0.69% VDD, 0.58% VSS | 0.81%, 0.68% | 0.45%, 0.42% | 0.45%, 0.42% |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.87%, 0.73% | 1.01%, 0.85% | 0.56%, 0.52% | 0.56%, 0.52% |
+| Iteration | 2,300 cycles; derivative 3,450 | 2,219 cycles (virus) | the same | 2,964 cycles | 2,964 cycles |
+| Latency, uncontended | 7,200 cycles at three iterations; two below eight lanes | 6,384 cycles | the same | 5,656 cycles at two iterations | 5,656 cycles; 5,953 with a count of 3 |
+| Cycles per symbol, four ports | at most 7,390 | 6,373 | the same | 5,648 at two iterations | 5,648; the virus 5,939 with 3 set |
+| Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag | the same, and the clamp case passes on the final netlist |
+| DRC, LVS | clean | clean | the same layout | clean | clean |
+| Frozen against | | release 1.3: placement, netlist, clock tree, pins, outline | the same | release 1.4: the same items | layout with spares: base layers, clock tree, pins, outline |
+| Spare cells | reach about 150 um | 52 groups, 7,170.5 um2, farthest cell 155.4 um | the same layout | 51 groups, 7,032.6 um2, 141.9 um | 7 spares used |
+| Size | 33,000 cells planned; derivative 27,400 | 56,510 placed (572 spares), 48,046 synthesized | the same | 48,298 placed (561 spares), 41,076 synthesized | 48,298 placed, 41,094 synthesized |
 
 The drop at 1.25 times the virus power is 1.25 times the measured static
 drop, which is linear in the current. The drop maps of each rail are in
 doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png` and
 `listowel_tre_6lane_ir_*.png`), with the five feeds of the rail.
 
-### Targets of release 1.4
+### Targets of release 1.5
 
-The derivative is reported against the eight-lane block at 120 MHz. It saves
-a fifth of the virus power, a seventh of the cells and a tenth of the die,
-and its two iterations take fewer cycles a symbol than the eight-lane
-block's three.
+The spares move no figure of the layouts beyond noise. The table compares
+the layouts with spares (run r37) with releases 1.3 and 1.4 (runs r26 and
+r32); slack is in ns.
 
-| Figure | `listowel_tre` (r26, r32) | `listowel_tre_6lane` (r32) | Change |
-|---|---|---|---|
-| Virus power at 120 MHz | 71.88 mW | 57.66 mW | -19.8% |
-| Clock power (`clock_power_mw`) | 6.15 mW | 5.38 mW | -12.5% |
-| Placed cells | 55,938 | 47,737 | -14.7% |
-| Synthesized cells | 48,046 | 41,076 | -14.5% |
-| Die area (bounding box) | 3,834,000 um2 | 3,486,600 um2 | -9.1% |
-| Macros | 12 | 10 | |
-| Cycles per symbol, four ports | 6,373 at three iterations | 5,648 at two | |
+| Figure | `listowel_tre` r26 | with spares r37 | `listowel_tre_6lane` r32 | with spares r37 | metal revision r37 |
+|---|---|---|---|---|---|
+| Setup, func / shift | +1.323 / +1.078 | +1.323 / +1.078 | +0.774 / +1.160 | +0.774 / +1.160 | +0.774 / +1.160 |
+| Hold, fast corner | +0.066 | +0.066 | +0.082 | +0.082 | +0.082 |
+| Skew, slow corner | 0.539 | 0.539 | 0.501 | 0.501 | 0.501 |
+| Virus power | 71.88 mW | 71.88 mW | 57.66 mW | 57.67 mW | 57.84 mW |
+| Static drop, worst rail | 0.69% | 0.69% | 0.45% | 0.45% | 0.45% |
+| Utilization | 53.74% | 53.99% | 52.91% | 53.19% | 53.19% |
 
-The eight-lane block keeps release 1.3's targets at 120 MHz in its
+The metal revision's virus runs two iterations back to back on every port,
+in a window that ends at 205,780 ns against the base's 304,607 ns, which
+gives its 0.3% more power. Its setup in func is 0.2 ps lower than the
+base's. The eight-lane block keeps release 1.3's targets at 120 MHz in its
 configuration's goals (virus power at most 73.5 mW, clock power at most
 6.5 mW, setup at least +0.730 ns and +0.819 ns in shift, hold at least
 +0.039 ns), and the 140 MHz grade its locked limits.
 
+The spare groups against the plan of specification section 14 (run r34):
+
+| Block | Groups | Pitch | Spare area | Farthest cell outside the channel | In the channel |
+|---|---|---|---|---|---|
+| `listowel_tre` | 52 (3 beside units, 39 at the pitch, 10 for the reach) | 300 x 220 um | 7,170.5 um2 | 155.4 um (reach 160 um) | 237.7 um |
+| `listowel_tre_6lane` | 51 | 260 x 220 um | 7,032.6 um2 | 141.9 um (reach 150 um) | 216.2 um |
+
 ### Closed in this release
 
-- One RTL builds both blocks. `LANES` is a parameter of the top, 8 by
-  default, and the macro count, the BIST status register and its fail
-  flags, the lane clock gates and the IDCODE part number follow from it.
-  `rtl/listowel_tre_6lane.sv` is the same top with `LANES` = 6, written by
-  `scripts/derivative_rtl.py` and checked against it in CI. `make
-  release-equivalence` (in CI) proves the eight-lane netlist equal to
-  release 1.3's RTL.
-- The derivative's IDCODE is 0x0A176001 (part 0xA176) and its BIST_STATUS
-  has 11 bits, with the clip list's flag at bit 10. The interface gives both
-  blocks' maps. An iteration count of 3 is accepted at six lanes and takes
-  8,905 cycles a symbol, so four ports at three iterations fall behind the
-  line rate; the interface states it.
-- The testbench takes the lane count from the design's IDCODE and follows it
-  in the macro count, the BIST status, the fault plan, the workload case and
-  the overlap run's delay. At eight lanes its results and figures are
-  release 1.3's. The lane clocks are checked to stop while the lanes are
-  idle, which kills the mutant that held the lane clock on.
-- The derivative's plan is the specification's section 13. Its own review
-  (D1 to D4) and a second review (R27, R28) are in the design review, each
-  with the run that covers it.
-- The derivative's layout: the notch keeps the IFFT engine's 852 x 810 um,
-  the height stays 1,800 um, and the width of 1,937 um puts its first
-  placement at 52% of the L-shaped core (run r29). The floorplan, pin, grid,
-  read-register, scan and clock-tree scripts serve both blocks by query,
-  and the numbers that differ are in `flow/config_6lane.mk`.
-- `make release-1.3` rebuilds release 1.3 from its commit, with the same
-  final DEF as run r26.
+- Spare cells in the base layers of both blocks. A group holds two
+  inverters, a NAND2, a NOR2, an AND-OR-invert, a mux, an XOR and a
+  flip-flop with reset (137.9 um2 with its three tie cells). Every input
+  is tied low by the group's own tie cells, every output is open, and the
+  flip-flop is held in reset with its clock tied low, out of the scan
+  chains and the clock tree. The stage locks every placed cell and keeps
+  the halos and the channel free while it places the spares, routes only
+  the tie nets, and fills again. The floorplan check reports the groups,
+  area and reach, and fails on a spare in a halo, the channel or the notch
+  or on an untied input.
+- `frozen` holds the eight-lane layout with spares to release 1.3's layout
+  and the derivative's to release 1.4's (`make release-1.3`, `make
+  release-1.4`): placement, netlist, clock tree, pins, their order and the
+  outline, and TopMetal1 with its vias, with the spare groups excepted.
+- The metal revision of the derivative. The clamp, the IDCODE version, the
+  model and the benches are patches in eco/, and the released sources still
+  build the base. The clamp case fails on release 1.4's RTL (`make
+  eco-clamp-base`, in CI) and passes on the patched RTL and on the final
+  netlist. Every case that sets a count of 3 has expected outputs of the
+  revision in eco/cases, written by the patched generator and checked in CI.
+  Both benches take the IDCODE version from the design description, and a
+  wrong version fails them (run r35). The patched RTL synthesizes the
+  eight-lane block to the released netlist, byte for byte (in CI).
+- The ECO uses spares only: four clamps in two groups beside the iteration
+  control and one mux beside the TAP for IDCODE bit 28, 23 nets rerouted.
+  The sign-off proves the routed netlist equal to the patched RTL's
+  synthesis, and holds the base layers, clock tree, pins and outline to the
+  layout with spares. `make check-masks` compares the GDS layer by layer:
+  Metal2 to Metal5 and Via1 to Via4 changed, and no base layer. The
+  comparison was seen to fail on a copy with one moved inverter (`make
+  check-compare-masks`).
+- The integration notes' derivative tables are written by
+  `scripts/pin_table.py` from the abstract.
 
 ### Open and weak
 
-- The derivative accepts an iteration count of 3 without a flag; the
-  interface states its throughput (8,905 cycles a symbol, the virus of run
-  r30).
+- The eight-lane block's spares reach every cell outside the channel within
+  155.4 um, not the 150 um planned: 54 groups fit below 54.0%, and 150 um
+  needed about 56. The channel's cells, between tables and halos on both
+  sides, are up to 237.7 um (eight lanes) and 216.2 um (six lanes) from a
+  spare.
+- The eight-lane utilization is 53.99%, 0.01 points under the band's edge,
+  so a later ECO that adds cells in place of rewiring spares leaves the band.
+- The ECO finds the TAP's Capture-DR decode by the structure of bit 27's
+  input logic in this netlist. The script stops if that structure differs,
+  and the sign-off's equivalence check proves the result.
 - The derivative's setup margin at 120 MHz is +0.774 ns, on the update's
   scaling multiplier; it is built for 8.33 ns alone and has no 140 MHz grade.
-  Its skew keeps 0.099 ns of the 0.6 ns (run r32).
+  Its skew keeps 0.099 ns of the 0.6 ns (run r37).
 - One trial of the derivative's layout, with its lane band given on make's
   command line, came to +1.297 ns of setup in the flow's estimate where the
   committed settings give +0.513 ns, from the same global placement, and
@@ -158,10 +194,10 @@ configuration's goals (virus power at most 73.5 mW, clock power at most
   bits. The equivalence check proves the placed netlist equal to the RTL
   with the RTL's x as either value and `scan_en` at 0 (in CI), and the
   sign-off's `equiv` proves the routed netlist equal to the synthesis.
-- Size: 55,938 cells as placed against the 33,000 planned. The size is
-  corrected and `LANES` stays at 8 (run r01). The derivative places 47,737
-  cells against the 27,400 planned for six lanes, since a lane takes about
-  3,300 cells, not 2,800 (run r28).
+- Size: 56,510 cells as placed, 572 of them spares, against the 33,000
+  planned. The size is corrected and `LANES` stays at 8 (run r01). The
+  derivative places 48,298 cells against the 27,400 planned for six lanes,
+  since a lane takes about 3,300 cells, not 2,800 (run r28).
 - No port can show the edge on which the instruction register changes. Only
   RTL assertions check it, in the RTL runs (run r16).
 - In scan test the release of `jtag_trst_n` can reach the TAP's falling-edge
@@ -172,30 +208,33 @@ configuration's goals (virus power at most 73.5 mW, clock power at most
   section 12.3: the ingress hold's `bist_active` term and `stream_far`
   without reset at both lane counts, and at six lanes a lane's
   `product_valid` without reset, which the first clock edge of any legal
-  reset clears.
+  reset clears. The metal revision's sources keep the same three (run r35).
+- The wrong-version runs of both benches were made by hand with the
+  simulator (run r35); no make target repeats them.
 - The equivalence check passes with the RTL's x treated as don't-care; the
   read past the egress FIFO's end is unreachable.
 - Not checked: the kit's density rules (left to the chip's fill), current
   density in the grid, glitch power and dynamic drop.
 - The router's own grid analysis disagrees with OpenROAD's; the drop is
   judged by the sign-off command alone (run r05).
-- runs/signoff.csv still holds the rows of release 1.1's ECO configuration
-  (`listowel_tre-eco`), which no configuration of this release reads. The
-  record check compares only the rows of its own configuration.
 
 ## Hand-off
 
-`make signoff` writes the views of each configuration for the chip top to
-build/views/NAME (`listowel_tre`, `listowel_tre_140`, `listowel_tre_6lane`):
-GDS, netlist, the SDC of every mode with a top file that sets the clock, an
-abstract LEF clipped to the L with TopMetal2 left free, and Liberty and SPEF
-for each corner. The derivative's views name its cell `listowel_tre_6lane`
-throughout. `make views-readback` reads the abstract and each timing view
-back as the chip top would. The chip team's notes, with every pin, the
-feeds, the drop budget, density, clocks, modes, the test sequence and the
-inherited weaknesses, are in [doc/integration.rst](doc/integration.rst).
-Its section 8.6 gives the 140 MHz grade, and section 8.8 the derivative and
-what differs from the eight-lane block.
+`make signoff` writes the views for the chip top to build/views/NAME
+(`listowel_tre`, `listowel_tre_140`, and `listowel_tre_6lane_eco` for the
+derivative's metal revision): GDS, netlist, the SDC of every mode with a
+top file that sets the clock, an abstract LEF clipped to the L with
+TopMetal2 left free, and Liberty and SPEF for each corner. The derivative's
+views are those of its metal revision and name its cell
+`listowel_tre_6lane` throughout; the derivative's layout with spares is
+signed off but not handed off. `make views-readback` reads the abstract and
+each timing view back as the chip top would. The chip team's notes, with
+every pin, the feeds, the drop budget, density, clocks, modes, the test
+sequence and the inherited weaknesses, are in
+[doc/integration.rst](doc/integration.rst). Its section 8.6 gives the
+140 MHz grade, section 8.8 the derivative, section 8.9 the spare groups and
+how a later ECO uses them, and section 8.10 the metal revision and the
+masks it changes.
 
 ## Releases
 
@@ -205,12 +244,14 @@ what differs from the eight-lane block.
 | 1.1 | 84297f7 | `make release-1.1` (that commit's `make eco`, which rebuilds 1.0) | TAP update edge, as an ECO on 1.0 (runs r16 to r18) |
 | 1.2 | 2d3602e | `make release-1.2` (that commit's `make finish`) | clock tree for power, new layout (runs r19 to r23) |
 | 1.3 | 804f245 | `make release-1.3` (that commit's `make finish`) | 140 MHz grade on one layout with 120 MHz (runs r24 to r27) |
-| 1.4 | 27ff81d | `make signoff` | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
+| 1.4 | 27ff81d | `make release-1.4` (that commit's `make finish BLOCK=listowel_tre_6lane`) | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
+| 1.5 | this release | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
-release 1.2 first, since the eight-lane block's frozen check and floorplan
-check compare with its layout.
+releases 1.3 and 1.4 first, since the frozen checks of the layouts with
+spares compare with them, and the eight-lane floorplan check holds the
+macros to release 1.3's places, which are release 1.2's.
 
 ## Building and testing
 
@@ -218,18 +259,24 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, synthesis and the layout flow through
 placement, the project's constraint and floorplan checks and the
 equivalence of the placed netlist with the RTL, for both blocks; the
-equivalence of the eight-lane netlist with release 1.3's RTL; and the early
+equivalence of the eight-lane netlist with release 1.3's RTL; the metal
+revision's checks of its sources (its cases against the patched generator,
+the patched RTL's eight-lane netlist, the clamp case failing on release
+1.4's RTL, and the revision's bench, coverage and mutants); and the early
 sign-off of every configuration on its placed DEF. It ends with a count of
-its steps and took 11.6 minutes on a clean clone of commit 7f09f81. `make signoff` builds both
-layouts and release 1.2 from a clean checkout and runs the whole sign-off of
-all three configurations, side by side, then the project's own checks and
-the hand-off views of both blocks. With `SIGNOFF_FLAGS=--record`, which
-writes the runs' figures to runs/signoff.csv, the configurations run one
-after the other.
+its steps and took 17.0 minutes on a clean clone of commit a58d8b9, beside
+the builds of a sign-off run.
+`make signoff` builds releases 1.3 and 1.4, both layouts with their spares
+and the metal revision from a clean checkout, runs the whole sign-off of
+all four configurations, three side by side, then the project's own checks
+of the three layouts and the hand-off views. With
+`SIGNOFF_FLAGS=--record`, which writes the runs' figures to
+runs/signoff.csv, the configurations run one after the other.
 
 Most targets take `BLOCK=listowel_tre_6lane` for the derivative, which builds
 in build/synth_6lane and build/flow_6lane; the eight-lane block is the
-default.
+default. The own checks and views take `BLOCK=listowel_tre_6lane_eco` for
+the metal revision.
 
 | Command | Result |
 |---|---|
@@ -241,8 +288,15 @@ default.
 | `make function` | sign-off checks of rtl/ that need only the sources |
 | `make cts` | clock tree |
 | `make finish` | layout through routing, fill and GDS |
-| `make signoff` | both layouts, release 1.2's layout, the whole sign-off of all three configurations, the own checks, the hand-off views and their read-back |
-| `make release-1.0` to `make release-1.3` | an earlier release's layout, rebuilt from its commit |
+| `make spares` | the layout with its spare groups, from the routed layout |
+| `make eco-source`, `make eco-synth` | the patched copy of the sources for the metal revision, and its synthesis |
+| `make eco-layout` | the metal revision: the ECO on the derivative's layout with spares |
+| `make eco-checks` | the metal revision's checks of its sources (in CI) |
+| `make eco-cases` | eco/cases written again by the patched generator |
+| `make check-masks` | the metal revision's GDS against its start's, layer by layer |
+| `make check-compare-masks` | the layer comparison seen to pass on a layout against itself and fail on one moved cell |
+| `make signoff` | releases 1.3 and 1.4, both layouts with spares, the metal revision, the whole sign-off of all four configurations, the own checks, the hand-off views and their read-back |
+| `make release-1.0` to `make release-1.4` | an earlier release's layout, rebuilt from its commit |
 | `make release-equivalence` | the synthesized eight-lane netlist proved equal to release 1.3's RTL |
 | `make derivative-rtl`, `make derivative-design`, `make derivative-pins` | the derivative's top, design description and pin places written again from the eight-lane ones |
 | `make pin-places` | flow/pin_places.tcl written again from release 1.1's layout |
