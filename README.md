@@ -89,8 +89,9 @@ targets. Where the derivative's goal differs, it is given in its column.
 
 The drop at 1.25 times the virus power is 1.25 times the measured static
 drop, which is linear in the current. The drop maps of each rail are in
-doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png` and
-`listowel_tre_6lane_ir_*.png`), with the five feeds of the rail.
+doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png`,
+`listowel_tre_6lane_ir_*.png` and the metal revision's
+`listowel_tre_6lane_eco_ir_*.png`, run r37), with the five feeds of the rail.
 
 ### Targets of release 1.5
 
@@ -245,7 +246,7 @@ masks it changes.
 | 1.2 | 2d3602e | `make release-1.2` (that commit's `make finish`) | clock tree for power, new layout (runs r19 to r23) |
 | 1.3 | 804f245 | `make release-1.3` (that commit's `make finish`) | 140 MHz grade on one layout with 120 MHz (runs r24 to r27) |
 | 1.4 | 27ff81d | `make release-1.4` (that commit's `make finish BLOCK=listowel_tre_6lane`) | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
-| 1.5 | this release | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
+| 1.5 | 774b72b | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
