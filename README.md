@@ -265,8 +265,7 @@ revision's checks of its sources (its cases against the patched generator,
 the patched RTL's eight-lane netlist, the clamp case failing on release
 1.4's RTL, and the revision's bench, coverage and mutants); and the early
 sign-off of every configuration on its placed DEF. It ends with a count of
-its steps and took 17.0 minutes on a clean clone of commit a58d8b9, beside
-the builds of a sign-off run.
+its steps and took 17.2 minutes on a clean clone of commit 4da5e42.
 `make signoff` builds releases 1.3 and 1.4, both layouts with their spares
 and the metal revision from a clean checkout, runs the whole sign-off of
 all four configurations, three side by side, then the project's own checks
