@@ -1724,3 +1724,193 @@ which fails when a base layer differs, and the frozen table holds the base
 layers as well. The floorplan check of the metal revision leaves the
 spares that the ECO's patch lists out of its tie test, and holds every
 other spare to its ties.
+
+15. Current density in the grids
+================================
+
+Each wire and via of the power grid has an average current that it can
+carry for the product's life, beside the static drop of section 10. The
+sign-off command does not judge it, so the project's own check
+(``make check-current-density``, ``scripts/current_density.py``) judges both
+rails of every configuration against the kit's limits. It changes no
+layout. The figures below were measured on the sign-off files of run r37 with
+the first version of the check (run r39).
+
+15.1 Currents
+-------------
+
+The currents are those of the sign-off command's static analysis at the
+virus power, which writes each rail's grid segments and vias with their
+currents in amperes (``ir/VDD.current.csv``, ``ir/VSS.current.csv``). They
+are read from each configuration's own run of ``make signoff`` and
+multiplied by 1.25, as the drop target is. The grid is a linear resistive
+network with fixed feeds, so every current scales with the power, and the
+140 MHz currents are those at 120 MHz times 1.166. The check reads the
+configurations below.
+
+=============================  ===========================  ===========  ========
+Configuration                  Layout                       Virus power  Run
+=============================  ===========================  ===========  ========
+``listowel_tre``               eight lanes with spares      71.88 mW     r37
+``listowel_tre_140``           eight lanes with spares      83.84 mW     r37
+``listowel_tre_6lane``         six lanes with spares        57.67 mW     r37
+``listowel_tre_6lane-eco``     the metal revision           57.84 mW     r37
+=============================  ===========================  ===========  ========
+
+A current file is used only when every test below holds. The feed rows
+come last in the file, so a file that was cut off still parses, and one
+left from an earlier run has the right shape. The tests catch both.
+
+==================================  ====================================================
+Test                                Holds when
+==================================  ====================================================
+Run                                 ``report.json`` names the configuration and its
+                                    ``ir`` check passed
+Layout                              the run read the DEF being judged, with the same
+                                    SHA-256
+Rows                                the row count equals the resistor count in the
+                                    analysis log, which finished
+Feeds                               the currents leaving the feed areas add up to the
+                                    run's power over the supply within 0.1%
+Parse                               the header is as expected, every row has two known
+                                    layers and a finite current of at least zero
+==================================  ====================================================
+
+A feed's current is the sum over the rows that join a TopMetal1 node inside
+the feed area to a node outside it. At 120 MHz the VDD feeds carry
+59.898 mA against 71.88 mW / 1.2 V = 59.900 mA.
+
+15.2 Limits
+-----------
+
+The limits are the maximum average currents of SG13G2 Process
+Specification, Rev. 1.2, section 2.15, Maximum Current Densities, for 11
+years at 105 C. They are listed below.
+
+============  ==============================  ======================  ============
+Layer         Narrow wire                     Wider wire              Via
+============  ==============================  ======================  ============
+Metal1        0.36 mA from 0.16 to 0.36 um    1 mA per um above
+Metal2-5      0.6 mA from 0.2 to 0.3 um       2 mA per um above
+TopMetal1                                     15 mA per um
+Via1-4                                                                0.4 mA
+TopVia1                                                               1.4 mA
+TopVia2                                                               10 mA (chip)
+============  ==============================  ======================  ============
+
+The wide-wire and via figures equal the DC average figures of the kit's
+technology LEF, whose cut-layer figures carry no unit. The check reads the
+LEF and stops if they differ. Via limits are per via, as the process
+specification states, so an array's limit is its cut count times the
+figure. Read per square micron of cut, the worst Via1 stack would stand at
+257% and the worst TopVia1 array at 145%, against 9% and 26% per via.
+
+The block's slow corner is 125 C, above the specification's 105 C. The
+report gives every ratio at 105 C, and the chip must derate the limits for
+its own mission profile (integration notes, section 4). Signal nets are
+not judged, because the kit gives no RMS or peak limits.
+
+15.3 Rows and shapes
+--------------------
+
+Each row is given to a drawn shape of its rail. The shapes come from the
+layout's DEF (special wiring, the via definitions and the block pins) and
+from the macro LEFs as placed. The table below lists them.
+
+====================  ==========  ===========================================  ==================
+Shape                 Layer       Width or cuts from                           Judged
+====================  ==========  ===========================================  ==================
+Followpin             Metal1      special wire, 0.44 um                        each row
+Cell stub             Metal1      none, inside the kit's cells                 no, counted
+Via stack             Via1-Via4   via definition, 1 x 4 cuts                   each array
+Landing pad           Metal5      the enclosures of the stack's via            each row
+                                  definitions, 0.62 um
+Macro supply pin      Metal4      macro LEF, 2.81 um, as placed                each row
+Via onto macro pin    Via4        via definition, 4 x 6, 3 x 6 or 1 x 7 cuts   each array
+Strap, ring           Metal5      special wire, 2.0, 2.4 or 10 um              each row
+Stripe, ring          TopMetal1   special wire, 6 or 10 um, or the top         each row
+                                  enclosure of a TopVia1 array
+Feed area             TopMetal1   block pin, 6 or 10 um                        each row
+TopVia1 array         TopVia1     via definition                               each array
+====================  ==========  ===========================================  ==================
+
+A wire row runs along one layer. Its width is that of the widest drawn
+shape that holds each part of the segment, and the narrowest of those
+parts where the segment crosses from one shape into another. A via row is
+given to the drawn array where the shape holding its lower node meets the
+shape holding its upper node, and each array's rows are summed. This
+matters for TopVia1, where the analysis splits one array over several rows
+whose nodes can lie off the array. The 1 x 6 array beside the bottom-left
+VDD feed carries 2.145 mA at 140 MHz over three rows (0.375, 1.050 and
+0.720 mA), 25.5% of its limit, where the largest row alone would read
+12.5%. A Via1 row whose Metal1 node lies in a
+cell's own pin is given to the array that holds its Metal2 node.
+
+About a tenth of the Metal1 rows run from a followpin into a cell's own
+supply pin, inside the kit's cells. They carry no drawn width of the
+block and are counted as not judged, with their worst current. Every
+other row must find its shape.
+
+15.4 Report and failure
+-----------------------
+
+The check writes ``report.txt`` and ``elements.csv`` for each
+configuration under ``own/GRADE/current_density`` of the build folder.
+For each rail it gives the current file's tests and the current of each
+feed. For each layer it gives the worst element, with its current, width
+or cuts, limit, ratio and place, the worst element of each kind of shape,
+the number of elements above 50% of their limit, and the rows not judged
+with their count and worst current. For the worst via array of each layer
+it lists the rows that make it up.
+
+The check fails on any of the following:
+
+* an element above its limit;
+* a current file that is missing, empty or unparsable, or fails a test of
+  section 15.1;
+* a row that it cannot give to a drawn shape, other than the cell stubs;
+* a drawn wire narrower than any width that has a limit;
+* a configuration whose sign-off run is missing.
+
+``make signoff`` runs it for every grade among its own checks.
+
+It is seen to fail on two inputs made from the real ones of
+``listowel_tre_140`` (``make check-current-density-planted``), while the
+good input passes beside them. In the first, the TopMetal1 stripe of the
+VDD feed with the most current is narrowed to 0.5 um in a copy of the DEF,
+and the run is copied with that DEF's hash. The expected line names that
+stripe above its limit. In the second, the VDD current file is cut to
+its first 90% of rows, and the expected line names the row count against
+the resistor count.
+
+15.5 Figures
+------------
+
+The worst element of each kind at 1.25 times the virus power, for both
+rails of the eight-lane block at 140 MHz (run r39), is listed below.
+
+====================  ===============  ===============  ====================================
+Element               VDD              VSS              Place of the VDD worst (um)
+====================  ===============  ===============  ====================================
+Metal1 followpin      50.9%            46.0%            (1017.5, 207.9)
+Metal4 macro pin      21.3%            16.1%            (333.6, 71.8)
+Metal5 strap or ring  39.9% (ring)     47.6% (strap)    (1075.0, 19.3)
+TopMetal1             12.2%            12.4%            feed at (337.4, 16.8)
+Via1 to Via4 stack    9.3%             8.6%             (13.3, 1296.4)
+TopVia1 array         25.5%            23.9%            (335.1, 51.6)
+====================  ===============  ===============  ====================================
+
+No element is above 50% of its limit apart from one followpin segment on
+VDD at 140 MHz (50.9%). Of the VDD rows, 31,591 are cell stubs, which carry
+at most 0.175 mA at 140 MHz.
+
+15.6 Feeds for the chip
+-----------------------
+
+The integration notes give each feed's current at 1.25 times the virus
+power, by rail and configuration. The shares hold only when every feed of
+a rail sits at one potential. The chip sizes the TopVia2 array of each
+feed from the drop that the notes leave to its own grid, at about 2.2 ohm
+a cut. The count that 10 mA per via allows is only a floor. At the worst
+VDD feed, 21.2 mA at 120 MHz, three cuts would carry the current but drop
+15.6 mV, more than the 13.6 mV left to the chip's grid.
