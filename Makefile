@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -541,6 +541,14 @@ scan-enable-report:
 picture: place
 	LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/$(TOP)_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl
+
+# Spare groups of the block's final layout, build/BLOCK_spares.png. On the
+# metal revision the groups whose spares the ECO used take a second colour.
+# RUN_NAME names the run in the title (make spare-map RUN_NAME=r37).
+spare-map:
+	python3 scripts/spare_map.py $(FINAL_DEF) $(BUILD)/$(BLOCK)_spares.png --block $(BLOCK) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    $(if $(RUN_NAME),--run $(RUN_NAME))
 
 picture-routed: finish
 	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(BUILD)/$(TOP)_routed.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
