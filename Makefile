@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -467,7 +467,7 @@ SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The checks of the layout are the same at both grades and run once. The
 # checks of a grade read its own sign-off run.
 LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 scan-shift four-state $(BLOCK_CHECKS)
-GRADE_CHECKS  = check-skew ir-map
+GRADE_CHECKS  = check-skew ir-map check-current-density
 
 signoff-own:
 	@failed=0; \
@@ -517,6 +517,25 @@ check-topmetal2:
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_CONFIG) $(FINAL_DEF) $(BUILD)/$(GRADE)_ir \
 	    $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# Current of every grid wire and via at 1.25 times the virus power, from the
+# grade's own sign-off run, against the kit's average limits. The metal
+# revision's configuration name differs from its file's.
+SIGNOFF_NAME = $(or $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG) 2>/dev/null),$(GRADE))
+CURRENT_LEFS = --tech-lef $(firstword $(TECH_LEFS)) --cell-lef $(lastword $(TECH_LEFS)) --macro-lef $(SRAM_LEFS)
+
+check-current-density:
+	python3 scripts/current_density.py $(SIGNOFF_NAME) $(SIGNOFF_OUT) $(FINAL_DEF) $(OWN)/$(GRADE)/current_density \
+	    $(CURRENT_LEFS)
+
+# The check on two planted inputs beside the good one: a feed stripe
+# narrowed in a copy of the DEF, and a current file cut short.
+PLANTED_GRADE = listowel_tre_140
+
+check-current-density-planted:
+	@[ $(BLOCK) = listowel_tre ] || { echo "the planted runs use the eight-lane block"; exit 1; }
+	python3 scripts/current_density_planted.py $(PLANTED_GRADE) $(BUILD)/signoff/$(PLANTED_GRADE) $(FINAL_DEF) \
+	    $(OWN)/$(PLANTED_GRADE)/current_density_planted $(CURRENT_LEFS)
 
 # The testbenches take the block's module name by a define.
 scan-shift:
