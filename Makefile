@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -527,6 +527,19 @@ CURRENT_LEFS = --tech-lef $(firstword $(TECH_LEFS)) --cell-lef $(lastword $(TECH
 check-current-density:
 	python3 scripts/current_density.py $(SIGNOFF_NAME) $(SIGNOFF_OUT) $(FINAL_DEF) $(OWN)/$(GRADE)/current_density \
 	    $(CURRENT_LEFS)
+
+# Feed currents and TopVia2 arrays of every configuration, from the check's
+# reports, into section 4.5 of the integration notes.
+feed-table:
+	python3 scripts/feed_table.py doc/integration.rst --tech-lef $(firstword $(TECH_LEFS)) --source $(or $(RUN_NAME),this build) \
+	    --config listowel_tre $(BUILD)/own/listowel_tre/current_density/report.txt $(BUILD)/signoff/listowel_tre \
+	        $(BUILD)/flow/results/ihp-sg13g2/listowel_tre/spares/6_final.def \
+	    --config listowel_tre_140 $(BUILD)/own/listowel_tre_140/current_density/report.txt $(BUILD)/signoff/listowel_tre_140 \
+	        $(BUILD)/flow/results/ihp-sg13g2/listowel_tre/spares/6_final.def \
+	    --config listowel_tre_6lane $(BUILD)/own_6lane/listowel_tre_6lane/current_density/report.txt \
+	        $(BUILD)/signoff/listowel_tre_6lane $(BUILD)/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares/6_final.def \
+	    --config listowel_tre_6lane-eco $(BUILD)/own_6lane_eco/listowel_tre_6lane_eco/current_density/report.txt \
+	        $(BUILD)/signoff/listowel_tre_6lane_eco $(BUILD)/eco_6lane/flow/results/ihp-sg13g2/listowel_tre_6lane/eco/6_final.def
 
 # The check on two planted inputs beside the good one: a feed stripe
 # narrowed in a copy of the DEF, and a current file cut short.

@@ -596,3 +596,104 @@ faults found are listed below.
      - Open. The spare report of the next build, with a group within the
        reach of the centre of each port's control registers, and the
        floorplan check of that build.
+
+5. Current density in the grids
+===============================
+
+The plan of the current-density check (Listowel-TRE Specification,
+section 15) was reviewed by one reviewer who had no part in it, against
+the sign-off command's current files and the DEFs of release 1.5 at 120
+and 140 MHz and of the derivative. The linear scaling with power (the
+140 MHz currents are 1.166 times the 120 MHz ones), the sign of the
+currents, the absence of overlapping shapes of different widths on Metal5
+and TopMetal1, the one-to-one match of Via1 to Via4 rows with drawn vias,
+and the wire figures (Metal1 followpin 51%, Metal5 ring 41 to 46% and
+TopMetal1 12% at 140 MHz and 1.25 times) were worked through and held. The
+five faults found are listed below in the same form as section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - About 12% of each rail's rows have no drawn width in the DEF. On
+       VDD at 120 MHz, 2,760 Metal4 rows lie on the macros' own supply
+       pins (2.81 um wide in the macro LEF, up to 1.2 mA), 5,301 Metal5
+       rows on the landing pads of the followpin stacks and 31,591 Metal1
+       rows on stubs into cell pins. A check that fails on an unmatched
+       row fails everywhere, and one that skips them leaves the macro pins
+       unjudged.
+     - serious
+     - Fixed. Macro pins are drawn from the macro LEF as placed, landing
+       pads from the via definitions' enclosures, and the cell stubs are
+       counted and reported as not judged with their worst current. Any
+       other row without a shape fails the check.
+     - Run r39: on VDD at 120 MHz 2,760 macro-pin rows (worst 18.3%),
+       5,301 landing-pad rows and 31,591 cell stubs (worst 0.150 mA), and
+       no row without a shape, in all four configurations.
+   * - F2
+     - A TopVia1 array is split over several rows whose nodes lie off the
+       array. The 1 x 6 array beside the bottom-left VDD feed appears at
+       140 MHz as three rows (0.300, 0.840 and 0.576 mA), with Metal5
+       nodes at x = 333.615, 336.18 and 338.70 um against a drawn array
+       from 335.13 to 339.75 um. Judged row by row, the worst array reads
+       12.5% against 25.5% summed.
+     - serious
+     - Fixed. Each via row is given to the drawn array where the shape
+       holding its lower node meets the shape holding its upper node, and
+       each array's rows are summed and judged against its cuts.
+     - Run r39: the TopVia1 line of each configuration lists the worst
+       array's rows. At 140 MHz the array at (335.13, 51.59) um carries
+       0.375, 1.050 and 0.720 mA at 1.25 times, 25.5%.
+   * - F3
+     - A stale or cut-off current file passes. A file that was being
+       rewritten had the new file's size and older currents, and the feed
+       stripes' rows come last, so a file cut short loses them first while
+       still parsing.
+     - serious
+     - Fixed. A file is used only from a run whose ``ir`` check passed on
+       the DEF judged (same SHA-256), with its row count equal to the
+       analysis log's resistor count and the feed currents within 0.1% of
+       the power over the supply (59.90 mA = 71.88 mW / 1.2 V at
+       120 MHz).
+     - Run r39: ``make check-current-density-planted`` on a copy cut to
+       90% of its rows fails on the row count, while the good input
+       passes beside it.
+   * - F4
+     - The fewest TopVia2 cuts that current allows break the chip's drop
+       budget. The worst VDD feed carries 21.2 mA at 1.25 times at
+       120 MHz, so 10 mA per cut gives three cuts, which drop 15.6 mV at
+       2.2 ohm a cut, more than the 13.6 mV left to the chip's grid
+       (18.2 mV against about 11.9 mV at 140 MHz). The feed shares also
+       hold only with every feed at one potential.
+     - serious
+     - Fixed. The integration notes give each feed's current with that
+       condition, the drop of the floor array and that of a full array on
+       the pin, against the drop left to the chip's grid of each rail.
+     - Integration notes, section 4.5, from the reports of run r39.
+   * - F5
+     - The via reading decided pass or fail and was settled by
+       plausibility. Read per square micron of cut, the worst Via1 stack
+       is at 257% and the worst TopVia1 array at 145%, against 9% and 26%
+       per via.
+     - serious
+     - Fixed. The limits are those of SG13G2 Process Specification, Rev.
+       1.2, section 2.15, for 11 years at 105 C: 0.4 mA per via for Via1
+       to Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2, and fixed
+       currents for narrow wires. The check judges per via, reads the
+       technology LEF's figures and stops if they differ, and the report
+       and notes state the temperature against the block's 125 C corner.
+     - Specification, section 15.2, and the limits line of every report
+       of run r39.
+
+Two minor points were taken as well. The metal revision's run folder is
+named after its file (``listowel_tre_6lane_eco``) and its configuration
+``listowel_tre_6lane-eco``, so the check takes the configuration's name
+from the file and fails when the run's report names another. Each planted
+run must find its expected failing line while a good input passes beside
+it.

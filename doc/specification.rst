@@ -1855,7 +1855,8 @@ other row must find its shape.
 -----------------------
 
 The check writes ``report.txt`` and ``elements.csv`` for each
-configuration under ``own/GRADE/current_density`` of the build folder.
+configuration in the block's own-check folder (``own/GRADE/current_density``
+of the build folder for the eight-lane block).
 For each rail it gives the current file's tests and the current of each
 feed. For each layer it gives the worst element, with its current, width
 or cuts, limit, ratio and place, the worst element of each kind of shape,
