@@ -50,7 +50,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # -----------------------------------------------------------------------------
 # Every step runs even after one fails, and the last line counts them. The
 # derivative's placed design is checked too, and make early places it.
-CI_STEPS = function checks release-equivalence derivative-checks eco-checks early
+CI_STEPS = function bounds checks release-equivalence derivative-checks eco-checks early
 
 ci:
 	@passed=0; failed=0; \
@@ -78,6 +78,32 @@ SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function$(SUFFIX) -j 6
+
+# -----------------------------------------------------------------------------
+# Bound range checks
+# -----------------------------------------------------------------------------
+# The sign-off bench may not reach inside the design, so the range checks of
+# tb/listowel_tre_bounds.sv are bound in runs of the project's own: every
+# bench run of both blocks, and bad indexes that must fail.
+BOUNDS = $(BUILD)/bounds$(SUFFIX)
+
+.PHONY: bounds bound-checks bound-checks-fault
+
+bounds:
+	@failed=0; \
+	for block in listowel_tre listowel_tre_6lane; do \
+	    $(MAKE) --no-print-directory bound-checks BLOCK=$$block || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory bound-checks-fault || failed=1; \
+	[ $$failed -eq 0 ]
+
+bound-checks:
+	SIMULATE="$(call SIMULATE_TOP,listowel_tre_tb)" DESIGN=$(DESIGN_FILE) \
+	    scripts/bound_checks.sh bench $(BOUNDS)
+
+bound-checks-fault:
+	SIMULATE="$(call SIMULATE_TOP,listowel_tre_bounds_fault_tb)" \
+	    scripts/bound_checks.sh fault $(BUILD)/bounds_fault
 
 # -----------------------------------------------------------------------------
 # Synthesis
