@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -554,6 +554,13 @@ check-current-density:
 	python3 scripts/current_density.py $(SIGNOFF_NAME) $(SIGNOFF_OUT) $(FINAL_DEF) $(OWN)/$(GRADE)/current_density \
 	    $(CURRENT_LEFS)
 
+# Current of each grid wire and via array against its limit, one picture a
+# rail and grade, build/GRADE_current_VDD.png and _VSS.png, from the grade's
+# current-density check (make current-map RUN_NAME=r40).
+current-map:
+	python3 scripts/current_map.py $(OWN)/$(GRADE)/current_density $(FINAL_DEF) $(BUILD)/$(GRADE)_current \
+	    --macro-lef $(SRAM_LEFS) $(if $(RUN_NAME),--run $(RUN_NAME))
+
 # Feed currents and TopVia2 arrays of every configuration, from the check's
 # reports, into section 4.5 of the integration notes.
 feed-table:
@@ -567,8 +574,9 @@ feed-table:
 	    --config listowel_tre_6lane-eco $(BUILD)/own_6lane_eco/listowel_tre_6lane_eco/current_density/report.txt \
 	        $(BUILD)/signoff/listowel_tre_6lane_eco $(BUILD)/eco_6lane/flow/results/ihp-sg13g2/listowel_tre_6lane/eco/6_final.def
 
-# The check on two planted inputs beside the good one: a feed stripe
-# narrowed in a copy of the DEF, and a current file cut short.
+# The check on three planted inputs beside the good one: a feed stripe
+# narrowed in a copy of the DEF, the frozen check's reference DEF, which the
+# run also read, and a current file cut short.
 PLANTED_GRADE = listowel_tre_140
 
 check-current-density-planted:

@@ -319,7 +319,33 @@ def read_run(run, config, def_path):
         fail(f"{report_path}: the run did not read {def_path}")
     if report["inputs"][inputs[0]] != sha256(def_path):
         fail(f"{report_path}: {def_path} has changed since the run read it")
+
+    # A run also reads the frozen check's reference DEF, so the layout that
+    # the run exported from the database it analysed must match as well.
+    exported = os.path.join(run, "layout", "final.def")
+    if not os.path.isfile(exported):
+        fail(f"{exported}: the run's layout is missing")
+    for section in ("VIAS", "COMPONENTS", "SPECIALNETS", "NETS"):
+        if def_section(def_path, section) != def_section(exported, section):
+            fail(f"{def_path}: its {section} differ from those of the layout that the run analysed ({exported})")
     return power
+
+
+def def_section(path, name):
+    digest = hashlib.sha256()
+    inside = False
+    found = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside and line.startswith(name + " "):
+                inside = found = True
+            if inside:
+                digest.update(line.encode())
+                if line.startswith("END " + name):
+                    break
+    if not found:
+        fail(f"{path} has no {name} section")
+    return digest.hexdigest()
 
 
 def read_ir_setup(run, net):
@@ -387,25 +413,44 @@ def feed_currents(rows, boxes):
 # -----------------------------------------------------------------------------
 # Rows to shapes
 # -----------------------------------------------------------------------------
+def drawn_width(shape):
+    return min(shape.box[2] - shape.box[0], shape.box[3] - shape.box[1])
+
+
+def clip(box, x0, y0, x1, y1):
+    """Part of the segment inside the box, as an interval of its parameter."""
+    low, high = 0.0, 1.0
+    for start, step, minimum, maximum in ((x0, x1 - x0, box[0] - EPSILON, box[2] + EPSILON),
+                                          (y0, y1 - y0, box[1] - EPSILON, box[3] + EPSILON)):
+        if step == 0:
+            if not minimum <= start <= maximum:
+                return None
+            continue
+        a, b = (minimum - start) / step, (maximum - start) / step
+        low, high = max(low, min(a, b)), min(high, max(a, b))
+        if low > high:
+            return None
+    return low, high
+
+
 def wire_width(grid, layer, x0, y0, x1, y1):
-    """Narrowest drawn width along the segment, and the shapes that carry it."""
-    horizontal = y0 == y1
-    low, high = (min(x0, x1), max(x0, x1)) if horizontal else (min(y0, y1), max(y0, y1))
-    shapes = [s for s in grid.near(layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
-              if s.kind not in ("via array",)]
-    if horizontal:
-        shapes = [s for s in shapes if s.box[1] - EPSILON <= y0 <= s.box[3] + EPSILON]
-        spans = [(s.box[0], s.box[2], s.box[3] - s.box[1], s) for s in shapes]
-    else:
-        shapes = [s for s in shapes if s.box[0] - EPSILON <= x0 <= s.box[2] + EPSILON]
-        spans = [(s.box[1], s.box[3], s.box[2] - s.box[0], s) for s in shapes]
+    """Narrowest drawn width along the segment, whatever its direction, and
+    the shape that has it. Where shapes overlap, the widest one counts."""
+    box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    spans = []
+    for shape in grid.near(layer, box):
+        if shape.kind == "via array":
+            continue
+        part = clip(shape.box, x0, y0, x1, y1)
+        if part:
+            spans.append((part[0], part[1], drawn_width(shape), shape))
     if not spans:
         return None, None
-    cuts = sorted({low, high} | {v for a, b, _, _ in spans for v in (a, b) if low < v < high})
+    cuts = sorted({0.0, 1.0} | {t for a, b, _, _ in spans for t in (a, b) if 0.0 < t < 1.0})
     narrowest = None
-    for a, b in zip(cuts, cuts[1:]) if len(cuts) > 1 else [(low, high)]:
+    for a, b in zip(cuts, cuts[1:]) if len(cuts) > 1 else [(0.0, 1.0)]:
         middle = (a + b) / 2
-        covering = [(w, s) for sa, sb, w, s in spans if sa - EPSILON <= middle <= sb + EPSILON]
+        covering = [(w, shape) for sa, sb, w, shape in spans if sa - 1e-9 <= middle <= sb + 1e-9]
         if not covering:
             return None, None
         best = max(covering, key=lambda item: item[0])

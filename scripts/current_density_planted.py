@@ -32,11 +32,16 @@ def sha256(path):
 
 
 def planted_run(run, folder, def_path=None):
+    """A copy of the run, by links, that read and analysed the given DEF."""
     os.makedirs(os.path.join(folder, "ir"))
+    os.makedirs(os.path.join(folder, "layout"))
     report = json.load(open(os.path.join(run, "report.json")))
+    exported = os.path.abspath(os.path.join(run, "layout", "final.def"))
     if def_path:
         report["inputs"][os.path.abspath(def_path)] = sha256(def_path)
+        exported = os.path.abspath(def_path)
     json.dump(report, open(os.path.join(folder, "report.json"), "w"))
+    os.symlink(exported, os.path.join(folder, "layout", "final.def"))
     for name in os.listdir(os.path.join(run, "ir")):
         os.symlink(os.path.abspath(os.path.join(run, "ir", name)), os.path.join(folder, "ir", name))
 
@@ -82,6 +87,20 @@ def main():
     else:
         failures.append("no VDD feed in the good report")
 
+    # Another DEF that the run read, the frozen check's reference
+    report = json.load(open(os.path.join(run, "report.json")))
+    wanted = os.path.realpath(def_path)
+    others = [key for key in report.get("inputs", {})
+              if key.endswith(".def") and os.path.realpath(key) != wanted and os.path.isfile(key)]
+    if others:
+        code, lines = run_check(config, run, others[0], os.path.join(out, "reference"), lefs)
+        expected = [line for line in lines if re.match(r"FAIL .* differ from those of the layout that the run analysed", line)]
+        print(f"reference: {others[0]}: exit {code}: {expected[0] if expected else 'expected line missing'}")
+        if code == 0 or not expected:
+            failures.append("the reference DEF was taken for the layout")
+    else:
+        failures.append("the run read no other DEF")
+
     # A current file cut short
     planted_run(run, os.path.join(out, "cut_run"))
     current = os.path.join(out, "cut_run", "ir", "VDD.current.csv")
@@ -99,7 +118,7 @@ def main():
     if failures:
         print("FAIL planted runs: " + "; ".join(failures))
         return 1
-    print("PASS planted runs: the good input passes and both planted inputs fail with their expected lines")
+    print("PASS planted runs: the good input passes and the three planted inputs fail with their expected lines")
     return 0
 
 
