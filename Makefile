@@ -574,9 +574,10 @@ feed-table:
 	    --config listowel_tre_6lane-eco $(BUILD)/own_6lane_eco/listowel_tre_6lane_eco/current_density/report.txt \
 	        $(BUILD)/signoff/listowel_tre_6lane_eco $(BUILD)/eco_6lane/flow/results/ihp-sg13g2/listowel_tre_6lane/eco/6_final.def
 
-# The check on three planted inputs beside the good one: a feed stripe
+# The check on four planted inputs beside the good one: a feed stripe
 # narrowed in a copy of the DEF, the frozen check's reference DEF, which the
-# run also read, and a current file cut short.
+# run also read, a row across the ring raised above its limit, and a current
+# file cut short.
 PLANTED_GRADE = listowel_tre_140
 
 check-current-density-planted:

@@ -3,6 +3,7 @@
 # current_density_planted.py    Current-density check on planted faults
 # =============================================================================
 
+import csv
 import hashlib
 import json
 import os
@@ -14,6 +15,7 @@ import sys
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "current_density.py")
 NARROW_DBU = 500
 CUT_FRACTION = 0.9
+CROSSING_RATIO = 1.2
 
 
 def run_check(config, run, def_path, out, lefs):
@@ -101,6 +103,42 @@ def main():
     else:
         failures.append("the run read no other DEF")
 
+    # A row across the ring at a feed, raised above its limit. Judged at the
+    # ring's length instead of its drawn width it would still pass.
+    crossing = None
+    elements = os.path.join(out, "good", "elements.csv")
+    if os.path.isfile(elements):
+        with open(elements, newline="") as stream:
+            for row in csv.DictReader(stream):
+                if (row["net"], row["layer"], row["kind"]) == ("VDD", "Metal5", "ring") and row["x0"] == row["x1"] \
+                        and (crossing is None or float(row["ratio"]) > float(crossing["ratio"])):
+                    crossing = row
+    if crossing:
+        planted_run(run, os.path.join(out, "crossing_run"))
+        current = os.path.join(out, "crossing_run", "ir", "VDD.current.csv")
+        lines = open(os.path.realpath(current)).readlines()
+        os.remove(current)
+        factor = CROSSING_RATIO / float(crossing["ratio"])
+        nodes = [f"{int(crossing[key]) / 1000:.4f}" for key in ("x0", "y0", "x1", "y1")]
+        raised = 0
+        with open(current, "w") as stream:
+            for line in lines:
+                fields = line.rstrip("\n").split(",")
+                if fields[0] == fields[3] == "Metal5" and fields[1:3] + fields[4:6] == nodes:
+                    fields[6] = f"{float(fields[6]) * factor:.4e}"
+                    line = ",".join(fields) + "\n"
+                    raised += 1
+                stream.write(line)
+        print(f"crossing: the ring row from ({nodes[0]}, {nodes[1]}) to ({nodes[2]}, {nodes[3]}) raised "
+              f"{factor:.2f} times in {raised} row")
+        code, lines = run_check(config, os.path.join(out, "crossing_run"), def_path, os.path.join(out, "crossing"), lefs)
+        expected = [line for line in lines if re.match(r"FAIL VDD Metal5: ring 10\.000 um wide carries", line)]
+        print(f"crossing: exit {code}: {expected[0] if expected else 'expected line missing'}")
+        if raised != 1 or code == 0 or not expected:
+            failures.append("the raised crossing row was not found")
+    else:
+        failures.append("no VDD ring row across the ring in the good input")
+
     # A current file cut short
     planted_run(run, os.path.join(out, "cut_run"))
     current = os.path.join(out, "cut_run", "ir", "VDD.current.csv")
@@ -118,7 +156,7 @@ def main():
     if failures:
         print("FAIL planted runs: " + "; ".join(failures))
         return 1
-    print("PASS planted runs: the good input passes and the three planted inputs fail with their expected lines")
+    print("PASS planted runs: the good input passes and the four planted inputs fail with their expected lines")
     return 0
 
 
