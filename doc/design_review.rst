@@ -697,3 +697,134 @@ named after its file (``listowel_tre_6lane_eco``) and its configuration
 from the file and fails when the run's report names another. Each planted
 run must find its expected failing line while a good input passes beside
 it.
+
+6. Current-density check as built
+=================================
+
+The current-density check of section 15 of the Listowel-TRE
+Specification, and its planted runs, were reviewed by one reviewer who had
+no part in them. The review used the current files, logs and reports of
+run r37, the three final DEFs, the macro LEFs and the check's own outputs
+of run r39. Every figure below was recomputed from the raw rows at 1.25
+times the virus power, for VDD at 140 MHz unless stated. The cases below
+held:
+
+* The worst element of each layer sits on the right shape at the right
+  width. The Metal1 row from (1017.53, 207.90) to (1017.79, 207.90) lies on
+  the 0.44 um followpin (9.04 to 1637.76 um) and carries 0.2237 mA (50.9%).
+  The Metal4 row at x = 333.615 um, y = 71.80 to 74.457 um, lies on a
+  2.81 um ``VDDARRAY!`` pin of the lane-0 table (FS at (35.04, 37.80), LEF
+  x = 297.17 to 299.98 um) and carries 1.198 mA (21.3%). The TopMetal1 feed
+  row at x = 337.44 um carries 10.94 mA on 6 um (12.2%). The Via1 array
+  ``via1_2_10000_440_1_4_410_410`` at (14.04, 1296.54) has 4 cuts and
+  0.1486 mA (9.3%). The 1 x 6 TopVia1 array at (337.44, 51.80) takes three
+  rows (0.375 + 1.050 + 0.720 = 2.145 mA, 25.5%). The Metal5 ring row from
+  x = 1074.96 to 1091.34 um at y = 19.32 um lies inside the 10 um ring
+  (y = 11.8 to 21.8 um) and carries 7.976 mA (39.9%), but it is not the
+  worst Metal5 element (R31).
+* The VDD feed with the most current at 140 MHz (x = 1074.54 um) carries
+  19.801 mA over seven rows, 24.751 mA at 1.25 times. Six of them enter
+  the 66-cut TopVia1 array under the feed (15.941 mA, 17.3%) and one runs
+  up the stripe (8.810 mA). Twelve 1 x 4 arrays follow along the stripe up
+  to y = 125 um, each from two rows whose Metal5 nodes lie at x = 1073.28
+  and 1075.80 um and whose TopMetal1 nodes lie up to 5 um off the array
+  (0.106 mA down to 0.041 mA). The hand sums equal ``elements.csv`` to
+  four digits for all 13 arrays.
+* On the lane-0 table (``RM_IHPSG13_1P_256x32_c2_bm_bist``, FS), the
+  68 VDD pins on Metal4 as placed (36 ``VDD!``, 32 ``VDDARRAY!``) hold all
+  216 Metal4 rows inside the macro, at 2.81 um. Each of its 216 Via4 arrays
+  (184 of 4 x 6 cuts, 32 of 1 x 7 cuts just below the ``VDDARRAY!`` pins'
+  top edge at y = 111.115 um) takes exactly one row, and the worst (0.618 mA
+  at (333.615, 71.80), 6.4%) equals ``elements.csv``. The special nets
+  connect ``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!`` to VSS, the
+  supply pins of the macro LEF.
+* The followpin stack at (337.44, 298.62) under a 6 um stripe has 4 cuts
+  on each of Via1 to Via4, one row each (0.0266 mA, 1.7%). Its Metal5 pad
+  row from 336.18 to 338.70 um (0.0062 mA) is judged at 0.62 um, which is
+  the bottom enclosure of the 1 x 4 TopVia1 array (3.14 x 0.62 um) and not
+  the Via4 top enclosure (1.52 x 0.20 um). The TopVia1 array takes two
+  rows (0.0204 + 0.0062 = 0.0266 mA, 0.5%).
+* In all eight rails the rows judged, the rows in arrays and the cell
+  stubs add up to the file's rows (VDD at 140 MHz: 257,342 + 38,747 +
+  31,591 = 327,680), and every array of the DEF gets at least one row.
+  Of the 31,683 Metal1 rows that do not run along a followpin, 31,591 are
+  the check's stubs and 92 are judged (R31). Those 31,683 are 31,531
+  diagonal rows into cell pins and 152 short rows off the followpin lines,
+  all inside cells. The worst stub (0.175 mA) lies inside ``_064104_``
+  (``sg13g2_and2_1`` at (1063.68, 207.90)). None is a grid shape.
+* The feed sums are within 0.0042% of the power over the supply in all
+  eight rails, and no current is negative. The metal revision's power is
+  0.30% above the six-lane layout's, so the 0.1% test tells their files
+  apart.
+* The planted runs show what they claim. The stripe of the feed at
+  x = 1074.54 um narrowed to 0.5 um fails with 11 lines (117.5% down to
+  107.2%). The VDD file cut to 294,911 of 327,680 rows fails with the row
+  count line and also with the feed sum (0.471 mA). The good input passes
+  beside them.
+
+The 512x32 and 64x64 macros and the 120 MHz rows were not worked by hand.
+The two faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R31
+     - Rows that run across their shape, or a few nanometres off its axis,
+       are judged against the shape's length. The check takes every row
+       that is not exactly horizontal as vertical and uses the holding
+       shape's extent across it as the width. At 140 MHz the VDD Metal5
+       row from (337.86, 16.80) to (337.86, 19.32) crosses the 10 um ring
+       inside the 66-cut TopVia1 array of the bottom-left feed. It carries
+       8.131 mA and is judged at 2,121.68 um (limit 4,243 mA, 0.19%). At
+       the ring's 10 um it reads 40.7%. The three parallel rows beside it
+       (y = 12.6, 16.8 and 19.32 um, x = 335.34 to 337.86 um) carry
+       8.775 mA together (43.9%), while each alone reads 7.5 to 24.4%.
+       Both are above the 39.9% that the report and section 15.5 give as
+       the worst Metal5 element. In both six-lane configurations the same
+       row (x = 942.66 um, 7.298 and 7.316 mA) reads 36.5 and 36.6%, against
+       the 31.8% that is reported as their worst wire. The element lists hold 421 VDD and
+       353 VSS Metal5 rows and 92 VDD and 451 VSS Metal1 rows judged at
+       such widths, up to 1,629 um. Among them are followpin rows whose
+       nodes differ by 3 nm in y (from (262.935, 1538.457) to
+       (263.195, 1538.460), 0.117 mA, 26.6% at 0.44 um, judged at
+       1,234 um) and cell stubs that clip a followpin (VSS, from
+       (908.265, 211.895) to (908.285, 211.680), 0.104 mA). No limit is
+       broken today, but a hot spot on such a row would read about 200
+       times low.
+     - serious
+     - Fixed in part. Every row is now clipped to the shapes that it
+       passes through, whatever its direction, and judged at their drawn
+       width (the smaller side), so no width can exceed its layer's widest
+       shape. Rows that cross one line of a shape side by side are not
+       summed. Each is judged against the shape's whole drawn width
+       already, and their sum (43.9% here) stays below the limit. The
+       Metal5 figures and place of section 15.5 are those of the fixed
+       check.
+     - Run r39, after the fix: the VDD Metal5 worst at 140 MHz is the row
+       at (337.86, 16.80), 40.7%, and the VSS ring 45.6%. In the two
+       six-lane configurations 36.5% and 36.6%. The planted run that
+       raises that row to 120% of the ring's limit fails on it
+       (``make check-current-density-planted``).
+   * - R32
+     - The layout test accepts any DEF that the run read, the frozen
+       start included. The check on the run of ``listowel_tre`` with
+       release 1.3's base DEF passes (worst wire 43.6%, worst via 21.9%).
+       So does the check on the run of ``listowel_tre_6lane-eco`` with
+       the six-lane DEF with spares (31.8%, 24.2%). The ``ir`` check of
+       those runs analysed the DEF with spares and the ECO DEF. The
+       figures are unchanged only because those grids are the same.
+     - minor
+     - Fixed. The judged DEF's vias, components, special and signal nets
+       must also equal those of the layout that the run exported from the
+       database that its ``ir`` check analysed (``layout/final.def``).
+       The settings name the layout through the flow's variables, so the
+       run's own export is the surer reference.
+     - Run r39: the two cases above now fail on the components and on the
+       signal nets, and the planted run with the frozen start DEF fails
+       with the layout line.

@@ -1767,7 +1767,9 @@ Test                                Holds when
 Run                                 ``report.json`` names the configuration and its
                                     ``ir`` check passed
 Layout                              the run read the DEF being judged, with the same
-                                    SHA-256
+                                    SHA-256, and its vias, components, special and
+                                    signal nets equal those of the layout that the
+                                    run exported
 Rows                                the row count equals the resistor count in the
                                     analysis log, which finished
 Feeds                               the currents leaving the feed areas add up to the
@@ -1834,9 +1836,11 @@ Feed area             TopMetal1   block pin, 6 or 10 um                        e
 TopVia1 array         TopVia1     via definition                               each array
 ====================  ==========  ===========================================  ==================
 
-A wire row runs along one layer. Its width is that of the widest drawn
-shape that holds each part of the segment, and the narrowest of those
-parts where the segment crosses from one shape into another. A via row is
+A wire row runs along one layer, along its shape, across it or a few
+nanometres off an axis. It is clipped to the drawn shapes that it passes
+through and takes their drawn width, the narrower side of each. Where
+shapes overlap, the widest counts, and where the row crosses from one
+shape into another, the narrowest of those parts. A via row is
 given to the drawn array where the shape holding its lower node meets the
 shape holding its upper node, and each array's rows are summed. This
 matters for TopVia1, where the analysis splits one array over several rows
@@ -1875,14 +1879,26 @@ The check fails on any of the following:
 
 ``make signoff`` runs it for every grade among its own checks.
 
-It is seen to fail on two inputs made from the real ones of
+It is seen to fail on four inputs made from the real ones of
 ``listowel_tre_140`` (``make check-current-density-planted``), while the
-good input passes beside them. In the first, the TopMetal1 stripe of the
-VDD feed with the most current is narrowed to 0.5 um in a copy of the DEF,
-and the run is copied with that DEF's hash. The expected line names that
-stripe above its limit. In the second, the VDD current file is cut to
-its first 90% of rows, and the expected line names the row count against
-the resistor count.
+good input passes beside them. Each must give its expected line, as
+listed below.
+
+=======================================================  ==========================================
+Planted input                                            Expected line
+=======================================================  ==========================================
+The TopMetal1 stripe of the VDD feed with the most       that stripe, 0.5 um wide, above its limit
+current narrowed to 0.5 um in a copy of the DEF, with
+a copy of the run that read and exported it
+The frozen check's reference DEF, which the run also     its components differ from the layout that
+read                                                     the run analysed
+The VDD row across the ring inside the bottom-left       that row above the ring's 10 um limit
+feed's array raised to 120% of its limit
+The VDD current file cut to its first 90% of rows        the row count against the resistor count
+=======================================================  ==========================================
+
+Judged against the ring's length, as a first version of the check did
+(design review R31), the third would pass.
 
 15.5 Figures
 ------------
@@ -1895,15 +1911,26 @@ Element               VDD              VSS              Place of the VDD worst (
 ====================  ===============  ===============  ====================================
 Metal1 followpin      50.9%            46.0%            (1017.5, 207.9)
 Metal4 macro pin      21.3%            16.1%            (333.6, 71.8)
-Metal5 strap or ring  39.9% (ring)     47.6% (strap)    (1075.0, 19.3)
+Metal5 strap or ring  40.7% (ring)     47.6% (strap)    (337.9, 16.8), across the ring
 TopMetal1             12.2%            12.4%            feed at (337.4, 16.8)
 Via1 to Via4 stack    9.3%             8.6%             (13.3, 1296.4)
 TopVia1 array         25.5%            23.9%            (335.1, 51.6)
 ====================  ===============  ===============  ====================================
 
-No element is above 50% of its limit apart from one followpin segment on
-VDD at 140 MHz (50.9%). Of the VDD rows, 31,591 are cell stubs, which carry
-at most 0.175 mA at 140 MHz.
+The VSS ring carries at most 45.6% of its limit. No element is above 50%
+of its limit apart from one followpin segment on VDD at 140 MHz (50.9%).
+Of the VDD rows, 31,591 are cell stubs, which carry at most 0.175 mA at
+140 MHz. The worst wire and via array of each configuration (run r39) are
+listed below.
+
+=============================  ===========================  ====================
+Configuration                  Worst wire                   Worst via array
+=============================  ===========================  ====================
+``listowel_tre``               43.6%, Metal1 followpin      21.9%, TopVia1
+``listowel_tre_140``           50.9%, Metal1 followpin      25.5%, TopVia1
+``listowel_tre_6lane``         36.5%, Metal5 ring           24.1%, TopVia1
+``listowel_tre_6lane-eco``     36.6%, Metal5 ring           24.2%, TopVia1
+=============================  ===========================  ====================
 
 15.6 Feeds for the chip
 -----------------------
