@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -537,6 +537,14 @@ check-feeds:
 check-topmetal2:
 	LAYOUT_DB=$(FINAL_DB) GDS=$(FINAL_GDS) \
 	    $(LAYOUT_SHELL) scripts/check_topmetal2.tcl
+
+# The kit's density rules alone, over the layout's bounding box. The block
+# carries no fill, so the rules that fail are listed for the chip and do
+# not fail the target.
+DENSITY = $(BUILD)/density/$(BLOCK)
+
+density:
+	python3 scripts/density_rules.py $(FINAL_GDS) $(DENSITY)
 
 # One picture a rail and grade, build/GRADE_ir_VDD.png and _VSS.png.
 # RUN_NAME names the run in the pictures (make ir-map RUN_NAME=r08).
