@@ -125,7 +125,35 @@ With the binding file in the bench's file list, the sign-off's design
 check failed on ``bench/inside`` (2 places where the bench reaches inside
 the design), so the file stays out of the design descriptions.
 
-5. Not checked
+5. Density rules
+================
+
+``scripts/density_rules.py``, as ``make density`` runs it, ran the kit's
+density set alone (``run_drc.py --density_only``) on the GDS of the three
+layouts of run r37, one thread each, side by side. It took 941 s on the
+eight-lane block and 692 s and 689 s on the derivative and its metal
+revision. The global densities, over each bounding box:
+
+============ ============ ============ ============ ============
+Layer        Eight lanes  Six lanes    Metal rev.   Kit's range
+============ ============ ============ ============ ============
+Activ        22.62%       22.28%       22.28%       35% to 55%
+GatPoly      14.92%       15.03%       15.03%       at least 15%
+Metal1       19.02%       18.49%       18.49%       35% to 60%
+Metal2       10.59%       9.85%        9.85%        35% to 60%
+Metal3       12.05%       11.45%       11.45%       35% to 60%
+Metal4       12.69%       11.45%       11.45%       35% to 60%
+Metal5       13.18%       12.76%       12.76%       35% to 60%
+TopMetal1    21.88%       21.33%       21.33%       25% to 70%
+TopMetal2    0.00%        0.00%        0.00%        25% to 70%
+============ ============ ============ ============ ============
+
+Against run r07's views, the eight-lane GatPoly density fell from 15.0% to
+14.92% and now breaks GFil.g, and TopMetal1 rose from 20.8% to 21.88%. On a
+GDS cut at 20 MB the script stopped with ``DENSITY FAIL the kit's runner
+stopped without a verdict: RuntimeError: Unexpected end-of-file``.
+
+6. Not checked
 ==============
 
 This run did not judge the current density of signal nets, for which the
