@@ -1544,6 +1544,12 @@ With spares the eight-lane layout holds 860,274 um2 of cells and
 685,557 um2 of macros over 2,863,334 um2, and the derivative 759,383 um2
 and 586,580 um2 over 2,530,701 um2.
 
+``make spare-map`` draws each layout's groups with their numbers over its
+rows and macros, and marks the groups whose spares the metal revision
+uses. The maps of run r37's layouts are ``listowel_tre_spares.png``,
+``listowel_tre_6lane_spares.png`` and ``listowel_tre_6lane_eco_spares.png``
+in ``doc/images``.
+
 14.3 Utilization and reach
 --------------------------
 
