@@ -1425,6 +1425,24 @@ Group ``spare_02``, beside the iteration control, keeps its NAND2, XOR and
 flip-flop, and ``spare_01``, beside the TAP, keeps all but its mux. A later
 ECO on the revision starts from its layout and the remaining spares.
 
+8.11 Changes from release 1.5
+-----------------------------
+
+Release 1.6 changes no layout, netlist, view or constraint, so a chip
+built on release 1.5 keeps its views. It adds the following for the chip
+team:
+
+- Section 4.5 gives each feed's current at 1.25 times the virus power, for
+  every configuration, and the drop of the TopVia2 arrays on the feed pins.
+  The chip's arrays must be sized from its drop budget, not from the
+  current alone.
+- The block's grid is judged for current density at the kit's limits for
+  105 C. The chip must derate them for its own mission profile.
+- Section 5 gives the kit's density figures of release 1.5's three layouts
+  in place of run r07's. The eight-lane block's GatPoly density is now
+  just under the kit's minimum, so the chip's fill must cover GatPoly
+  there too.
+
 9. Known weaknesses
 ===================
 
