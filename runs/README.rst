@@ -29,7 +29,8 @@ extraction, as the stage report reads it. Row r34 gives the eight-lane
 layout with spares, which was not timed, and r35 the synthesis of the
 derivative's patched RTL. Row r36 has no 140 MHz figure, since that run
 stopped before its verdict; the eight-lane layout with spares gave
-+1.323 ns at 120 MHz.
++1.323 ns at 120 MHz. Row r39 ran no layout or timing; it gives run r37's
+figures, on whose files it judged the current density.
 
 The table lists the runs so far.
 
@@ -74,6 +75,9 @@ r35   d2aa7a4 + edits  6 lanes, ECO sources n/a      n/a      n/a       n/a     
 r36   1763e16 + edits  sign-off, spares     n/a      n/a      +0.066    0        0     53.99  56,510
 r37   fc1d4de          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
 r38   fc1d4de          release 1.5, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
+r39   780e8eb on r37   current density      +0.133   0.00     +0.066    0        0     53.99  56,510
+r40   fca923e          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
+r41   fca923e          release 1.6, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -152,3 +156,11 @@ The records are listed below.
   configurations, from a clean checkout with the record.
 - r38_release.rst: the release runs of the four configurations of
   release 1.5.
+- r39_current_density.rst: the current-density check on run r37's files,
+  its fix, the planted runs, the kit's density rules and the bound range
+  checks.
+- r40_signoff.rst: ``make signoff`` of release 1.6, all four
+  configurations with the current-density check, from a clean checkout
+  with the record.
+- r41_release.rst: the release runs of the four configurations of
+  release 1.6.

@@ -17,12 +17,13 @@ out as an L beside the IFFT engine:
   3 as 2 and is the derivative's hand-off.
 
 Both blocks carry groups of spare cells in their base layers for later
-metal-only changes.
+metal-only changes, and the current density of both supply grids is judged
+against the kit's limits.
 
 The specification is in [doc/specification.rst](doc/specification.rst)
 (section 13 for the derivative, section 14 for the spares and the metal
-revision) and the ports and registers of both blocks
-in [doc/interface.rst](doc/interface.rst).
+revision, section 15 for current density) and the ports and registers of
+both blocks in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
@@ -33,30 +34,37 @@ the lower left, symbol buffers under the notch, clip list at the top left. The d
 
 ## Status
 
-This is **release 1.5**. Both blocks now carry spare cells in their base
-layers, and the derivative has its first metal-only change:
+This is **release 1.6**. It changes no layout. The sign-off of release 1.5
+is run again with a check of the grids' current density, and the chip gets
+the current of each feed:
 
-- Spare groups stand on free sites of each routed layout, added by a
-  scripted stage (`flow/spares.tcl`, `make spares`): 52 groups in the
-  eight-lane block and 51 in the derivative, each of eight spare cells and
-  three tie cells. No placed cell moved, and the layouts are held to releases
-  1.3 and 1.4 by the sign-off's frozen check. Specification section 14
-  gives the plan.
-- The derivative's metal revision stores an iteration count of 3 as 2 and
-  reads IDCODE 0x1A176001. The change is a patch in eco/ to a copy of the
-  sources, and a scripted ECO (`flow/metal_eco.tcl`, `make eco-layout`)
-  rewires seven spare cells on the derivative's layout with spares. Only
-  Metal2 to Metal5 and Via1 to Via4 differ from the base's GDS. Its sign-off
-  configuration is `signoff/listowel_tre_6lane_eco.toml`, and its views are
-  the derivative's hand-off views.
+- The project's own check (`scripts/current_density.py`, `make
+  check-current-density`, run by `make signoff` for every configuration)
+  reads each configuration's sign-off run, multiplies its currents by 1.25
+  and judges every followpin, strap, ring, landing pad, macro supply pin,
+  feed area and via array of both rails against SG13G2 Process
+  Specification, Rev. 1.2, section 2.15 (11 years at 105 C). A current file
+  is used only after its run, layout, row-count and feed-sum tests. The
+  check fails on four planted inputs while the good one passes beside them
+  (`make check-current-density-planted`). Specification section 15 gives
+  the plan.
+- The integration notes give each feed's current at 1.25 times the virus
+  power, and the TopVia2 arrays that the chip's drop budget needs (section
+  4.5), and the kit's density rules run again on release 1.5's three
+  layouts (section 5, `make density`).
+- The egress FIFO's pointers and the derivative's lane index, which every
+  synthesis warns may pass the end of their arrays, are held by assertions
+  bound into every bench run of both blocks (`make bounds`, in CI).
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-fc1d4de (run r37) gave SIGNOFF PASS for all four configurations, passed
-every own check of the three layouts, read the hand-off views back at every
-corner and wrote runs/signoff.csv with the metal revision's first rows.
-`signoff run --release` then passed for each configuration (run r38).
-Later commits change documents and records only. The figures below come
-from run r37. [signoff/pending](signoff/pending) is empty, and the runs are
+fca923e (run r40) gave SIGNOFF PASS for all four configurations, passed
+every own check of the three layouts, the current-density check of every
+configuration among them, and read the hand-off views back at every
+corner. It rebuilt every layout with release 1.5's DEFs, byte for byte,
+and wrote runs/signoff.csv unchanged. `signoff run --release` then passed
+for each configuration (run r41). Later commits change documents and
+records only. The figures below come from run r40, and are those of
+release 1.5. [signoff/pending](signoff/pending) is empty, and the runs are
 recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
@@ -85,6 +93,7 @@ targets. Where the derivative's goal differs, it is given in its column.
 | DRC, LVS | clean | clean | the same layout | clean | clean |
 | Frozen against | | release 1.3: placement, netlist, clock tree, pins, outline | the same | release 1.4: the same items | layout with spares: base layers, clock tree, pins, outline |
 | Spare cells | reach about 150 um | 52 groups, 7,170.5 um2, farthest cell 155.4 um | the same layout | 51 groups, 7,032.6 um2, 141.9 um | 7 spares used |
+| Current density at 1.25 x virus power, worst wire / via array | kit's average limits at 105 C | 43.6% / 21.9% | 50.9% / 25.5% | 36.5% / 24.1% | 36.6% / 24.2% |
 | Size | 33,000 cells planned; derivative 27,400 | 56,510 placed (572 spares), 48,046 synthesized | the same | 48,298 placed (561 spares), 41,076 synthesized | 48,298 placed, 41,094 synthesized |
 
 The drop at 1.25 times the virus power is 1.25 times the measured static
@@ -92,8 +101,40 @@ drop, which is linear in the current. The drop maps of each rail are in
 doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png`,
 `listowel_tre_6lane_ir_*.png` and the metal revision's
 `listowel_tre_6lane_eco_ir_*.png`, run r37), with the five feeds of the rail.
+The current of each grid element against its limit at 140 MHz is drawn in
+[doc/images/listowel_tre_140_current_VDD.png](doc/images/listowel_tre_140_current_VDD.png)
+and [doc/images/listowel_tre_140_current_VSS.png](doc/images/listowel_tre_140_current_VSS.png)
+(run r40), and the spare groups of each layout in
+[doc/images/listowel_tre_spares.png](doc/images/listowel_tre_spares.png),
+[doc/images/listowel_tre_6lane_spares.png](doc/images/listowel_tre_6lane_spares.png)
+and [doc/images/listowel_tre_6lane_eco_spares.png](doc/images/listowel_tre_6lane_eco_spares.png)
+(run r37).
 
-### Targets of release 1.5
+### Current density
+
+The worst element of each kind, over both rails, at 1.25 times the virus
+power against the kit's average limits at 105 C (run r40):
+
+| Element, worst of VDD and VSS | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` | metal revision |
+|---|---|---|---|---|
+| Metal1 followpin, 0.44 um | 43.6% | 50.9% | 30.1% | 30.1% |
+| Metal4 macro supply pin, 2.81 um | 18.3% | 21.3% | 18.8% | 18.8% |
+| Metal5 strap, ring or landing pad | 40.8% (strap) | 47.6% (strap) | 36.5% (ring) | 36.6% (ring) |
+| TopMetal1 stripe, ring or feed | 10.6% | 12.4% | 11.6% | 11.6% |
+| Via1 to Via4 array | 8.0% | 9.3% | 6.1% | 6.1% |
+| TopVia1 array, rows summed | 21.9% | 25.5% | 24.1% | 24.2% |
+| Worst VDD feed at 1.25 x | 21.22 mA | 24.75 mA | 20.56 mA | 20.61 mA |
+
+At 140 MHz the worst Metal5 element of VDD (40.7%) is the row across the
+ring inside the bottom-left feed's TopVia1 array, and that of VSS a 2.4 um
+strap beside the upper left feed (47.6%). The worst TopVia1 array is the
+1 x 6 array on the stripe above the bottom-left VDD feed, whose three rows
+the check sums. Of each rail's rows,
+about a tenth run from a followpin into a cell's own supply pin; they are
+counted and not judged (31,591 on VDD in the eight-lane block, worst
+0.175 mA at 140 MHz).
+
+### Spares against releases 1.3 and 1.4
 
 The spares move no figure of the layouts beyond noise. The table compares
 the layouts with spares (run r37) with releases 1.3 and 1.4 (runs r26 and
@@ -123,7 +164,38 @@ The spare groups against the plan of specification section 14 (run r34):
 | `listowel_tre` | 52 (3 beside units, 39 at the pitch, 10 for the reach) | 300 x 220 um | 7,170.5 um2 | 155.4 um (reach 160 um) | 237.7 um |
 | `listowel_tre_6lane` | 51 | 260 x 220 um | 7,032.6 um2 | 141.9 um (reach 150 um) | 216.2 um |
 
-### Closed in this release
+### Closed in release 1.6
+
+- Current density of both grids in all four configurations, judged by a
+  check of the project's own from each configuration's sign-off run. Rows
+  that cross their shape are judged at its drawn width, a TopVia1 array's
+  rows are summed, the macros' own Metal4 pins come from the macro LEF as
+  placed and the landing pads from the via definitions; cell stubs are
+  counted and not judged. The check takes a current file only from a run
+  whose `ir` check passed on the same DEF and layout, with the analysis
+  log's row count and a feed sum within 0.1% of the power over the supply.
+  It was seen to fail on a narrowed feed stripe, the frozen reference DEF,
+  a ring row raised above its limit and a cut current file (run r39).
+  Design review sections 5 and 6 list the plan's faults F1 to F5 and the
+  review of the check as built, R31 and R32, all fixed.
+- The feed table of the integration notes (section 4.5, `make
+  feed-table`): each feed's current at 1.25 times, with the condition that
+  every feed of a rail sits at one potential, the TopVia2 floor that
+  10 mA per cut allows and its drop, and the drop of a full array on the
+  pin, against the drop left to the chip's grid.
+- The kit's density rules on the GDS of release 1.5's three layouts (run
+  r39, `make density`). Activ, Metal1 to TopMetal1 and, in the eight-lane
+  block, GatPoly (14.92%) lie below the kit's minimum, which the chip's
+  fill covers.
+- The synthesis warnings of both blocks are explained in tools/README.rst,
+  and the two reads that can pass an array's end are held by bound
+  assertions in every bench run (`make bounds`, in CI), each seen to fail
+  on a forced bad index.
+- Maps of the spare groups of each layout, with the groups that the metal
+  revision uses (`make spare-map`), and of each rail's current against its
+  limit (`make current-map`).
+
+### Closed in release 1.5
 
 - Spare cells in the base layers of both blocks. A group holds two
   inverters, a NAND2, a NOR2, an AND-OR-invert, a mux, an XOR and a
@@ -212,10 +284,18 @@ The spare groups against the plan of specification section 14 (run r34):
   reset clears. The metal revision's sources keep the same three (run r35).
 - The wrong-version runs of both benches were made by hand with the
   simulator (run r35); no make target repeats them.
-- The equivalence check passes with the RTL's x treated as don't-care; the
-  read past the egress FIFO's end is unreachable.
-- Not checked: the kit's density rules (left to the chip's fill), current
-  density in the grid, glitch power and dynamic drop.
+- The equivalence check passes with the RTL's x treated as don't-care. The
+  reads past the egress FIFO's end and, at six lanes, past the last lane
+  result are unreachable, and bound assertions hold both in the RTL bench
+  runs, not in the netlist runs.
+- The current limits are the kit's at 105 C, below the block's 125 C slow
+  corner, so the chip must derate them for its own mission profile. The
+  worst element stands at 50.9% at 140 MHz. The feed currents hold only
+  with every feed of a rail at one potential.
+- Not checked: the kit's density rules in the sign-off (run by hand with
+  `make density` and left to the chip's fill), the current density of
+  signal nets (the kit gives no RMS or peak limits), glitch power and
+  dynamic drop.
 - The router's own grid analysis disagrees with OpenROAD's; the drop is
   judged by the sign-off command alone (run r05).
 
@@ -230,7 +310,8 @@ views are those of its metal revision and name its cell
 `listowel_tre_6lane` throughout; the derivative's layout with spares is
 signed off but not handed off. `make views-readback` reads the abstract and
 each timing view back as the chip top would. The chip team's notes, with
-every pin, the feeds, the drop budget, density, clocks, modes, the test
+every pin, the feeds, the drop budget, each feed's current and the
+TopVia2 arrays it needs (section 4.5), density, clocks, modes, the test
 sequence and the inherited weaknesses, are in
 [doc/integration.rst](doc/integration.rst). Its section 8.6 gives the
 140 MHz grade, section 8.8 the derivative, section 8.9 the spare groups and
@@ -247,6 +328,7 @@ masks it changes.
 | 1.3 | 804f245 | `make release-1.3` (that commit's `make finish`) | 140 MHz grade on one layout with 120 MHz (runs r24 to r27) |
 | 1.4 | 27ff81d | `make release-1.4` (that commit's `make finish BLOCK=listowel_tre_6lane`) | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
 | 1.5 | 774b72b | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
+| 1.6 | (this release) | `make signoff` | current density of both grids in the sign-off, the feed table and density rules for the chip; no layout change (runs r39 to r41) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
@@ -257,7 +339,8 @@ macros to release 1.3's places, which are release 1.2's.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks, synthesis and the layout flow through
+bench, coverage and mutant checks, the bench runs of both blocks with the
+range assertions bound and their fault runs, synthesis and the layout flow through
 placement, the project's constraint and floorplan checks and the
 equivalence of the placed netlist with the RTL, for both blocks; the
 equivalence of the eight-lane netlist with release 1.3's RTL; the metal
@@ -265,11 +348,12 @@ revision's checks of its sources (its cases against the patched generator,
 the patched RTL's eight-lane netlist, the clamp case failing on release
 1.4's RTL, and the revision's bench, coverage and mutants); and the early
 sign-off of every configuration on its placed DEF. It ends with a count of
-its steps and took 17.2 minutes on a clean clone of commit 4da5e42.
+its steps and took 16.3 minutes on a clean clone of commit fca923e.
 `make signoff` builds releases 1.3 and 1.4, both layouts with their spares
 and the metal revision from a clean checkout, runs the whole sign-off of
 all four configurations, three side by side, then the project's own checks
-of the three layouts and the hand-off views. With
+of the three layouts, the current-density check of every configuration
+among them, and the hand-off views. With
 `SIGNOFF_FLAGS=--record`, which writes the runs' figures to
 runs/signoff.csv, the configurations run one after the other.
 
@@ -305,6 +389,13 @@ the metal revision.
 | `make grade-design` | design_140.json written again from design.json |
 | `make views-readback` | the views read back as the chip top reads them |
 | `make ir-map` | one picture of the static drop for each rail, from the sign-off run |
+| `make check-current-density` | current of every grid wire and via array against the kit's limits, from the grade's sign-off run (`GRADE=` picks it) |
+| `make check-current-density-planted` | the current-density check on four planted inputs beside the good one |
+| `make current-map` | one picture of each rail's current against its limit, from the check's report |
+| `make feed-table` | the feed table of the integration notes, from the checks' reports |
+| `make density` | the kit's density rules alone on the block's GDS |
+| `make spare-map` | a map of the layout's spare groups |
+| `make bounds` | every bench run of both blocks with the range assertions bound, and the fault runs |
 | `make scan-enable-report` | depth and insertion delay of the scan-enable trees |
 
 The project needs the installed `signoff` command, which is its sign-off,
