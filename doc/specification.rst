@@ -1948,3 +1948,173 @@ feed from the drop that the notes leave to its own grid, at about 2.2 ohm
 a cut. The count that 10 mA per via allows is only a floor. At the worst
 VDD feed, 21.2 mA at 120 MHz, three cuts would carry the current but drop
 15.6 mV, more than the 13.6 mV left to the chip's grid.
+
+16. On-die decoupling
+=====================
+
+Both blocks filled every free site with plain fill up to release 1.6, so
+the only decoupling between VDD and VSS was the incidental capacitance of
+the logic, the macros and the grid. The virus switches about 0.42 nF a
+cycle in the eight-lane block (71.88 mW over 1.2 V squared at 120 MHz), and
+all twelve macros and most registers switch on the same clock edge.
+Release 1.7 places the kit's decap cells on the free sites of both blocks,
+measures the capacitance that they add, and gives the chip the block's
+part of its dynamic analysis. No wire, via or logic cell of release 1.5's
+layouts moves.
+
+16.1 Cells and sites
+--------------------
+
+The kit has two decap cells, both made of low-voltage MOS capacitors whose
+gates tie to the opposite rail. They are listed below with their gate
+area from the kit's netlist.
+
+==================  =====  ==========  ======================================
+Cell                Sites  Gate area   Metal1 inside the cell
+==================  =====  ==========  ======================================
+``sg13g2_decap_8``  7      2.84 um2    rails, a 0.94 um wide VDD plate and
+                                       four narrow plates
+``sg13g2_decap_4``  4      1.42 um2    rails, a 0.73 um wide VDD plate and
+                                       two narrow plates
+==================  =====  ==========  ======================================
+
+A decap stage (``flow/decap.tcl``, ``make decap``) runs on each routed
+database with spares, after the spare stage, for the eight-lane block and
+the derivative. It removes the fill, places the decap cells that the site
+screen chose under the name prefix ``decap_``, fills the rest with the plain
+fill cells, connects the supplies and writes the DEF and GDS through the
+layout flow's last steps. It stops if any net's wiring differs from the
+start, or if a decap supply pin is left unconnected.
+
+The site screen (``scripts/decap_sites.py``) reads the DEF with spares. The
+free sites are the sites that plain fill covers. Each run of free sites in
+a row is packed with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` for the most
+gate area, then the fewest cells, in the row's own orientation. A
+placement is allowed only where every Metal1 shape of the cell, outside its
+rails, keeps the technology LEF's Metal1 spacing to the following shapes.
+
+* Every routed signal wire, via pad and patch on Metal1.
+* Every supply shape on Metal1 that does not lie inside a followpin rail.
+* The Metal1 of the placed cells on either side, outside their rails.
+
+The spacing comes from the LEF's spacing table: 0.18 um, or 0.22 um where
+either shape is at least 0.30 um wide (the kit's rule M1.e). The table asks
+for the wider figure only beyond a parallel run of 1 um. The screen applies
+it to any parallel run, which is stricter. Corners are measured as the
+Euclidean distance and held to 0.18 um. The decap's rails and the
+followpin rails lie on each other and are the same net, so neither is
+screened. Gaps of one to three sites stay plain fill, gaps of five and six
+take one ``sg13g2_decap_4`` and plain fill, and a gap's sites that no
+packing covers stay plain fill as its remainder. The kit's DRC and the
+router's checker in the sign-off judge the result.
+
+The stage's report (``decap.txt`` beside the layout) gives the free sites by
+gap width, the sites taken by each cell, the sites left to plain fill by
+reason (a gap of fewer than four sites, a refusal for a routed shape or for
+a cell beside it, or the remainder of a gap) and the capacitance from the
+measured figure of each cell (section 16.5). The taken and left sites must
+add up to the free sites. ``make check-decap-screen-planted`` places a
+Metal1 wire beside a site that the screen took and shows the site refused.
+
+16.2 Keeping the decap cells
+----------------------------
+
+The decap cells are of the fill cells' LEF class. The layout flow's
+``remove_fillers`` deletes them with the fill, and the sign-off's freeze
+counts neither kind. A later stage that ran the spare stage again, or an
+ECO round that removed the fill, would strip every decap cell with no
+failing check (design review G4). A later stage therefore removes only
+named decap cells on the sites that it needs, and lists them with a reason.
+The metal revision removes none, since it keeps placement and fill.
+
+The check ``make check-decap`` (``scripts/check_decap.py``), one of the own
+checks of ``make signoff`` for every layout, compares the final layout's
+decap cells with the stage's list. Each must stand with its master, place
+and orientation, unless it is listed as removed. The count and the
+capacitance must equal the stage's report, less the listed removals. Any
+other decap cell fails the check too. ``make check-decap-planted`` runs the
+spare stage again on a copy of the final layout, with the spare cells
+renamed so that the stage accepts it. The check must fail on that copy.
+
+16.3 Freeze and the metal revision
+----------------------------------
+
+Each configuration is signed off with a ``[frozen]`` table against its
+release 1.5 layout with spares, which the spare stage builds in the same
+run. The table keeps the placement, the clock tree, the netlist, the pins,
+their order and the outline. Its layers are Metal1 to TopMetal1 with all
+their vias, so every wire and via of the signal nets and the grid must be
+unchanged. The freeze does not count fill-class cells, so no ``except``
+entry is needed or given. The base layers change, and that is the point of
+the release.
+
+The metal revision ``listowel_tre_6lane-eco`` is made again by its scripted
+ECO on the derivative's layout with decap cells, with the same patches. Its
+freeze keeps the base layers of that layout. Its layer comparison must
+still list only Metal2 to Metal5 and Via1 to Via4, and its decap count must
+equal that of its base.
+
+16.4 Expected figures
+---------------------
+
+Decap cells have no signal pins, so the netlist, its parasitics and every
+slack and skew figure stay those of release 1.6. A difference of more than
+2 ps would mean that a wire moved or that the extraction read the cells'
+own shapes, and is found before the release. The kit's Liberty gives each
+decap cell a leakage of about 0.8 nW at the typical corner, so about
+70,000 cells add about 0.06 mW to the virus power, and the drop and
+current density move only by rounding. The sign-off's power lists every
+leaf instance with its Liberty leakage, so the decap cells' leakage is
+counted.
+
+The flow cuts the rows 40 um around every macro, so the halos, about
+0.44 mm2 of the eight-lane core, hold no sites. About 0.88 mm2 of free
+sites remains (design review G2). At 2.8 fF per um2 of ``sg13g2_decap_8``
+that is a ceiling of about 2.5 nF, and about 2 nF once the narrow gaps stay
+plain, about five times the capacitance that the virus switches per cycle.
+The derivative is expected to hold somewhat less. A capacitance far from
+this, or many refused sites, would send the screen or the measurement back
+for review before the figure is used.
+
+16.5 Capacitance
+----------------
+
+Each decap cell is measured in ngspice from the kit's netlist of the cell
+and its device models, as the impedance between VDD and VSS at 1.2 V from
+10 MHz to 1 GHz, at the typical models and 25 C and at the slow and fast
+models at 125 C and -40 C. A series resistance and capacitance are fitted
+to the impedance, with the gate leakage as a parallel conductance. The
+quasi-static models give a real part that falls as the square of the
+frequency, which is the leakage seen through the capacitor and not a series
+resistance (design review G3). The measuring script therefore fails when
+the fitted series resistance changes by more than 20% over the decade
+around 120 MHz, and is seen to fail on the quasi-static fit. The model mode
+used, and its reason, are given with the figures, cross-checked against the
+oxide capacitance of the gate area from the models' own parameters. The
+committed table ``flow/decap_cells.csv`` and its generator give each cell's
+capacitance, series resistance and leakage at each corner. The block's
+figure is the sum over its placed decap cells. The incidental capacitance
+of the logic, the macros and the grid is not measured, so the figure is a
+floor on the block's decoupling.
+
+16.6 Data for the chip
+----------------------
+
+The dynamic drop depends on the package and on the chip's own decoupling,
+so it stays the chip's analysis. The integration notes give the block's
+part of it for each configuration.
+
+* The decap capacitance, series resistance and leakage, in total and on a
+  map of tiles of about 200 um, with tiles that hold no row left blank.
+* The capacitance that the virus switches per cycle on the same tiles,
+  from the sign-off's power by instance, and the ratio of the two.
+* The virus's supply current in windows of at most 256 cycles over the
+  whole run, reset and loading included, split at the edges of the
+  sign-off's power window. The time-weighted mean of the windows inside
+  the power window must equal the sign-off's power within 1% (design
+  review G1). The mean over the whole run is given without a bound.
+* The resistance from each feed into the grid, from the static analysis.
+
+The data cover the virus alone. Scan shift with every clock gate open and
+memory BIST with all twelve macros busy are not covered, and no target is
+set on these figures.
