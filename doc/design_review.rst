@@ -828,3 +828,101 @@ The two faults found are listed below.
      - Run r39: the two cases above now fail on the components and on the
        signal nets, and the planted run with the frozen start DEF fails
        with the layout line.
+
+7. On-die decoupling
+====================
+
+The plan of the decap cells (Listowel-TRE Specification, section 16) was
+reviewed by one reviewer who had no part in it, against the released
+flow, the sign-off's power settings and help, the kit's cell views and
+small ngspice decks of one decap cell with the kit's models. The switched
+capacitance (0.416 nF a cycle at both grades), the cells' widths (7 and 4
+sites) and gate area (2.84 um2), their leakage (0.79 nW at the typical
+corner), the unchanged utilization (both the project's check and the
+sign-off skip the fill class) and the expected DRC time held. The four
+faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The window sum cannot meet 1% on a correct analysis. The sign-off's
+       power is taken between the virus's start and end, while the windows
+       cover the whole run. Reset, loading and drain, about 1,500 cycles,
+       draw at most about 29% of the virus power with the lane clocks
+       stopped, so the whole run's mean reads about 3% low, and about 4%
+       on the metal revision.
+     - serious
+     - Fixed. The windows are split at the power window's edges. Only
+       the time-weighted mean of the windows inside it is held to the
+       sign-off's power within 1%, and the whole run's mean is given
+       without a bound.
+     - The window script on all four configurations, and its planted
+       copy with one inside window removed, which must fail.
+   * - G2
+     - The expected capacitance counted the macro halos. The flow cuts the
+       rows 40 um around every macro, so about 0.44 mm2 has no sites.
+       About 0.88 mm2 of free sites remains, a ceiling of about 2.5 nF at
+       2.79 fF per um2 of ``sg13g2_decap_8``, and about 2 nF once narrow
+       gaps stay plain, a ratio of about five to the switched capacitance
+       and not five to seven.
+     - serious
+     - Fixed. The expected figure comes from the free sites outside the
+       halos, and the stage reports the free sites by gap width and the
+       sites taken and refused by reason.
+     - The decap stage's report on both blocks, whose taken and left
+       sites must add up to the free sites.
+   * - G3
+     - The series resistance read from the quasi-static models is
+       leakage. At 120 MHz and the typical corner they give 35.5 fF and a
+       real part of 5.85 ohm, but the real part falls as the square of the
+       frequency (417 ohm at 12 MHz, 1.74 ohm at 1.2 GHz), which is the
+       gate leakage of about 3 nS seen through the capacitor. The models'
+       RF mode gives about 211 ohm, nearly flat, and 60.7 fF.
+     - serious
+     - Fixed. A series resistance and capacitance are fitted from 10 MHz
+       to 1 GHz with the leakage as a parallel conductance. The model
+       mode is stated with its reason and the capacitance cross-checked
+       against the oxide capacitance of the gate area. Both modes'
+       figures are given if they cannot be reconciled.
+     - The measuring script fails when the fitted resistance changes by
+       more than 20% over the decade around 120 MHz, and is seen to fail
+       on the quasi-static fit.
+   * - G4
+     - A later stage strips every decap cell unseen. The decap cells are
+       of the fill cells' LEF class, so ``remove_fillers`` in the spare
+       stage or in an ECO round deletes them and the stage refills with
+       plain fill. The sign-off's freeze does not count such cells (run
+       r37 reported 572 cells added and none removed after every fill
+       cell had been replaced), so the loss would pass the freeze, DRC,
+       LVS and timing.
+     - serious
+     - Fixed. Decap cells carry the prefix ``decap_``, later stages remove
+       only named decap cells on the sites that they need, and a check of
+       the project's own compares each layout's decap cells, count and
+       capacitance with the decap stage's list and report.
+     - ``make check-decap`` among the own checks of ``make signoff``, and
+       ``make check-decap-planted``, which runs the spare stage again on a
+       copy of a final layout and must fail.
+
+The minor points below were taken as well.
+
+* The site screen uses the technology LEF's spacing table, the wide-metal
+  rule among them, with corner distances (specification, section 16.1).
+* The freeze's ``except`` list names no fill, since the freeze does not
+  count it and a name that matches nothing fails.
+* Leakage adds about 0.06 mW at the typical corner and 0.2 mW at the fast
+  corner, and the notes say whether the sign-off's power counts it.
+* The slow and fast capacitance is measured at 1.2 V, and the notes say
+  so.
+* The data for the chip cover the virus alone, not scan shift or memory
+  BIST.
+* The tile ratio is left blank on tiles without rows.
+* GatPoly rises only about 0.7 points, since plain fill already carries
+  dummy poly.
