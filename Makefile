@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -221,6 +221,75 @@ $(SPARES)/6_final.odb: $(SPARES)/6_1_fill.odb
 spares: finish
 	$(MAKE) --no-print-directory $(SPARES)/6_final.odb
 
+# -----------------------------------------------------------------------------
+# Decap cells
+# -----------------------------------------------------------------------------
+# Capacitance, series resistance and leakage of the kit's decap cells at the
+# three corners, measured in ngspice, into the table that the decap stage
+# reads. The table is written only when every check passes.
+DECAP_CAPACITANCE = $(BUILD)/decap_capacitance
+
+decap-capacitance:
+	python3 scripts/decap_capacitance.py $(DECAP_CAPACITANCE) --csv flow/decap_cells.csv
+
+# The quasi-static fit must fail on its series resistance with the expected
+# line, while the RF fit, which gives the table's resistance, passes.
+DECAP_PLANTED_LINE = ^FAIL sg13g2_decap_8 qs typical: series resistance not resolved
+
+check-decap-capacitance-planted:
+	@mkdir -p $(DECAP_CAPACITANCE)
+	@if python3 scripts/decap_capacitance.py $(DECAP_CAPACITANCE)/qs --mode qs > $(DECAP_CAPACITANCE)/qs.log; then \
+	    echo "FAIL decap planted: the quasi-static fit passed"; exit 1; fi
+	@grep -m1 "$(DECAP_PLANTED_LINE)" $(DECAP_CAPACITANCE)/qs.log || \
+	    { echo "FAIL decap planted: the quasi-static fit failed without its expected line"; tail -n 3 $(DECAP_CAPACITANCE)/qs.log; exit 1; }
+	@python3 scripts/decap_capacitance.py $(DECAP_CAPACITANCE)/rf --mode rf > $(DECAP_CAPACITANCE)/rf.log || \
+	    { echo "FAIL decap planted: the RF fit failed"; grep ^FAIL $(DECAP_CAPACITANCE)/rf.log; exit 1; }
+	@echo "PASS decap planted: the quasi-static fit fails on its series resistance and the RF fit passes"
+
+# A stage on the layout with spares puts decap cells on the free sites where
+# their Metal1 keeps its spacing to every routed shape, and plain fill on
+# the rest. No wire moves. Its report gives the sites and the capacitance.
+DECAP         = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/decap
+DECAP_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/decap
+DECAP_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/decap
+DECAP_FLOW    = $(FLOW) FLOW_VARIANT=decap
+DECAP_PREFIX  = decap_
+DECAP_TABLE   = flow/decap_cells.csv
+CELL_CDL      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+DECAP_SCREEN  = python3 scripts/decap_sites.py --tech-lef $(firstword $(TECH_LEFS)) \
+                    --cell-lef $(lastword $(TECH_LEFS)) $(SRAM_LEFS) --cdl $(CELL_CDL) \
+                    --capacitance $(DECAP_TABLE) --prefix $(DECAP_PREFIX)
+
+$(DECAP)/sites.csv: $(SPARES)/6_final.odb scripts/decap_sites.py $(DECAP_TABLE)
+	rm -rf $(DECAP) $(DECAP_LOGS) $(DECAP_REPORTS)
+	mkdir -p $(DECAP) $(DECAP_LOGS) $(DECAP_REPORTS)
+	$(DECAP_SCREEN) $(SPARES)/6_final.def --sites $(DECAP)/sites.tmp --left $(DECAP)/left.csv \
+	    --report $(DECAP)/decap.txt > $(DECAP_LOGS)/sites.log 2>&1 || { tail -5 $(DECAP_LOGS)/sites.log; exit 1; }
+	grep '^DECAP' $(DECAP)/decap.txt
+	mv $(DECAP)/sites.tmp $@
+
+$(DECAP)/6_1_fill.odb: $(DECAP)/sites.csv flow/decap.tcl
+	cp $(SPARES)/6_1_fill.sdc $(DECAP)/6_1_fill.sdc
+	cp $(SPARES)/scan_chains.txt $(DECAP)/scan_chains.txt
+	DECAP_START_DB=$(SPARES)/6_final.odb DECAP_SITES=$< DECAP_PREFIX=$(DECAP_PREFIX) FLOW_CONFIG=$(FLOW_CONFIG) \
+	RESULTS_DIR=$(DECAP) \
+	    $(LAYOUT_SHELL) flow/decap.tcl > $(DECAP_LOGS)/decap.log 2>&1 || { tail -20 $(DECAP_LOGS)/decap.log; exit 1; }
+	grep '^decap.tcl:' $(DECAP_LOGS)/decap.log
+
+$(DECAP)/6_final.odb: $(DECAP)/6_1_fill.odb
+	$(DECAP_FLOW) do-6_report do-gds > $(DECAP_LOGS)/finish.log 2>&1 || { tail -20 $(DECAP_LOGS)/finish.log; exit 1; }
+
+# The screen on a copy of the DEF with spares, with a Metal1 wire planted
+# beside a decap that it took, must refuse that decap.
+check-decap-screen-planted:
+	rm -rf $(BUILD)/decap_screen_planted$(SUFFIX)
+	mkdir -p $(BUILD)/decap_screen_planted$(SUFFIX)
+	python3 scripts/decap_screen_planted.py --out $(BUILD)/decap_screen_planted$(SUFFIX) \
+	    $(SPARES)/6_final.def $(DECAP)/sites.csv -- $(DECAP_SCREEN)
+
+decap: spares
+	$(MAKE) --no-print-directory $(DECAP)/6_final.odb
+
 # Timing, size, congestion and routing violations of every saved stage
 STAGES       = 3_place 4_cts 5_1_grt 5_route 6_final
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -389,7 +458,7 @@ SIGNOFF_SIDE_BY_SIDE = 3
 # runs/signoff.csv.
 signoff: release-1.3 release-1.4
 	@for block in $(BLOCKS); do \
-	    $(MAKE) --no-print-directory spares BLOCK=$$block || exit 1; \
+	    $(MAKE) --no-print-directory decap BLOCK=$$block || exit 1; \
 	done
 	@$(MAKE) --no-print-directory eco-layout eco-synth || exit 1
 	@mkdir -p $(BUILD)/signoff; \
@@ -484,7 +553,7 @@ views-readback:
 # files, so make signoff runs them after the command. Every check runs even
 # after one fails.
 OWN           = $(BUILD)/own$(SUFFIX)
-FINAL_RESULTS = $(or $(LAYOUT_RESULTS),$(SPARES))
+FINAL_RESULTS = $(or $(LAYOUT_RESULTS),$(DECAP))
 FINAL_DB      = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS     = $(FINAL_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
@@ -492,7 +561,7 @@ SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The checks of the layout are the same at both grades and run once. The
 # checks of a grade read its own sign-off run.
-LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 scan-shift four-state $(BLOCK_CHECKS)
+LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 check-decap scan-shift four-state $(BLOCK_CHECKS)
 GRADE_CHECKS  = check-skew ir-map check-current-density
 
 signoff-own:
@@ -526,6 +595,42 @@ check-skew:
 
 # Utilization over the L-shaped core, with the rest of the floorplan checks.
 # The eight-lane macros are held to their places in release 1.2 too.
+# Every decap cell that the decap stage placed stands in the final layout,
+# unless a later stage lists it as removed.
+DECAP_STAGE   = $(or $(DECAP_BASE),$(DECAP))
+DECAP_REMOVED =
+
+check-decap:
+	@mkdir -p $(OWN)
+	python3 scripts/check_decap.py $(FINAL_DEF) --sites $(DECAP_STAGE)/sites.csv --report $(DECAP_STAGE)/decap.txt \
+	    --capacitance $(DECAP_TABLE) $(if $(DECAP_REMOVED),--removed $(DECAP_REMOVED)) --name $(BLOCK) \
+	    --out $(OWN)/decap.txt
+
+# The spare stage run again on a copy of the final layout removes every
+# decap cell with the fill, which check-decap must report.
+DECAP_PLANTED = $(BUILD)/decap_planted$(SUFFIX)
+
+check-decap-planted:
+	rm -rf $(DECAP_PLANTED)
+	mkdir -p $(DECAP_PLANTED)/spares
+	python3 scripts/check_decap.py $(FINAL_DEF) --sites $(DECAP_STAGE)/sites.csv --report $(DECAP_STAGE)/decap.txt \
+	    --capacitance $(DECAP_TABLE) --name good --out $(DECAP_PLANTED)/good.txt
+	LAYOUT_DB=$(FINAL_DB) OUT_DB=$(DECAP_PLANTED)/renamed.odb \
+	    $(LAYOUT_SHELL) scripts/rename_spares.tcl > $(DECAP_PLANTED)/renamed.log 2>&1 || { tail -5 $(DECAP_PLANTED)/renamed.log; exit 1; }
+	SPARE_START_DB=$(DECAP_PLANTED)/renamed.odb SPARE_REPORT=$(DECAP_PLANTED)/spares/spares.txt \
+	SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE=$(SPARE_TIE) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \
+	SPARE_PITCH="$(SPARE_PITCH)" SPARE_OFFSET="$(SPARE_OFFSET)" SPARE_REACH=$(SPARE_REACH) \
+	SPARE_BESIDE="$(SPARE_BESIDE)" FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DIR=$(CURDIR)/flow \
+	RESULTS_DIR=$(DECAP_PLANTED)/spares REPORTS_DIR=$(DECAP_PLANTED)/spares \
+	    $(LAYOUT_SHELL) flow/spares.tcl > $(DECAP_PLANTED)/spares.log 2>&1 || { tail -20 $(DECAP_PLANTED)/spares.log; exit 1; }
+	LAYOUT_DB=$(DECAP_PLANTED)/spares/6_1_fill.odb LAYOUT_DEF=$(DECAP_PLANTED)/spares.def \
+	    $(LAYOUT_SHELL) scripts/write_def.tcl > $(DECAP_PLANTED)/def.log 2>&1
+	python3 scripts/check_decap.py $(DECAP_PLANTED)/spares.def --sites $(DECAP_STAGE)/sites.csv \
+	    --report $(DECAP_STAGE)/decap.txt --capacitance $(DECAP_TABLE) --name planted --out $(DECAP_PLANTED)/planted.txt; \
+	    [ $$? -eq 1 ] || { echo "FAIL check-decap-planted: the spare stage's removal was not found"; exit 1; }
+	grep -q '^FAIL decap count planted: .* decap cells lost without a listed removal' $(DECAP_PLANTED)/planted.txt
+	@echo "PASS check-decap-planted: the final layout passes, and the spare stage run again loses its decap cells"
+
 check-utilization:
 	LAYOUT_DB=$(FINAL_DB) REFERENCE_DEF=$(FLOORPLAN_REFERENCE) SPARE_REACH=$(SPARE_REACH) SPARE_PATCH=$(SPARE_PATCH) \
 	    $(FLOORPLAN_CHECK)
@@ -776,7 +881,7 @@ eco-clamp: $(ECO_6LANE)/timescale.sv
 # only the touched nets are routed again. The flow's own last steps write
 # the final database, netlist, parasitics and GDS of the variant.
 ECO_LAYOUT  = $(abspath $(ECO_6LANE))/flow
-ECO_START   = $(BUILD)/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares
+ECO_START   = $(BUILD)/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/decap
 ECO_RESULTS = $(ECO_LAYOUT)/results/ihp-sg13g2/listowel_tre_6lane/eco
 ECO_LOGS    = $(ECO_LAYOUT)/logs/ihp-sg13g2/listowel_tre_6lane/eco
 ECO_REPORTS = $(ECO_LAYOUT)/reports/ihp-sg13g2/listowel_tre_6lane/eco
@@ -802,7 +907,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
 
 eco-layout:
-	$(MAKE) --no-print-directory spares BLOCK=listowel_tre_6lane
+	$(MAKE) --no-print-directory decap BLOCK=listowel_tre_6lane
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
 
 # The mask list: the ECO's GDS against its start's, layer by layer. Only

@@ -11,6 +11,7 @@ SUFFIX         = _6lane_eco
 DESIGN_FILE    = build/eco_6lane/source/design_6lane.json
 GRADES         = listowel_tre_6lane_eco
 LAYOUT_RESULTS = $(ECO_RESULTS)
+DECAP_BASE     = $(ECO_START)
 
 # The revision is not synthesized or placed under this name, so its RTL
 # list stays empty here; make eco-synth reads the patched copy.

@@ -6,7 +6,7 @@
 # Built files
 # -----------------------------------------------------------------------------
 [vars]
-results = "build/flow/results/ihp-sg13g2/listowel_tre/spares"
+results = "build/flow/results/ihp-sg13g2/listowel_tre/decap"
 synth   = "build/synth"
 
 [files]
@@ -32,15 +32,14 @@ sources.VSS = [["TopMetal1",  356.34,   34.80], ["TopMetal1", 1055.64,   34.80],
 # -----------------------------------------------------------------------------
 # Frozen
 # -----------------------------------------------------------------------------
-# The spares go onto free sites of release 1.3's routed layout, rebuilt from
-# its commit. No other cell moves or changes, and its pins, their order and
-# outline, which the chip keeps from release 1.1 on, stay. TopMetal1 and its
-# vias carry only the grid. The spare groups (spare_NN_*) are new cells,
-# with new nets to their own tie cells, and each group's flip-flop is a new
-# cell with a clock pin, tied low.
+# Decap cells go onto the free sites of release 1.5's layout with spares,
+# which the spare stage builds beside it. Every cell, the clock tree, the
+# pins, their order and the outline stay, and so does every wire and via
+# from Metal1 to TopMetal1. Decap and fill cells are of the fill class,
+# which the comparison does not count.
 [frozen]
-start  = "build/releases/1.3/build/flow/results/ihp-sg13g2/listowel_tre/base/6_final.def"
+start  = "build/flow/results/ihp-sg13g2/listowel_tre/spares/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]
-layers = ["TopMetal1", "TopVia1"]
-except = ["spare_*"]
-reason = "spare groups added on free sites: gates, tie cells and one flip-flop each, held in reset with its clock tied low"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1"]
+reason = "decap cells on free sites of the routed layout, with no wire, via or logic cell moved"

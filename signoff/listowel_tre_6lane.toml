@@ -7,7 +7,7 @@ design  = "design_6lane.json"
 
 [vars]
 clk_core_period = "8.33"
-results         = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares"
+results         = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/decap"
 synth           = "build/synth_6lane"
 
 # -----------------------------------------------------------------------------
@@ -47,14 +47,14 @@ max    = 3486600
 # -----------------------------------------------------------------------------
 # Frozen
 # -----------------------------------------------------------------------------
-# The spares go onto free sites of release 1.4's routed layout, rebuilt from
-# its commit. No other cell moves or changes, and the pins, their order and
-# the outline stay. TopMetal1 and its vias carry only the grid. The spare
-# groups (spare_NN_*) are new cells, with new nets to their own tie cells,
-# and each group's flip-flop is a new cell with a clock pin, tied low.
+# Decap cells go onto the free sites of release 1.5's layout with spares,
+# which the spare stage builds beside it. Every cell, the clock tree, the
+# pins, their order and the outline stay, and so does every wire and via
+# from Metal1 to TopMetal1. Decap and fill cells are of the fill class,
+# which the comparison does not count.
 [frozen]
-start  = "build/releases/1.4/build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/base/6_final.def"
+start  = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]
-layers = ["TopMetal1", "TopVia1"]
-except = ["spare_*"]
-reason = "spare groups added on free sites: gates, tie cells and one flip-flop each, held in reset with its clock tied low"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1"]
+reason = "decap cells on free sites of the routed layout, with no wire, via or logic cell moved"

@@ -38,12 +38,12 @@ sources.VSS = [["TopMetal1",  299.64,   34.80], ["TopMetal1",  961.14,   34.80],
 # -----------------------------------------------------------------------------
 # Frozen
 # -----------------------------------------------------------------------------
-# A metal-only change on the derivative's layout with spares: the same cells
+# A metal-only change on the derivative's layout with decap cells: the same cells
 # in the same places, fill included, the same pins, order, outline and clock
 # tree. Only the signal layers change; TopMetal1 and its vias carry only the
 # grid.
 [frozen]
-start  = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/spares/6_final.def"
+start  = "build/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/decap/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "the metal revision rewires spare cells only"
