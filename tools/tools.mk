@@ -29,6 +29,9 @@ SIMULATE = poppy sim
 # without their timing, which the SRAM models take only with FUNCTIONAL.
 SIMULATE_TOP = $(SIMULATE) --top $(1) -nospecify +define+FUNCTIONAL
 
+# The same run on $(3) threads, dumping every net to the VCD file $(2)
+SIMULATE_DUMP = $(call SIMULATE_TOP,$(1)) --threads $(3) --build-threads $(3) -vcd $(2)
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
