@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted check-timing-figures check-timing-figures-planted current-windows check-current-windows-planted current-windows-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -562,7 +562,7 @@ SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The checks of the layout are the same at both grades and run once. The
 # checks of a grade read its own sign-off run.
 LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 check-decap scan-shift four-state $(BLOCK_CHECKS)
-GRADE_CHECKS  = check-skew ir-map check-current-density
+GRADE_CHECKS  = check-skew ir-map check-current-density check-timing-figures current-windows
 
 signoff-own:
 	@failed=0; \
@@ -662,6 +662,60 @@ ir-map:
 # revision's configuration name differs from its file's.
 SIGNOFF_NAME = $(or $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG) 2>/dev/null),$(GRADE))
 CURRENT_LEFS = --tech-lef $(firstword $(TECH_LEFS)) --cell-lef $(lastword $(TECH_LEFS)) --macro-lef $(SRAM_LEFS)
+
+# Every slack, skew and clock arrival of the sign-off run against release
+# 1.6, whose layouts had the same wires, within 2 ps.
+TIMING_REFERENCE = runs/release_1.6_timing.csv
+
+check-timing-figures:
+	python3 scripts/timing_figures.py compare $(TIMING_REFERENCE) $(SIGNOFF_OUT)/report.json \
+	    --out $(OWN)/$(GRADE)/timing_figures.txt
+
+# A copy of the run's report with one slack moved by 3 ps must fail.
+check-timing-figures-planted:
+	@mkdir -p $(BUILD)/timing_planted
+	python3 scripts/timing_figures.py compare $(TIMING_REFERENCE) $(SIGNOFF_OUT)/report.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_func_slow_1p08V_125C_ns"] += 0.003; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(SIGNOFF_OUT)/report.json $(BUILD)/timing_planted/report.json
+	python3 scripts/timing_figures.py compare $(TIMING_REFERENCE) $(BUILD)/timing_planted/report.json \
+	    > $(BUILD)/timing_planted/planted.txt; [ $$? -eq 1 ] || { echo "FAIL check-timing-figures-planted: the moved slack passed"; exit 1; }
+	grep '^FAIL timing figures .*: setup_slack_func_slow_1p08V_125C_ns moved by +3.0 ps' $(BUILD)/timing_planted/planted.txt
+	@echo "PASS check-timing-figures-planted: the run passes and the slack moved by 3 ps fails"
+
+# Supply current of the virus in windows of at most 256 cycles over the
+# whole run, split at the power window, from the grade's own sign-off run
+# and the final netlist (make current-windows GRADE=listowel_tre_140
+# RUN_NAME=r44). The simulator writes its dump into a pipe, so no VCD
+# reaches the disk. It runs on three threads and the counter on one.
+GRADE_DESIGN    = $(or $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG) 2>/dev/null),$(DESIGN_FILE))
+CURRENT_WINDOWS = $(OWN)/$(GRADE)/current_windows
+
+current-windows:
+	SIMULATE="$(call SIMULATE_DUMP,listowel_tre_tb,@VCD@,3)" \
+	    python3 scripts/current_windows.py run $(SIGNOFF_OUT) $(FINAL_NETLIST) $(CURRENT_WINDOWS) \
+	    --design $(GRADE_DESIGN) --cell-lef $(lastword $(TECH_LEFS)) --name $(SIGNOFF_NAME) \
+	    $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# The window table's check on a copy with one window inside the power
+# window removed, which must fail on its gap while the table passes.
+check-current-windows-planted:
+	python3 scripts/current_windows.py planted $(SIGNOFF_OUT) $(CURRENT_WINDOWS)/windows.csv \
+	    $(CURRENT_WINDOWS)/planted
+
+# The planted copy of all four configurations, after make signoff
+WINDOW_CONFIGS = listowel_tre/listowel_tre listowel_tre/listowel_tre_140 listowel_tre_6lane/listowel_tre_6lane \
+                 listowel_tre_6lane_eco/listowel_tre_6lane_eco
+
+current-windows-planted:
+	@failed=0; \
+	for config in $(WINDOW_CONFIGS); do \
+	    echo "=== current windows planted $$config"; \
+	    $(MAKE) --no-print-directory check-current-windows-planted BLOCK=$${config%/*} GRADE=$${config#*/} \
+	        || failed=$$((failed + 1)); \
+	done; \
+	echo "current windows planted: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 check-current-density:
 	python3 scripts/current_density.py $(SIGNOFF_NAME) $(SIGNOFF_OUT) $(FINAL_DEF) $(OWN)/$(GRADE)/current_density \

@@ -572,7 +572,7 @@ def main():
     if sum(taken.values()) + left_total != fill_sites:
         fail(f"sites do not add up: {sum(taken.values())} taken and {left_total} left of {fill_sites} "
              f"({dict(left_sites)}, gaps {sum(width * count for width, count in gap_widths.items())})")
-    lines = [f"Decap sites of {args.def_file}", "",
+    lines = [f"Decap sites of {os.path.relpath(args.def_file)}", "",
              f"Free sites: {fill_sites} ({fill_sites * site_width * row_height / 1e6 / 1e6:.4f} mm2), "
              f"in {sum(gap_widths.values())} gaps; {checks} placements screened", "",
              "Gaps by width:", "  sites         gaps     free sites"]
