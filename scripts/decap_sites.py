@@ -383,6 +383,7 @@ def main():
     if design.get("dbu") != dbu:
         fail(f"DEF units {design.get('dbu')} differ from {dbu}")
     areas = {name: gate_area(args.cdl, name) for name in DECAPS}
+    weights = {name: round(areas[name] * 1e6) for name in DECAPS}
 
     capacitance = {}
     if args.capacitance:
@@ -509,8 +510,9 @@ def main():
                     if kind:
                         reasons[(position, master)] = kind
 
-            # Most gate area, then fewest cells
-            best = {site: (0.0, 0, None)}
+            # Most gate area, then fewest cells. Areas are summed as whole
+            # square nanometres, so that equal sums tie exactly.
+            best = {site: (0, 0, None)}
             for position in range(site - 1, start - 1, -1):
                 area, count, _ = best[position + 1]
                 choice = (area, -count, None)
@@ -519,7 +521,7 @@ def main():
                     span = cells[master]["size"][0] // site_width
                     if allowed.get((position, master)):
                         area_next, count_next, _ = best[position + span]
-                        option = (area_next + areas[master], -(count_next + 1), master)
+                        option = (area_next + weights[master], -(count_next + 1), master)
                         if option[:2] > choice[:2]:
                             choice = option
                             best_here = (option[0], -option[1], master)
