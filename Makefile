@@ -456,7 +456,7 @@ SIGNOFF_SIDE_BY_SIDE = 3
 
 # make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv.
-signoff: release-1.3 release-1.4
+signoff: release-1.3
 	@for block in $(BLOCKS); do \
 	    $(MAKE) --no-print-directory decap BLOCK=$$block || exit 1; \
 	done
