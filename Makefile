@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted check-timing-figures check-timing-figures-planted current-windows check-current-windows-planted current-windows-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted check-timing-figures check-timing-figures-planted current-windows check-current-windows-planted current-windows-planted decap-tiles decap-map decap-tiles-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -289,6 +289,82 @@ check-decap-screen-planted:
 
 decap: spares
 	$(MAKE) --no-print-directory $(DECAP)/6_final.odb
+
+# -----------------------------------------------------------------------------
+# Decoupling data for the chip
+# -----------------------------------------------------------------------------
+# Decap and switched capacitance on tiles of about 200 um, their totals and
+# the resistance of each feed into the grid, for every configuration, from
+# its sign-off run and its layout with decap cells, into section 4.6 of the
+# integration notes. The metal revision's decap cells are checked against
+# the derivative's decap stage. RUN_NAME names the runs in the tables' note
+# (make decap-tiles RUN_NAME=r44). DECAP_TILES_STATIC may name a folder of
+# other sign-off runs, one a grade, whose static analysis of the same grid
+# gives the feed resistance instead.
+DECAP_TILES             = $(BUILD)/decap_tiles
+DECAP_TILES_RUNS        = $(BUILD)/signoff
+DECAP_TILES_FLAGS       =
+DECAP_TILES_STATIC      =
+DECAP_TILES_STATIC_NAME = $(DECAP_TILES_STATIC)
+DECAP_TILES_LEFS        = $(lastword $(TECH_LEFS)) $(SRAM_LEFS)
+DECAP_8LANE             = $(BUILD)/flow/results/ihp-sg13g2/listowel_tre/decap
+DECAP_6LANE             = $(BUILD)/flow_6lane/results/ihp-sg13g2/listowel_tre_6lane/decap
+DECAP_ECO_DEF           = $(BUILD)/eco_6lane/flow/results/ihp-sg13g2/listowel_tre_6lane/eco/6_final.def
+DECAP_TILES_RUN         = python3 scripts/decap_tiles.py tiles --cells $(DECAP_TABLE) --lef $(DECAP_TILES_LEFS) \
+                              $(DECAP_TILES_FLAGS)
+
+decap-tiles:
+	$(DECAP_TILES_RUN) --out $(DECAP_TILES) --document doc/integration.rst --source "$(or $(RUN_NAME),this build)" \
+	    $(if $(DECAP_TILES_STATIC),--static-runs $(DECAP_TILES_STATIC) --static-source "$(DECAP_TILES_STATIC_NAME)") \
+	    --config listowel_tre $(DECAP_TILES_RUNS)/listowel_tre $(DECAP_8LANE)/6_final.def $(DECAP_8LANE)/decap.txt \
+	    --config listowel_tre_140 $(DECAP_TILES_RUNS)/listowel_tre_140 $(DECAP_8LANE)/6_final.def $(DECAP_8LANE)/decap.txt \
+	    --config listowel_tre_6lane $(DECAP_TILES_RUNS)/listowel_tre_6lane $(DECAP_6LANE)/6_final.def $(DECAP_6LANE)/decap.txt \
+	    --config listowel_tre_6lane_eco $(DECAP_TILES_RUNS)/listowel_tre_6lane_eco $(DECAP_ECO_DEF) $(DECAP_6LANE)/decap.txt
+
+# Decap cells and plain fill of the block's layout, build/BLOCK_decap.png.
+# The eight-lane picture is kept as doc/images/listowel_tre_decap.png.
+decap-map:
+	python3 scripts/decap_tiles.py map $(FINAL_DEF) $(DECAP_STAGE)/left.csv $(BUILD)/$(BLOCK)_decap.png \
+	    --cells $(DECAP_TABLE) --lef $(DECAP_TILES_LEFS) --block $(TOP) $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# The tile script on planted inputs beside the good eight-lane ones: a copy
+# of the DEF with one decap cell taken out and a table macro moved off the
+# die, a copy of the run with a buffer macro's row taken out of the power
+# table and the VDD current file cut short, and notes without the markers.
+# Each must fail with its own line, and the good inputs must pass.
+DECAP_TILES_PLANTED  = $(BUILD)/decap_tiles_planted
+PLANTED_RUN          = $(DECAP_TILES_PLANTED)/run
+DECAP_TILES_EXPECTED = '^FAIL decap total [0-9]* cells' '^FAIL switched total' '^FAIL tile sums differ' \
+                       "^FAIL the layout's cells differ" '^FAIL VDD feed resistance: .* rows against .* resistors'
+
+decap-tiles-planted:
+	rm -rf $(DECAP_TILES_PLANTED)
+	mkdir -p $(PLANTED_RUN)/power $(PLANTED_RUN)/ir
+	awk '/^COMPONENTS /{ $$2 = $$2 - 1; inside = 1 } /^END COMPONENTS/{ inside = 0 } \
+	     inside && / sg13g2_decap_8 / && !cut { cut = 1; next } \
+	     inside && / RM_IHPSG13_1P_256x32_c2_bm_bist / && !moved { moved = sub(/\( [0-9]+ [0-9]+ \)/, "( 9000000 9000000 )") } \
+	     { print }' $(DECAP_8LANE)/6_final.def > $(DECAP_TILES_PLANTED)/planted.def
+	ln -s $(abspath $(DECAP_TILES_RUNS))/listowel_tre/report.json $(abspath $(DECAP_TILES_RUNS))/listowel_tre/layout $(PLANTED_RUN)/
+	awk -F '\t' '$$2 == "RM_IHPSG13_1P_512x32_c2_bm_bist" && !cut { cut = 1; next } { print }' \
+	    $(DECAP_TILES_RUNS)/listowel_tre/power/instances.tsv > $(PLANTED_RUN)/power/instances.tsv
+	for file in $(abspath $(DECAP_TILES_RUNS))/listowel_tre/ir/*; do ln -s $$file $(PLANTED_RUN)/ir/; done
+	rm $(PLANTED_RUN)/ir/VDD.current.csv
+	head -n -2000 $(DECAP_TILES_RUNS)/listowel_tre/ir/VDD.current.csv > $(PLANTED_RUN)/ir/VDD.current.csv
+	grep -v '^\.\. \(begin\|end\) generated decap tiles' doc/integration.rst > $(DECAP_TILES_PLANTED)/notes.rst
+	$(DECAP_TILES_RUN) --out $(DECAP_TILES_PLANTED) --document $(DECAP_TILES_PLANTED)/notes.rst \
+	    --config good $(DECAP_TILES_RUNS)/listowel_tre $(DECAP_8LANE)/6_final.def $(DECAP_8LANE)/decap.txt \
+	    --config planted $(PLANTED_RUN) $(DECAP_TILES_PLANTED)/planted.def $(DECAP_8LANE)/decap.txt \
+	    > $(DECAP_TILES_PLANTED)/tiles.log; \
+	    [ $$? -eq 1 ] || { echo "FAIL decap-tiles-planted: the planted inputs passed"; exit 1; }
+	@grep '^PASS decap tiles good:' $(DECAP_TILES_PLANTED)/good/report.txt || \
+	    { echo "FAIL decap-tiles-planted: the good inputs failed"; grep ^FAIL $(DECAP_TILES_PLANTED)/good/report.txt; exit 1; }
+	@for line in $(DECAP_TILES_EXPECTED); do \
+	    grep -m1 "$$line" $(DECAP_TILES_PLANTED)/planted/report.txt || \
+	        { echo "FAIL decap-tiles-planted: no line $$line"; exit 1; }; \
+	done
+	@grep -m1 "must hold one pair of the decap tiles' markers" $(DECAP_TILES_PLANTED)/tiles.log || \
+	    { echo "FAIL decap-tiles-planted: the notes without markers were not refused"; exit 1; }
+	@echo "PASS decap-tiles-planted: the good inputs pass and each planted input fails with its line"
 
 # Timing, size, congestion and routing violations of every saved stage
 STAGES       = 3_place 4_cts 5_1_grt 5_route 6_final
