@@ -926,3 +926,201 @@ The minor points below were taken as well.
 * The tile ratio is left blank on tiles without rows.
 * GatPoly rises only about 0.7 points, since plain fill already carries
   dummy poly.
+
+8. On-die decoupling as built
+=============================
+
+The decap stage of section 16 of the Listowel-TRE Specification, its site
+screen, its checks and the window script were reviewed by one reviewer who
+had no part in them. The review used the layouts, lists and reports of run
+r42, the planted runs beside them, the sign-off runs of release 1.6 (run
+r40) and of release 1.7 (run r43), the kit's cell LEF and GDS, its KLayout
+deck and its PSP model cards. Every figure below was recomputed from the
+DEF, LEF, GDS, power and current files. The cases below held.
+
+* The LEF Metal1 of ``sg13g2_decap_8`` and ``sg13g2_decap_4`` equals layer
+  8/0 of the kit's cell GDS exactly, as it does for all 84 cells that the
+  LEF and the GDS both hold, so the screen may trust the LEF.
+* The first planted refusal was right. The planted wire (0.16 um wide,
+  x = 494.355 to 494.515 um, y = 39.32 to 41.28 um with its end
+  extensions) lay 0.200 um from the 0.935 um VDD plate of ``decap_0``
+  (edge at x = 494.155 um) over a parallel run of 1.96 um. The kit's M1.e
+  asks 0.22 um there, so the two sites under the wire, (493.92, 37.80) and
+  (494.40, 37.80) um, had to be refused, and were (but see R35).
+* In the eight-lane layout the decap Metal1 closest to any other Metal1,
+  outside the shared rails, is the VSS finger of ``decap_13234``
+  (``sg13g2_decap_4``, FS at (179.52, 268.38) um, x = 181.030 to
+  181.310 um, y = 271.225 to 271.940 um). It lies 0.235 um from pin A of
+  ``_062530_`` (``sg13g2_and2_1``, x = 181.545 to 182.220 um, y = 271.200
+  to 271.755 um). The pin is 0.555 um wide, but the parallel run is
+  0.53 um, so M1.b applies and 55 nm remain (15 nm under the screen's
+  stricter 0.22 um). The closest Via1 pad, a ``Via1_YY`` at x = 235.810 to
+  236.020 um and y = 267.395 to 267.685 um, lies 0.260 um from the
+  0.725 um VDD plate of ``decap_12987`` over 0.29 um. That is 80 nm above
+  M1.b and 40 nm above the screen's rule, as section 16.1 states. The
+  tightest M1.e pairs are a ``sg13g2_decap_4`` VDD plate beside the next
+  cell's VDD finger, 0.260 um apart over 1.24 to 1.34 um, 40 nm above
+  0.22 um. Decap cells beside each other are not screened, and hold by the
+  cells' own margins of 0.13 to 0.185 um to their edges. All 196,994 Via1
+  pads have their cut on a cell's signal pin.
+* M1.b and M1.e as the kit's deck writes them (merged Metal1, the wide part
+  found by sizing down and up by 0.15 um, a parallel run over 1.001 um)
+  give no marker on the whole eight-lane GDS of run r42 (100 s on four
+  threads). The same two rules mark a small test layout with a 0.17 um
+  space and a 0.20 um space beside a 0.40 um line over 2 um, and not the
+  same space over 0.8 um. The sign-off's DRC of release 1.7 ran 862 rules
+  with no violation in all three layouts.
+* The kit's netlist gives ``sg13g2_decap_8`` w = 0.84 um (NMOS) and 2.0 um
+  (PMOS), l = 1 um, ng = 2 and m = 1, so 2.84 um2 of gate. The cards'
+  oxide (toxo 2.2404 and 1.9704 nm, epsroxo 3.9) holds 15.41 and
+  17.53 fF/um2, which gives 48.0 fF on the drawn gate and 2.5 fF of
+  overlap (lov 29.4 and 25.3 nm on both sides of each finger). With the
+  cards' charge dimensions (lap, wot, lvaro, dlq and dwq) the gate charge
+  area holds 45.0 fF in the quasi-static cards and 75.9 fF in the RF
+  cards, whose dwq adds 0.48 um to every finger. The table's 35.475 fF and
+  60.676 fF are 0.79 and 0.80 of these. A deck of the cell at 1.2 V and
+  25 C gives 35.475 fF at 12 MHz, 120 MHz and 1.2 GHz in quasi-static mode
+  and 60.70 fF at 120 MHz in RF mode.
+* On the tile from x = 200 to 400 um and y = 200 to 400 um, the centres of
+  1,036 ``sg13g2_decap_8`` and 352 ``sg13g2_decap_4`` give 43.06 pF at the
+  table's typical figures. The 2,403 instances whose centres lie there
+  draw 1.0539 mW internal and 0.7941 mW switching power in run r40, which
+  is 10.69 pF over 1.2 V squared at 120 MHz, a ratio of 4.03. Over all
+  tiles the sums are 2.2474 nF and 0.4159 nF, a ratio of 5.40 (but see
+  R37).
+* The row at y = 1013.04 um (N) holds 13 gaps of 17, 7, 17, 35, 15, 27, 2,
+  6, 4, 11, 30, 17 and 55 sites, 243 free sites in all, taken from the fill
+  of the start DEF. ``sites.csv`` places 28 ``sg13g2_decap_8`` and 7
+  ``sg13g2_decap_4`` there (224 sites), and ``left.csv`` leaves 2 sites as
+  a narrow gap and 17 as remainders, each in its own gap. Every gap but the
+  last is packed as section 16.1 states (R34). The report's twelve gap
+  bands, its 24,467 gaps and 480,532 free sites equal a count made from
+  the start DEF, the taken and left sites add up (449,116 + 13,542 +
+  17,874), and the capacitance is 57,200 x 35.475 fF + 12,179 x 17.921 fF
+  = 2.2474 nF (2.1613 nF in the derivative). The final DEF holds exactly
+  480,532 sites of decap and fill cells.
+* In the window table of ``listowel_tre`` on the data of run r40, the 105
+  windows inside the power window cover 7,767 to 230,137 ns with no gap,
+  are split exactly at both edges and are none longer than 256 cycles.
+  Their time-weighted mean is 71.8798 mW, the sign-off's figure. The mean
+  over the whole run is 68.63 mW (-4.52%), with 31.02 mW before the power
+  window and 13.10 mW after it. Every window carries the instances'
+  0.0124 mW of leakage, and the clock-tree cells take about 6.1 mW in the
+  sign-off, below the lowest window's 11.51 mW (but see R36).
+* The sign-off's leakage in the eight-lane block rises from 0.0124 mW in
+  release 1.6 to 0.0625 mW in release 1.7, which is 57,200 x 0.791 nW +
+  12,179 x 0.396 nW = 0.0501 mW, so the decap cells' leakage is counted,
+  and the power rises from 71.880 to 71.930 mW. The frozen tables of both
+  blocks list Metal1 to TopMetal1 with their vias, and the frozen check
+  passed. The metal revision holds 66,195 decap cells, as its base does.
+  The decap check passes on all three layouts and fails on the spare stage
+  run again on a copy (69,379 cells lost). The metal revision's slack and
+  skew figures equal release 1.6's within 0.0 ps.
+
+The derivative's closest approach, the slow and fast capacitance, the RF
+series resistance, the 140 MHz grade and the tile script, which had not
+been written, were not worked by hand. The five faults found are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R33
+     - The sign-off's static analysis reads the decap cells' supply pins as
+       grid. On the same grid and with 0.07% more power, the eight-lane
+       analysis of release 1.7 (run r43) holds 675,801 VDD and 773,680 VSS
+       resistors against 327,680 and 319,939 in release 1.6 (run r40), and
+       283,128 of its 364,093 VSS Metal1 rows off the followpins lie inside
+       decap cells. Rail current is carried through the cells' pins. On the
+       metal revision the VSS followpin at y = 1617.84 um carries 0.139 mA
+       from x = 148.755 to 149.455 um, where release 1.6 had 0.025 mA, and
+       almost none under the decap cells on either side, so each pin node
+       gains or loses about 0.13 mA that no listed row carries. In the
+       eight-lane block at 120 MHz and 1.25 times the virus power, the
+       worst followpin row moves from 39.4% to 53.6% of its limit (VSS) and
+       from 43.6% to 49.3% (VDD). The worst drop falls from 8.33 to 8.28 mV
+       (VDD) and from 6.98 to 6.81 mV (VSS). The plan's sections said that
+       the drop and the current density would move only by rounding.
+     - serious
+     - Open, as a fault of the command. The pending row
+       ``decap_pin_current`` records it, and the analysis of release 1.6
+       on the same grid (run r40), scaled by the power, stands for the
+       drop and the current density. Specification section 16.4 and
+       integration notes sections 4.4 and 8.12 say so. The check still
+       judges the new files, which read high on Metal1 and so err on the
+       safe side there, and it is not made to refuse them, since that
+       would fail every configuration's own checks on the command's own
+       analysis.
+     - The pending row, and the current-density check of all four
+       configurations in run r44.
+   * - R34
+     - Ties in gate area are broken by floating-point noise, so the packing
+       does not take the fewest cells that section 16.1 states.
+       ``sg13g2_decap_8`` has exactly twice the gate of ``sg13g2_decap_4``
+       (2.84 and 1.42 um2). For a gap of 50 sites, six ``sg13g2_decap_8``
+       and two ``sg13g2_decap_4`` sum to 19.880000000000003 um2 against
+       19.88 um2 for seven ``sg13g2_decap_8``, so the packing of eight
+       cells wins. 88 of the gap widths from 4 to 300 sites are packed so.
+       The eight-lane block holds 57,200 and 12,179 cells (69,379) where
+       the stated rule gives 58,798 and 8,983 (67,781), at 2.2474 against
+       2.2468 nF.
+     - minor
+     - Fixed. Gate areas are summed in whole square nanometres, so that
+       equal packings tie exactly, and the tie rule is stated in section
+       16.1. Packing for the most measured capacitance would take two
+       ``sg13g2_decap_4`` (35.84 fF) before one ``sg13g2_decap_8``
+       (35.48 fF) and add cells for 1%, so the gate area stays the rule.
+     - The stage's report on both blocks in run r44.
+   * - R35
+     - The planted wire does not show the wide-metal rule. Besides its
+       0.200 um to the wide VDD plate of ``decap_0``, it lies 0.070 um
+       from the cell's VSS finger over 0.29 um, which breaks the plain
+       0.18 um rule. A screen whose spacing table lacks the wide row
+       (0.18 um in every column) refuses the same two sites, and the
+       planted run still passes with it.
+     - minor
+     - Fixed. The wire now runs 0.20 um left of the wide plate over a
+       parallel run of 1.26 um, and keeps at least 0.21 um to every other
+       shape of the cell and to the rail. The screen refuses the site, and
+       with a copy of the technology LEF whose wide row is 0.18 um it
+       takes the site again.
+     - ``make check-decap-screen-planted``, in runs r42 and r44.
+   * - R36
+     - The 1% bound on the window mean cannot fail on a run that repeats
+       the sign-off's activity, so it does not test the windows' energies.
+       Each pin's energy per toggle is its instance's power in the
+       sign-off over its annotated toggle rate, and each macro's clock
+       energy is scaled to the sign-off's pricing inside the power window.
+       The mean inside therefore equals the sign-off's power by
+       construction, +0.00% in all four configurations. The windows
+       outside the power window price the toggles of reset and loading at
+       each cell's mean toggle energy over the iterations, and no run
+       compares any of them with another figure.
+     - minor
+     - Not fixed. Section 16.6 states that the bound checks the
+       simulation's activity and the windows' coverage only. Pricing a
+       window outside the power window on its own activity would need a
+       power analysis of each window, which no run has made, and the notes
+       list the outside windows as estimates.
+     - Specification section 16.6 and integration notes section 4.6.
+   * - R37
+     - The tile ratio is left blank where the virus switches the most.
+       Each 256x32 table switches about 17.9 pF (3.09 mW). With each
+       instance given to the tile of its centre, the tables of lanes 0 and
+       4 put 17.90 and 17.91 pF into the tiles from x = 200 to 400 um and
+       600 to 800 um at y = 0 to 200 um, which hold no row, so their ratio
+       is blank. The tiles that hold the other six tables read 0.011 to
+       0.32, against 5.40 for the block.
+     - minor
+     - Fixed. Each macro's switched capacitance is shared over the tiles
+       by its area, so every tile that the tables cover and that holds
+       rows shows its ratio, 0.2 to 0.6 over the tables, and section 4.6
+       of the integration notes names those tiles as the block's weakest
+       decoupling. Tiles that hold no row stay blank, as the plan asks.
+     - ``make decap-tiles`` on all four configurations in run r44.

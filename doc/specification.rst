@@ -1989,7 +1989,9 @@ start, or if a decap supply pin is left unconnected.
 The site screen (``scripts/decap_sites.py``) reads the DEF with spares. The
 free sites are the sites that plain fill covers. Each run of free sites in
 a row is packed with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` for the most
-gate area, then the fewest cells, in the row's own orientation. A
+gate area, then the fewest cells, in the row's own orientation. Gate areas
+are summed in whole square nanometres, so that two packings of equal area
+tie exactly and the one with fewer cells is taken. A
 placement is allowed only where every Metal1 shape of the cell, outside its
 rails, keeps the technology LEF's Metal1 spacing to the following shapes.
 
@@ -2014,7 +2016,32 @@ reason (a gap of fewer than four sites, a refusal for a routed shape or for
 a cell beside it, or the remainder of a gap) and the capacitance from the
 measured figure of each cell (section 16.5). The taken and left sites must
 add up to the free sites. ``make check-decap-screen-planted`` places a
-Metal1 wire beside a site that the screen took and shows the site refused.
+Metal1 wire 0.20 um beside the wide VDD plate of a decap cell that the
+screen took, over a parallel run of 1.26 um and at least 0.21 um from
+every other shape of the cell, so that it breaks the wide-metal spacing
+alone. The screen must refuse the site, and must take it again with a copy
+of the technology LEF whose wide-metal spacing is set to 0.18 um.
+
+The stage's figures for both layouts (run r42) are listed below. No
+placement was refused for a routed shape or for a cell beside it. The
+router reaches the cells' pins from Metal2 down, so the only routed Metal1
+shapes are the 196,994 Via1 landing pads in the eight-lane block, all on
+the cells' own pins, and none lies within its spacing of a decap plate.
+The closest keeps 40 nm more than its rule asks.
+
+==========================================  ================  ================
+Figure                                      Eight lanes       Six lanes
+==========================================  ================  ================
+Free sites                                  480,532           458,190
+Free area                                   0.872 mm2         0.831 mm2
+``sg13g2_decap_8`` cells                    57,200            55,545
+``sg13g2_decap_4`` cells                    12,179            10,650
+Sites with decap cells                      93.46%            94.16%
+Left in gaps of one to three sites          2.82%             2.44%
+Left as the remainder of a gap              3.72%             3.40%
+Refused for a routed shape or a cell        0                 0
+Decap capacitance, typical                  2.247 nF          2.161 nF
+==========================================  ================  ================
 
 16.2 Keeping the decap cells
 ----------------------------
@@ -2060,12 +2087,32 @@ equal that of its base.
 Decap cells have no signal pins, so the netlist, its parasitics and every
 slack and skew figure stay those of release 1.6. A difference of more than
 2 ps would mean that a wire moved or that the extraction read the cells'
-own shapes, and is found before the release. The kit's Liberty gives each
+own shapes, and is found before the release. ``make check-timing-figures``,
+one of the own checks of every configuration, holds every slack, skew and
+clock arrival figure of the sign-off run within 2 ps of release 1.6's
+(``runs/release_1.6_timing.csv``, written from run r40's reports), and is
+seen to fail on a copy of a report with one slack moved by 3 ps. The kit's Liberty gives each
 decap cell a leakage of about 0.8 nW at the typical corner, so about
 70,000 cells add about 0.06 mW to the virus power, and the drop and
 current density move only by rounding. The sign-off's power lists every
 leaf instance with its Liberty leakage, so the decap cells' leakage is
-counted.
+counted. In run r43 the leakage of the eight-lane block rose from
+0.0124 mW to 0.0625 mW, and its virus power from 71.880 to 71.930 mW.
+
+The drop and the current density did not move only by rounding. With
+decap cells in the layout the sign-off's static analysis carries each
+followpin's current through the cells' supply pins, whose shapes it joins
+at one node. Under a decap cell the rail rows read almost no current, and
+between two cells they read the whole rail current. On the same grid and
+at 0.07% more power, the eight-lane analysis holds 675,801 VDD resistors
+against 327,680 in release 1.6, its drop falls from 8.33 to 8.28 mV, and
+the worst followpin row of the current-density check rises from 39.4% to
+53.6% of its limit on VSS at 120 MHz (design review R33). The metal is the
+same, and a decap cell's rail lies on the followpin, so the analysis of
+release 1.6 on the same grid (run r40), scaled by the power, stands for
+the drop and the current density of release 1.7. The current-density check
+still judges the new files, which read high on Metal1, and the item stands
+open in the pending list.
 
 The flow cuts the rows 40 um around every macro, so the halos, about
 0.44 mm2 of the eight-lane core, hold no sites. About 0.88 mm2 of free
@@ -2080,22 +2127,64 @@ for review before the figure is used.
 ----------------
 
 Each decap cell is measured in ngspice from the kit's netlist of the cell
-and its device models, as the impedance between VDD and VSS at 1.2 V from
-10 MHz to 1 GHz, at the typical models and 25 C and at the slow and fast
-models at 125 C and -40 C. A series resistance and capacitance are fitted
-to the impedance, with the gate leakage as a parallel conductance. The
-quasi-static models give a real part that falls as the square of the
-frequency, which is the leakage seen through the capacitor and not a series
-resistance (design review G3). The measuring script therefore fails when
-the fitted series resistance changes by more than 20% over the decade
-around 120 MHz, and is seen to fail on the quasi-static fit. The model mode
-used, and its reason, are given with the figures, cross-checked against the
-oxide capacitance of the gate area from the models' own parameters. The
-committed table ``flow/decap_cells.csv`` and its generator give each cell's
-capacitance, series resistance and leakage at each corner. The block's
-figure is the sum over its placed decap cells. The incidental capacitance
-of the logic, the macros and the grid is not measured, so the figure is a
-floor on the block's decoupling.
+and its PSP device models (``scripts/decap_capacitance.py``,
+``make decap-capacitance``, run r42). The impedance between VDD and VSS is
+swept from 10 MHz to 1 GHz at 50 points a decade with 1.2 V across the
+cell at every corner: the typical models at 25 C, the slow models at 125 C
+and the fast models at -40 C. The slow and fast cells' own supplies are
+1.08 V and 1.32 V, so those two figures hold at 1.2 V only. A series
+resistance and capacitance, with the gate leakage as a conductance in
+parallel, are fitted to the whole sweep, and every point must lie within
+2% of the fit.
+
+The kit's MOS subcircuits select their model cards with the instance
+parameter ``rfmode``. The default, 0, takes the quasi-static PSP cards, and
+1 takes the RF cards, which add non-quasi-static charge and gate
+resistance and widen the gate charge of every finger by about 0.48 um. For
+``sg13g2_decap_8`` at the typical corner the two modes give 35.5 fF and
+60.7 fF. Its drawn gate of 2.84 um2 holds 48.0 fF at the cards' oxide
+capacitance of 15.41 fF/um2 (NMOS) and 17.53 fF/um2 (PMOS), plus 2.5 fF of
+overlap. The quasi-static figure is 0.74 of the oxide, while the RF figure
+exceeds oxide and overlap together by 20%. Taken over each mode's own
+charge area, both modes give about 0.8 of the oxide, so the widened charge
+accounts for the whole difference. The two cannot be reconciled on the
+drawn gate, so both are given, and the block takes its capacitance from the
+quasi-static mode, the lower one, as a floor on its decoupling.
+
+The quasi-static cards have no channel or gate resistance. Their real part
+at 120 MHz, 5.85 ohm, is mostly the leakage seen through the capacitor, and
+1.7 ohm remains once the fitted conductance is taken out (design review
+G3). The series resistance is therefore taken from the RF mode, 209 ohm at
+the typical corner. With the conductance taken out, the script fails if the
+series resistance changes by more than 20% from 38 to 380 MHz, or if the
+leakage is more than half of the real part anywhere in that decade. The RF
+fit stays within 0.13% and its leakage share at most 14%. The
+quasi-static fit fails on a leakage share of 93% to 98%, which
+``make check-decap-capacitance-planted`` shows. The fitted conductance
+matches the slope of the cell's DC current at 1.2 V within 1%, and its DC
+leakage at each Liberty's own supply lies within 2% of the Liberty's.
+
+The table ``flow/decap_cells.csv``, written by the script, holds one row per
+cell, mode and corner. Its ``block_figure`` column names the figures that
+the block takes from each row. The typical figures are listed below.
+
+==================  =====  ==========  ==========  ========  ============
+Cell                Mode   C (fF)      R (ohm)     G (nS)    Leakage (nW)
+==================  =====  ==========  ==========  ========  ============
+``sg13g2_decap_8``  QS     35.475      1.70        2.969     0.802
+``sg13g2_decap_8``  RF     60.676      209.29      2.973     0.802
+``sg13g2_decap_4``  QS     17.921      3.43        1.459     0.395
+``sg13g2_decap_4``  RF     30.708      394.36      1.461     0.395
+==================  =====  ==========  ==========  ========  ============
+
+Over the corners the quasi-static capacitance of ``sg13g2_decap_8`` runs
+from 33.9 fF (slow) to 36.9 fF (fast), and the RF resistance from 168 to
+280 ohm. The block's capacitance is the sum over its placed decap cells,
+2.247 nF in the eight-lane block and 2.161 nF in the derivative at the
+typical corner. The incidental capacitance of the logic, the macros and the
+grid is not measured, so the figure is a floor on the block's decoupling.
+The RF resistance is a model estimate that rests on cards which also widen
+the gate charge, and the oxide bound leaves out fringe capacitance.
 
 16.6 Data for the chip
 ----------------------
@@ -2114,6 +2203,20 @@ part of it for each configuration.
   the power window must equal the sign-off's power within 1% (design
   review G1). The mean over the whole run is given without a bound.
 * The resistance from each feed into the grid, from the static analysis.
+
+The window script (``scripts/current_windows.py``, ``make
+current-windows``, one of the own checks of every configuration) simulates
+the virus on the final netlist without cell delays and counts every net's
+toggles in each window. Each cell's internal power in the sign-off is
+shared over the toggles of its signal pins, clock pins included, and its
+switching power over the toggles of its outputs. A macro's power follows
+its clock edges, priced by the state of its enables. Leakage is constant.
+The energies are calibrated on the sign-off's own activity, so the 1%
+bound checks that the simulation repeats that activity and that the
+windows cover the run without a gap or overlap. It does not test the
+energies of the windows outside the power window (design review R36).
+``make check-current-windows-planted`` removes one window inside the power
+window and must fail on the gap.
 
 The data cover the virus alone. Scan shift with every clock gate open and
 memory BIST with all twelve macros busy are not covered, and no target is

@@ -164,3 +164,9 @@ The records are listed below.
   with the record.
 - r41_release.rst: the release runs of the four configurations of
   release 1.6.
+- r42_decap_stage.rst: the decap stage, the capacitance measurement and
+  the planted runs of the site screen, the decap count, the timing figures
+  and the window currents, in a working build.
+- r43_signoff_working.rst: the sign-off of the four configurations on the
+  layouts with decap cells of run r42, the own checks, the static
+  analysis's decap pin current and a release run with its pending row.
