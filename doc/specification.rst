@@ -2022,23 +2022,23 @@ every other shape of the cell, so that it breaks the wide-metal spacing
 alone. The screen must refuse the site, and must take it again with a copy
 of the technology LEF whose wide-metal spacing is set to 0.18 um.
 
-The stage's figures for both layouts (run r42) are listed below. No
+The stage's figures for both layouts (run r44) are listed below. No
 placement was refused for a routed shape or for a cell beside it. The
 router reaches the cells' pins from Metal2 down, so the only routed Metal1
 shapes are the 196,994 Via1 landing pads in the eight-lane block, all on
 the cells' own pins, and none lies within its spacing of a decap plate.
-The closest keeps 40 nm more than its rule asks.
+The closest keeps 40 nm more than its rule asks (run r42).
 
 ==========================================  ================  ================
 Figure                                      Eight lanes       Six lanes
 ==========================================  ================  ================
 Free sites                                  480,532           458,190
 Free area                                   0.872 mm2         0.831 mm2
-``sg13g2_decap_8`` cells                    57,200            55,545
-``sg13g2_decap_4`` cells                    12,179            10,650
-Sites with decap cells                      93.46%            94.16%
+``sg13g2_decap_8`` cells                    58,798            56,993
+``sg13g2_decap_4`` cells                    8,983             7,754
+Sites with decap cells                      93.13%            93.84%
 Left in gaps of one to three sites          2.82%             2.44%
-Left as the remainder of a gap              3.72%             3.40%
+Left as the remainder of a gap              4.05%             3.72%
 Refused for a routed shape or a cell        0                 0
 Decap capacitance, typical                  2.247 nF          2.161 nF
 ==========================================  ================  ================
@@ -2181,7 +2181,7 @@ Over the corners the quasi-static capacitance of ``sg13g2_decap_8`` runs
 from 33.9 fF (slow) to 36.9 fF (fast), and the RF resistance from 168 to
 280 ohm. The block's capacitance is the sum over its placed decap cells,
 2.247 nF in the eight-lane block and 2.161 nF in the derivative at the
-typical corner. The incidental capacitance of the logic, the macros and the
+typical corner (run r44). The incidental capacitance of the logic, the macros and the
 grid is not measured, so the figure is a floor on the block's decoupling.
 The RF resistance is a model estimate that rests on cards which also widen
 the gate charge, and the oxide bound leaves out fringe capacitance.

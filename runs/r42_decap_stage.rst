@@ -100,3 +100,7 @@ by less than 1%, so the check fails on the gap itself.
 
 Not checked in this run: the kit's DRC and LVS of the new layouts, which
 run r43 ran in the sign-off.
+
+Not checked by this run either: the dynamic drop, the supply current of
+scan shift and memory BIST, the kit's density rules in the sign-off,
+glitch power and the current density of signal nets.

@@ -62,3 +62,7 @@ The kit's density rules ran on the three GDS of run r42 (1,270, 638 and
 562 s). GatPoly rose to 15.78% in the eight-lane block and 15.94% in the
 derivative, above the kit's 15%, and Activ and Metal1 to about 25% and
 26%, still below the kit's 35%. Run r44 repeats them on the final layouts.
+
+Not checked by this run: the dynamic drop, the supply current of scan
+shift and memory BIST, the kit's density rules in the sign-off (run by
+hand), glitch power and the current density of signal nets.

@@ -17,12 +17,12 @@ out as an L beside the IFFT engine:
   3 as 2 and is the derivative's hand-off.
 
 Both blocks carry groups of spare cells in their base layers for later
-metal-only changes, and the current density of both supply grids is judged
-against the kit's limits.
+metal-only changes and decap cells on their free sites, and the current
+density of both supply grids is judged against the kit's limits.
 
 The specification is in [doc/specification.rst](doc/specification.rst)
 (section 13 for the derivative, section 14 for the spares and the metal
-revision, section 15 for current density) and the ports and registers of
+revision, section 15 for current density, section 16 for the decap cells) and the ports and registers of
 both blocks in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
@@ -34,38 +34,48 @@ the lower left, symbol buffers under the notch, clip list at the top left. The d
 
 ## Status
 
-This is **release 1.6**. It changes no layout. The sign-off of release 1.5
-is run again with a check of the grids' current density, and the chip gets
-the current of each feed:
+This is **release 1.7**. Both blocks now carry the kit's decap cells on
+their free sites, with every wire, via, logic cell, pin and clock tree cell
+of release 1.5's layouts kept:
 
-- The project's own check (`scripts/current_density.py`, `make
-  check-current-density`, run by `make signoff` for every configuration)
-  reads each configuration's sign-off run, multiplies its currents by 1.25
-  and judges every followpin, strap, ring, landing pad, macro supply pin,
-  feed area and via array of both rails against SG13G2 Process
-  Specification, Rev. 1.2, section 2.15 (11 years at 105 C). A current file
-  is used only after its run, layout, row-count and feed-sum tests. The
-  check fails on four planted inputs while the good one passes beside them
-  (`make check-current-density-planted`). Specification section 15 gives
-  the plan.
-- The integration notes give each feed's current at 1.25 times the virus
-  power, and the TopVia2 arrays that the chip's drop budget needs (section
-  4.5), and the kit's density rules run again on release 1.5's three
-  layouts (section 5, `make density`).
-- The egress FIFO's pointers and the derivative's lane index, which every
-  synthesis warns may pass the end of their arrays, are held by assertions
-  bound into every bench run of both blocks (`make bounds`, in CI).
+- A decap stage on each routed layout with spares (`flow/decap.tcl`, `make
+  decap`) places `sg13g2_decap_8` and `sg13g2_decap_4` wherever their
+  Metal1 keeps the technology LEF's spacing, the wide-metal rule included,
+  to every routed shape (`scripts/decap_sites.py`), and plain fill on the
+  rest. No site was refused: the router reaches the pins from Metal2, and
+  no Via1 pad comes within its spacing of a decap plate. Each configuration
+  is frozen against its layout with spares on Metal1 to TopMetal1 and every
+  via, and the metal revision is made again on the new derivative base.
+- The cells' capacitance, series resistance and leakage were measured in
+  ngspice from the kit's netlists and models (`make decap-capacitance`,
+  [flow/decap_cells.csv](flow/decap_cells.csv)). The capacitance is the
+  models' quasi-static figure, a floor; the RF mode's larger figure exceeds
+  the drawn gate's oxide.
+- A check of the project's own counts each layout's decap cells against
+  the stage (`make check-decap`), since fill removal would strip them
+  unseen, and another holds every slack, skew and clock arrival within
+  2 ps of release 1.6 (`make check-timing-figures`).
+- The integration notes (section 4.6) give the chip its part of the
+  dynamic analysis: decap and switched capacitance by tile, the virus's
+  supply current in windows of at most 256 cycles over the whole run
+  (`make current-windows`), and each feed's resistance into the grid.
+
+Specification section 16 gives the plan, and design review sections 7 and
+8 its faults G1 to G4 and the review of the stage as built, R33 to R37.
 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-fca923e (run r40) gave SIGNOFF PASS for all four configurations, passed
-every own check of the three layouts, the current-density check of every
-configuration among them, and read the hand-off views back at every
-corner. It rebuilt every layout with release 1.5's DEFs, byte for byte,
-and wrote runs/signoff.csv unchanged. `signoff run --release` then passed
-for each configuration (run r41). Later commits change documents and
-records only. The figures below come from run r40, and are those of
-release 1.5. [signoff/pending](signoff/pending) is empty, and the runs are
-recorded in [runs/](runs/README.rst).
+c44c85c (run r44) gave SIGNOFF PASS for all four configurations, passed
+every own check of the three layouts, the decap count, the timing against
+release 1.6, the window currents and the current density among them, and
+read the hand-off views back at every corner. `signoff run --release` then
+passed for each configuration (run r45). Later commits change documents,
+records and pictures only. The figures below come from run r44.
+[signoff/pending](signoff/pending) holds one row of the project's own: with
+decap cells the sign-off's static analysis carries the rail current
+through the cells' supply pins, so on the same grid its drop reads up to 2%
+lower and its Metal1 rail currents up to a third higher than release 1.6's
+(design review R33); release 1.6's analysis of that grid (run r40) stands
+in. The runs are recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
 targets. Where the derivative's goal differs, it is given in its column.
