@@ -118,7 +118,9 @@ and [doc/images/listowel_tre_140_current_VSS.png](doc/images/listowel_tre_140_cu
 [doc/images/listowel_tre_spares.png](doc/images/listowel_tre_spares.png),
 [doc/images/listowel_tre_6lane_spares.png](doc/images/listowel_tre_6lane_spares.png)
 and [doc/images/listowel_tre_6lane_eco_spares.png](doc/images/listowel_tre_6lane_eco_spares.png)
-(run r37).
+(run r37). The decap cells and plain fill of the eight-lane layout are
+drawn in [doc/images/listowel_tre_decap.png](doc/images/listowel_tre_decap.png)
+(run r44).
 
 ### Current density
 
@@ -173,6 +175,39 @@ The spare groups against the plan of specification section 14 (run r34):
 |---|---|---|---|---|---|
 | `listowel_tre` | 52 (3 beside units, 39 at the pitch, 10 for the reach) | 300 x 220 um | 7,170.5 um2 | 155.4 um (reach 160 um) | 237.7 um |
 | `listowel_tre_6lane` | 51 | 260 x 220 um | 7,032.6 um2 | 141.9 um (reach 150 um) | 216.2 um |
+
+### Closed in release 1.7
+
+- Decap cells on the free sites of both blocks (`make decap`), placed by a
+  Metal1 site screen with the technology LEF's spacing table, the
+  wide-metal rule and corner distances included; 93.1% of the eight-lane
+  block's free sites and 93.8% of the derivative's hold decap cells, the
+  rest being gaps of one to three sites and gap remainders. The screen was
+  seen to refuse a site beside a planted wire that breaks only the
+  wide-metal spacing, and to take it again without that rule (`make
+  check-decap-screen-planted`). The kit's DRC and LVS pass on all three
+  layouts.
+- `frozen` holds each configuration to its layout with spares: placement,
+  netlist, clock tree, pins, their order and the outline, and every wire
+  and via from Metal1 to TopMetal1, with no exception. The metal revision
+  was made again on the new derivative base; it still changes Metal2 to
+  Metal5 and Via1 to Via4 only and keeps its base's decap cells.
+- The decap count of each layout against the stage (`make check-decap`),
+  seen to fail when the spare stage runs again on a copy of a final layout
+  (`make check-decap-planted`, design review G4).
+- Every slack, skew and clock arrival of all four configurations equals
+  release 1.6's within 2 ps (`make check-timing-figures`, 0.0 ps in runs
+  r43 and r44), and the virus power rises by the decap cells' leakage,
+  which the sign-off's power counts.
+- The cells' capacitance, series resistance and leakage at three corners
+  (`make decap-capacitance`), with the model mode stated and cross-checked
+  against the gate oxide; the fit fails on the quasi-static resistance
+  (`make check-decap-capacitance-planted`, design review G3).
+- The chip's part of the dynamic analysis in the integration notes, section
+  4.6: decap and switched capacitance by tile (`make decap-tiles`), the
+  virus's supply current in windows split at the sign-off's power window
+  (`make current-windows`, design review G1), and each feed's resistance
+  into the grid. The kit's density rules on the three new GDS (section 5).
 
 ### Closed in release 1.6
 
@@ -302,10 +337,30 @@ The spare groups against the plan of specification section 14 (run r34):
   corner, so the chip must derate them for its own mission profile. The
   worst element stands at 50.9% at 140 MHz. The feed currents hold only
   with every feed of a rail at one potential.
-- Not checked: the kit's density rules in the sign-off (run by hand with
-  `make density` and left to the chip's fill), the current density of
-  signal nets (the kit gives no RMS or peak limits), glitch power and
-  dynamic drop.
+- Not checked: the dynamic drop (the chip's analysis, for which the block
+  gives its decoupling and current data), the supply current of scan shift
+  and memory BIST, the kit's density rules in the sign-off (run by hand
+  with `make density` and left to the chip's fill), the current density of
+  signal nets (the kit gives no RMS or peak limits) and glitch power.
+- With decap cells the sign-off's static analysis carries the rail current
+  through the cells' supply pins (design review R33, the pending row
+  `decap_pin_current`). On the same grid its drop reads up to 2% lower and
+  its worst Metal1 followpin rows up to a third higher than release 1.6's;
+  release 1.6's analysis (run r40) stands in. The current-density check
+  still judges the new files, which read high on Metal1.
+- Counted at each clock edge, the macros' enables give about 13% more macro
+  clock energy inside the power window than pricing each enable on its
+  own, which the sign-off's power appears to do. If so, the virus power is
+  about 5% above the signed-off figure, about 75.4 mW at 120 MHz against
+  release 1.2's goal of 73.5 mW; the static drop keeps ample margin.
+- The window currents reproduce the sign-off's power inside its window by
+  construction, so the 1% bound checks the simulation's activity and the
+  windows' coverage, not their energies; the windows before and after it
+  are estimates (design review R36).
+- The decap capacitance is the quasi-static models' figure, a floor; the
+  RF models give 1.7 times as much, more than the drawn gate's oxide holds,
+  and their series resistance is a model estimate. The incidental
+  capacitance of the logic, the macros and the grid is not measured.
 - The router's own grid analysis disagrees with OpenROAD's; the drop is
   judged by the sign-off command alone (run r05).
 
@@ -321,7 +376,8 @@ views are those of its metal revision and name its cell
 signed off but not handed off. `make views-readback` reads the abstract and
 each timing view back as the chip top would. The chip team's notes, with
 every pin, the feeds, the drop budget, each feed's current and the
-TopVia2 arrays it needs (section 4.5), density, clocks, modes, the test
+TopVia2 arrays it needs (section 4.5), the decoupling and supply-current
+data for the chip's dynamic analysis (section 4.6), density, clocks, modes, the test
 sequence and the inherited weaknesses, are in
 [doc/integration.rst](doc/integration.rst). Its section 8.6 gives the
 140 MHz grade, section 8.8 the derivative, section 8.9 the spare groups and
@@ -339,12 +395,14 @@ masks it changes.
 | 1.4 | 27ff81d | `make release-1.4` (that commit's `make finish BLOCK=listowel_tre_6lane`) | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
 | 1.5 | 774b72b | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
 | 1.6 | 7b9063c | `make signoff` | current density of both grids in the sign-off, the feed table and density rules for the chip; no layout change (runs r39 to r41) |
+| 1.7 | (this release) | `make signoff` | decap cells on the free sites of both blocks, every wire frozen; decoupling and supply-current data for the chip (runs r42 to r45) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
-releases 1.3 and 1.4 first, since the frozen checks of the layouts with
-spares compare with them, and the eight-lane floorplan check holds the
-macros to release 1.3's places, which are release 1.2's.
+release 1.3 first, since the eight-lane floorplan check holds the macros to
+its places, which are release 1.2's. The frozen checks of release 1.7
+compare each layout with its own layout with spares, which is release
+1.5's and which the same run builds on the way.
 
 ## Building and testing
 
@@ -359,11 +417,12 @@ the patched RTL's eight-lane netlist, the clamp case failing on release
 1.4's RTL, and the revision's bench, coverage and mutants); and the early
 sign-off of every configuration on its placed DEF. It ends with a count of
 its steps and took 16.3 minutes on a clean clone of commit fca923e.
-`make signoff` builds releases 1.3 and 1.4, both layouts with their spares
-and the metal revision from a clean checkout, runs the whole sign-off of
-all four configurations, three side by side, then the project's own checks
-of the three layouts, the current-density check of every configuration
-among them, and the hand-off views. With
+`make signoff` builds release 1.3, both layouts with their spares and
+decap cells and the metal revision from a clean checkout, runs the whole
+sign-off of all four configurations, three side by side, then the
+project's own checks of the three layouts (among them the decap count, and
+for every configuration the current density, the timing against release
+1.6 and the window currents), and the hand-off views. With
 `SIGNOFF_FLAGS=--record`, which writes the runs' figures to
 runs/signoff.csv, the configurations run one after the other.
 
@@ -383,13 +442,24 @@ the metal revision.
 | `make cts` | clock tree |
 | `make finish` | layout through routing, fill and GDS |
 | `make spares` | the layout with its spare groups, from the routed layout |
+| `make decap` | the layout with decap cells on its free sites, from the layout with spares |
+| `make check-decap` | the final layout's decap cells against the decap stage's list and report |
+| `make check-decap-planted` | the spare stage run again on a copy of the final layout, which the decap count must catch |
+| `make check-decap-screen-planted` | the site screen on a planted wire beside a decap, with and without the wide-metal rule |
+| `make decap-capacitance` | flow/decap_cells.csv measured again in ngspice |
+| `make check-decap-capacitance-planted` | the quasi-static fit, which must fail, beside the RF fit |
+| `make check-timing-figures` | every slack, skew and clock arrival of a grade's run against release 1.6 (`GRADE=`) |
+| `make current-windows` | the virus's supply current in windows over the whole run (`GRADE=`) |
+| `make current-windows-planted` | the window check on a copy with one inside window removed, all four configurations |
+| `make decap-tiles` | decap and switched capacitance by tile and the feed resistances, into the integration notes |
+| `make decap-map` | a picture of the layout's decap cells and plain fill |
 | `make eco-source`, `make eco-synth` | the patched copy of the sources for the metal revision, and its synthesis |
 | `make eco-layout` | the metal revision: the ECO on the derivative's layout with spares |
 | `make eco-checks` | the metal revision's checks of its sources (in CI) |
 | `make eco-cases` | eco/cases written again by the patched generator |
 | `make check-masks` | the metal revision's GDS against its start's, layer by layer |
 | `make check-compare-masks` | the layer comparison seen to pass on a layout against itself and fail on one moved cell |
-| `make signoff` | releases 1.3 and 1.4, both layouts with spares, the metal revision, the whole sign-off of all four configurations, the own checks, the hand-off views and their read-back |
+| `make signoff` | release 1.3, both layouts with spares and decap cells, the metal revision, the whole sign-off of all four configurations, the own checks, the hand-off views and their read-back |
 | `make release-1.0` to `make release-1.4` | an earlier release's layout, rebuilt from its commit |
 | `make release-equivalence` | the synthesized eight-lane netlist proved equal to release 1.3's RTL |
 | `make derivative-rtl`, `make derivative-design`, `make derivative-pins` | the derivative's top, design description and pin places written again from the eight-lane ones |
@@ -410,7 +480,8 @@ the metal revision.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator, git, GNU patch and Python 3 with NumPy. The synthesis, layout,
+Verilator, git, GNU patch, ngspice with the kit's models, a C++ compiler
+and Python 3 with NumPy. The synthesis, layout,
 simulation and equivalence tools and their versions are listed in
 [tools/README.rst](tools/README.rst). `build/` holds every result and is
 never committed.
