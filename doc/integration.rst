@@ -636,31 +636,31 @@ chip's own decoupling, and stays the chip's analysis.
 5. Metal density and fill
 =========================
 
-The blocks are filled with plain filler cells but carry no fill shapes on
-any layer, and their sign-off runs leave out the kit's density rules. In run
-r39 the density set of the kit's DRC deck was run alone
-(``run_drc.py --density_only``) on the GDS of release 1.5's three layouts:
-the eight-lane block and the six-lane derivative, both with spare cells, and
-the derivative's metal revision. The layouts carry their die outline on
-datatype 4 of prBoundary, which the deck does not read, so it judged each
-over its bounding box, 3,834,000 um2 for the eight-lane block and 3,486,600
-um2 for the derivative and its revision. ``make density`` repeats the run
-for the layout that BLOCK names and keeps the deck's log and report in
-``build/density/BLOCK/``. A broken density rule is listed there and does not
-fail the target.
+The blocks' free sites hold decap cells and plain filler cells, but the
+blocks carry no fill shapes on any layer, and their sign-off runs leave out
+the kit's density rules. In run r44 the density set of the kit's DRC deck
+was run alone (``run_drc.py --density_only``) on the GDS of release 1.7's
+three layouts: the eight-lane block and the six-lane derivative, both with
+spare and decap cells, and the derivative's metal revision. The layouts
+carry their die outline on datatype 4 of prBoundary, which the deck does
+not read, so it judged each over its bounding box, 3,834,000 um2 for the
+eight-lane block and 3,486,600 um2 for the derivative and its revision.
+``make density`` repeats the run for the layout that BLOCK names and keeps
+the deck's log and report in ``build/density/BLOCK/``. A broken density
+rule is listed there and does not fail the target.
 
-The global densities of run r39 are listed below with the rules that failed.
-A window count gives the failed windows of 800 x 800 um, stepped by 400 um,
-for the three layouts in the order of the columns. The eight-lane box holds
-20 such windows and the derivative's 16.
+The global densities of run r44 are listed below with the rules that
+failed. A window count gives the failed windows of 800 x 800 um, stepped by
+400 um, for the three layouts in the order of the columns. The eight-lane
+box holds 20 such windows and the derivative's 16.
 
 ============ ============ ============ ============ ============ ==========================================
 Layer        Eight lanes  Six lanes    Metal        Kit's range  Rules that failed
                                        revision
 ============ ============ ============ ============ ============ ==========================================
-Activ        22.62%       22.28%       22.28%       35% to 55%   AFil.g, AFil.g2 (9, 6, 6 windows)
-GatPoly      14.92%       15.03%       15.03%       at least 15% GFil.g (eight lanes only)
-Metal1       19.02%       18.49%       18.49%       35% to 60%   M1.j, M1Fil.h (18, 15, 15 windows)
+Activ        25.49%       25.30%       25.30%       35% to 55%   AFil.g, AFil.g2 (8, 5, 5 windows)
+GatPoly      15.79%       15.96%       15.96%       at least 15%
+Metal1       26.23%       26.10%       26.10%       35% to 60%   M1.j, M1Fil.h (6, 5, 5 windows)
 Metal2       10.59%       9.85%        9.85%        35% to 60%   M2.j, M2Fil.h (20, 16, 16 windows)
 Metal3       12.05%       11.45%       11.45%       35% to 60%   M3.j, M3Fil.h (20, 16, 16 windows)
 Metal4       12.69%       11.45%       11.45%       35% to 60%   M4.j, M4Fil.h (20, 16, 16 windows)
@@ -669,24 +669,27 @@ TopMetal1    21.88%       21.33%       21.33%       25% to 70%   TM1.c
 TopMetal2    0.00%        0.00%        0.00%        25% to 70%   TM2.c
 ============ ============ ============ ============ ============ ==========================================
 
-The metal revision differs from the derivative only on Metal2 to Metal5, by
-less than 120 um2 a layer, so its densities read the same. The eight-lane
-GatPoly density lies just under the kit's 15%.
+Against release 1.5's layouts (run r39), the decap cells raise Activ by
+about 3 points, GatPoly by about 0.9 points, which now meets the kit's 15%
+in every layout, and Metal1 by about 7 points. The metal revision differs
+from the derivative only on Metal2 to Metal5, by less than 120 um2 a layer,
+so its densities read the same.
 
 The notch is empty in every layout. Its 852 x 810 um take 18.0% of the
 eight-lane bounding box and 19.8% of the derivative's, from the die outline
 in each DEF. Over the L alone every density is therefore 1.22 times the
 figure above in the eight-lane block and 1.25 times in the derivative. Activ
-(about 28%) and Metal1 to Metal5 (23% at most) still lie below the kit's
-minimum there, while GatPoly (18% to 19%) and TopMetal1 (27%) reach theirs.
+(about 31%), Metal1 (about 32%) and Metal2 to Metal5 (16% at most) still
+lie below the kit's minimum there, while GatPoly (about 19% to 20%) and
+TopMetal1 (about 27%) reach theirs.
 One window of each layout lies wholly in the notch and holds no shape of the
 block.
 
 The window rules AFil.g2 and MnFil.h ask for 25% in every window. Metal2 to
-Metal5 miss it in every window of both blocks. Activ meets it in 11 of the
-eight-lane windows and 10 of the derivative's, and Metal1 in 2 and 1. The
-chip's fill must therefore still cover the block's area on Activ, GatPoly
-where needed, Metal1 to TopMetal1 and its own TopMetal2, keeping the kit's
+Metal5 miss it in every window of both blocks. Activ meets it in 12 of the
+eight-lane windows and 11 of the derivative's, and Metal1 in 14 and 11. The
+chip's fill must therefore still cover the block's area on Activ, Metal1
+to TopMetal1 and its own TopMetal2, keeping the kit's
 spacing from fill to the block's shapes, and the chip's density check covers
 the block with the rest of the die. The fill adds capacitance that the
 block's timing views do not include.
@@ -1703,10 +1706,9 @@ Each names the run or document that shows it.
      - Chip timing near the block's ports is slightly optimistic.
      - Sections 4.3 and 5
    * - The block has no fill shapes and lies below the kit's density
-       minimum on Activ, on Metal1 to TopMetal1 and, in the eight-lane
-       block, on GatPoly.
+       minimum on Activ and on Metal1 to TopMetal1.
      - The chip's fill and density check must cover the block's area.
-     - Section 5, on the GDS of release 1.5 (run r39)
+     - Section 5, on the GDS of release 1.7 (run r44)
    * - Static drop only, at the typical corner, with power from a simulation
        without glitches. The grid's current density is judged at 1.25 times
        the virus power against the kit's limits at 105 C, not at the block's
