@@ -1045,7 +1045,9 @@ below.
        eight-lane block at 120 MHz and 1.25 times the virus power, the
        worst followpin row moves from 39.4% to 53.6% of its limit (VSS) and
        from 43.6% to 49.3% (VDD). The worst drop falls from 8.33 to 8.28 mV
-       (VDD) and from 6.98 to 6.81 mV (VSS). The plan's sections said that
+       (VDD) and from 6.98 to 6.81 mV (VSS). With the packing of R34's fix
+       (run r44) the worst rows read 50.9% in the eight-lane block and
+       59.3% in the derivative, against 30.1% there in release 1.6. The plan's sections said that
        the drop and the current density would move only by rounding.
      - serious
      - Open, as a fault of the command. The pending row

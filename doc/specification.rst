@@ -2107,7 +2107,10 @@ between two cells they read the whole rail current. On the same grid and
 at 0.07% more power, the eight-lane analysis holds 675,801 VDD resistors
 against 327,680 in release 1.6, its drop falls from 8.33 to 8.28 mV, and
 the worst followpin row of the current-density check rises from 39.4% to
-53.6% of its limit on VSS at 120 MHz (design review R33). The metal is the
+53.6% of its limit on VSS at 120 MHz (run r43, design review R33). After
+the packing was changed (design review R34), run r44 gave 50.9% there and
+59.3% in the derivative against 30.1% in release 1.6, so the figure
+follows the cells' arrangement and not the metal. The metal is the
 same, and a decap cell's rail lies on the followpin, so the analysis of
 release 1.6 on the same grid (run r40), scaled by the power, stands for
 the drop and the current density of release 1.7. The current-density check

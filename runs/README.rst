@@ -30,7 +30,9 @@ layout with spares, which was not timed, and r35 the synthesis of the
 derivative's patched RTL. Row r36 has no 140 MHz figure, since that run
 stopped before its verdict; the eight-lane layout with spares gave
 +1.323 ns at 120 MHz. Row r39 ran no layout or timing; it gives run r37's
-figures, on whose files it judged the current density.
+figures, on whose files it judged the current density. From r42 on, the
+standard cells and utilization leave out the decap cells, which are of the
+fill class, as the sign-off and the floorplan check do.
 
 The table lists the runs so far.
 
@@ -78,6 +80,10 @@ r38   fc1d4de          release 1.5, clean   +0.133   0.00     +0.066    0       
 r39   780e8eb on r37   current density      +0.133   0.00     +0.066    0        0     53.99  56,510
 r40   fca923e          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
 r41   fca923e          release 1.6, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
+r42   ff65e92          decap stage          n/a      n/a      n/a       n/a      n/a   53.99  56,510
+r43   ff65e92 + edits  sign-off, decap      +0.133   0.00     +0.066    0        0     53.99  56,510
+r44   c44c85c          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
+r45   c44c85c          release 1.7, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -170,3 +176,8 @@ The records are listed below.
 - r43_signoff_working.rst: the sign-off of the four configurations on the
   layouts with decap cells of run r42, the own checks, the static
   analysis's decap pin current and a release run with its pending row.
+- r44_signoff.rst: ``make signoff`` of release 1.7, all four
+  configurations with the decap cells, from a clean checkout with the
+  record, and the planted runs and density rules in its clone.
+- r45_release.rst: the release runs of the four configurations of
+  release 1.7.

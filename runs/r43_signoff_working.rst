@@ -7,7 +7,7 @@ r43: sign-off of the layouts with decap cells
 =============================================
 
 The four configurations were signed off on the layouts of run r42, in the
-working build of commits 72bd469 and 12dc4d2, three runs side by side,
+working build of commits ff65e92 to 12dc4d2, three runs side by side,
 and the own checks of the three layouts ran after them. Every run gave
 SIGNOFF PASS with 32 checks, the freeze against the layouts with spares
 among them, and every own check passed:

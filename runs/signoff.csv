@@ -13,7 +13,7 @@ listowel_tre,hold_slack_ns,0.066189
 listowel_tre,max_delays_ns,8.33
 listowel_tre,multicycles,3
 listowel_tre,period_ns,8.33
-listowel_tre,power_mw,71.8798
+listowel_tre,power_mw,71.9299
 listowel_tre,setup_slack_ns,1.07838
 listowel_tre,synth_cells,48046
 listowel_tre,timed_endpoints,84296
@@ -32,7 +32,7 @@ listowel_tre_140,hold_slack_ns,0.066189
 listowel_tre_140,max_delays_ns,7.14
 listowel_tre_140,multicycles,3
 listowel_tre_140,period_ns,7.14
-listowel_tre_140,power_mw,83.8409
+listowel_tre_140,power_mw,83.891
 listowel_tre_140,setup_slack_ns,0.13267
 listowel_tre_140,synth_cells,48046
 listowel_tre_140,timed_endpoints,84296
@@ -51,7 +51,7 @@ listowel_tre_6lane,hold_slack_ns,0.082056
 listowel_tre_6lane,max_delays_ns,8.33
 listowel_tre_6lane,multicycles,3
 listowel_tre_6lane,period_ns,8.33
-listowel_tre_6lane,power_mw,57.6656
+listowel_tre_6lane,power_mw,57.7137
 listowel_tre_6lane,setup_slack_ns,0.774341
 listowel_tre_6lane,synth_cells,41076
 listowel_tre_6lane,timed_endpoints,76714
@@ -70,7 +70,7 @@ listowel_tre_6lane-eco,hold_slack_ns,0.082056
 listowel_tre_6lane-eco,max_delays_ns,8.33
 listowel_tre_6lane-eco,multicycles,3
 listowel_tre_6lane-eco,period_ns,8.33
-listowel_tre_6lane-eco,power_mw,57.8389
+listowel_tre_6lane-eco,power_mw,57.8871
 listowel_tre_6lane-eco,setup_slack_ns,0.774159
 listowel_tre_6lane-eco,synth_cells,41094
 listowel_tre_6lane-eco,timed_endpoints,76714

@@ -73,12 +73,13 @@ records and pictures only. The figures below come from run r44.
 [signoff/pending](signoff/pending) holds one row of the project's own: with
 decap cells the sign-off's static analysis carries the rail current
 through the cells' supply pins, so on the same grid its drop reads up to 2%
-lower and its Metal1 rail currents up to a third higher than release 1.6's
+lower and its worst Metal1 rail rows up to twice as high as release 1.6's
 (design review R33); release 1.6's analysis of that grid (run r40) stands
 in. The runs are recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
-targets. Where the derivative's goal differs, it is given in its column.
+targets (run r44 unless another run is named). Where the derivative's goal
+differs, it is given in its column.
 
 | Target | Specification | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` 120 MHz | metal revision `listowel_tre_6lane-eco` |
 |---|---|---|---|---|---|
@@ -92,18 +93,25 @@ targets. Where the derivative's goal differs, it is given in its column.
 | Skew within clk_core, macro clock pins included | 0.6 ns | 0.539 / 0.355 / 0.256 ns (slow, typical, fast; own script) | the same | 0.501 / 0.317 / 0.232 ns | 0.501 / 0.317 / 0.232 ns |
 | Utilization on the L-shaped core, spares included | 52 +- 2% (at most 54.0%) | 53.99% (own script) | the same layout | 53.19% | 53.19% |
 | Die area (bounding box) | 3,834,000 um2; derivative 3,486,600 um2 | 3,834,000 um2 (2,130 x 1,800 um) | the same | 3,486,600 um2 (1,937 x 1,800 um) | the same |
-| Virus power | | 71.88 mW | 83.84 mW | 57.67 mW | 57.84 mW (two iterations) |
+| Virus power, decap leakage included | | 71.93 mW | 83.89 mW | 57.71 mW | 57.89 mW (two iterations) |
 | Clock power (`clock_power_mw`) | | 6.15 mW | 7.17 mW | 5.38 mW | 5.39 mW |
-| Static IR drop at the virus power | 1.6% per rail | 0.69% VDD, 0.58% VSS | 0.81%, 0.68% | 0.45%, 0.42% | 0.45%, 0.42% |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.87%, 0.73% | 1.01%, 0.85% | 0.56%, 0.52% | 0.56%, 0.52% |
+| Static IR drop at the virus power, release 1.6's analysis of the same grid (run r40) | 1.6% per rail | 0.69% VDD, 0.58% VSS | 0.81%, 0.68% | 0.45%, 0.42% | 0.45%, 0.42% |
+| Static IR drop at 1.25 x virus power, the same | 2% per rail | 0.87%, 0.73% | 1.01%, 0.85% | 0.56%, 0.52% | 0.56%, 0.52% |
+| Static IR drop at the virus power, the sign-off's analysis of release 1.7 (R33) | 1.6% per rail | 0.69%, 0.56% | 0.80%, 0.66% | 0.44%, 0.39% | 0.44%, 0.39% |
 | Iteration | 2,300 cycles; derivative 3,450 | 2,219 cycles (virus) | the same | 2,964 cycles | 2,964 cycles |
 | Latency, uncontended | 7,200 cycles at three iterations; two below eight lanes | 6,384 cycles | the same | 5,656 cycles at two iterations | 5,656 cycles; 5,953 with a count of 3 |
 | Cycles per symbol, four ports | at most 7,390 | 6,373 | the same | 5,648 at two iterations | 5,648; the virus 5,939 with 3 set |
 | Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag | the same, and the clamp case passes on the final netlist |
-| DRC, LVS | clean | clean | the same layout | clean | clean |
-| Frozen against | | release 1.3: placement, netlist, clock tree, pins, outline | the same | release 1.4: the same items | layout with spares: base layers, clock tree, pins, outline |
+| DRC, LVS | clean | clean, decap cells included | the same layout | clean | clean |
+| Frozen against | | layout with spares (release 1.5): placement, netlist, clock tree, pins, pin order, outline, Metal1 to TopMetal1 and every via | the same | the same items | derivative with decap cells: base layers, clock tree, pins, outline |
+| Slack, skew and clock arrivals against release 1.6 | within 2 ps | 0.0 ps (47 figures, own script) | 0.0 ps | 0.0 ps | 0.0 ps |
+| Decap capacitance, typical, quasi-static (own measurement) | | 2.247 nF, 67,781 cells | the same layout | 2.161 nF, 64,747 cells | the same cells |
+| Free sites holding decap cells | every site the screen allows | 93.13% (none refused) | the same | 93.84% (none refused) | the same |
+| Decap count against the decap stage | no unlisted loss | equal (own script) | the same | equal | equal to its base |
 | Spare cells | reach about 150 um | 52 groups, 7,170.5 um2, farthest cell 155.4 um | the same layout | 51 groups, 7,032.6 um2, 141.9 um | 7 spares used |
-| Current density at 1.25 x virus power, worst wire / via array | kit's average limits at 105 C | 43.6% / 21.9% | 50.9% / 25.5% | 36.5% / 24.1% | 36.6% / 24.2% |
+| Current density at 1.25 x virus power, worst wire / via array, release 1.6's analysis (run r40) | kit's average limits at 105 C | 43.6% / 21.9% | 50.9% / 25.5% | 36.5% / 24.1% | 36.6% / 24.2% |
+| The same, the sign-off's analysis of release 1.7 (R33) | | 50.9% / 21.5% | 59.3% / 25.0% | 59.3% / 23.6% | 59.5% / 23.6% |
+| Window mean inside the power window | the sign-off's power within 1% | +0.00%; whole run -4.52% | +0.00%; -4.66% | +0.00%; -3.23% | -0.00%; -4.72% |
 | Size | 33,000 cells planned; derivative 27,400 | 56,510 placed (572 spares), 48,046 synthesized | the same | 48,298 placed (561 spares), 41,076 synthesized | 48,298 placed, 41,094 synthesized |
 
 The drop at 1.25 times the virus power is 1.25 times the measured static
@@ -125,7 +133,9 @@ drawn in [doc/images/listowel_tre_decap.png](doc/images/listowel_tre_decap.png)
 ### Current density
 
 The worst element of each kind, over both rails, at 1.25 times the virus
-power against the kit's average limits at 105 C (run r40):
+power against the kit's average limits at 105 C, from release 1.6's
+analysis of the same grid (run r40), which stands for release 1.7 (design
+review R33; the decap cells' leakage adds 0.07% to the currents):
 
 | Element, worst of VDD and VSS | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` | metal revision |
 |---|---|---|---|---|
@@ -345,8 +355,9 @@ The spare groups against the plan of specification section 14 (run r34):
 - With decap cells the sign-off's static analysis carries the rail current
   through the cells' supply pins (design review R33, the pending row
   `decap_pin_current`). On the same grid its drop reads up to 2% lower and
-  its worst Metal1 followpin rows up to a third higher than release 1.6's;
-  release 1.6's analysis (run r40) stands in. The current-density check
+  its worst Metal1 followpin rows up to twice as high as release 1.6's
+  (59.3% against 30.1% of the limit in the derivative, run r44); release
+  1.6's analysis (run r40) stands in. The current-density check
   still judges the new files, which read high on Metal1.
 - Counted at each clock edge, the macros' enables give about 13% more macro
   clock energy inside the power window than pricing each enable on its
