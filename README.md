@@ -427,7 +427,7 @@ revision's checks of its sources (its cases against the patched generator,
 the patched RTL's eight-lane netlist, the clamp case failing on release
 1.4's RTL, and the revision's bench, coverage and mutants); and the early
 sign-off of every configuration on its placed DEF. It ends with a count of
-its steps and took 16.3 minutes on a clean clone of commit fca923e.
+its steps and took 16.3 minutes on a clean clone of commit c44c85c.
 `make signoff` builds release 1.3, both layouts with their spares and
 decap cells and the metal revision from a clean checkout, runs the whole
 sign-off of all four configurations, three side by side, then the
