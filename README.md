@@ -406,7 +406,7 @@ masks it changes.
 | 1.4 | 27ff81d | `make release-1.4` (that commit's `make finish BLOCK=listowel_tre_6lane`) | six-lane derivative `listowel_tre_6lane`; eight-lane layout unchanged (runs r28 to r33) |
 | 1.5 | 774b72b | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
 | 1.6 | 7b9063c | `make signoff` | current density of both grids in the sign-off, the feed table and density rules for the chip; no layout change (runs r39 to r41) |
-| 1.7 | (this release) | `make signoff` | decap cells on the free sites of both blocks, every wire frozen; decoupling and supply-current data for the chip (runs r42 to r45) |
+| 1.7 | cc25c2a | `make signoff` | decap cells on the free sites of both blocks, every wire frozen; decoupling and supply-current data for the chip (runs r42 to r45) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
