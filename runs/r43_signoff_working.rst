@@ -58,6 +58,19 @@ not stop a release run. The window check gave the sign-off's power inside
 the power window in all four configurations, and its planted copies of the
 derivative and the metal revision failed on their gaps.
 
+``make decap-tiles-planted`` of commit 8f83c18 later ran on this run's
+files. The good input passed, and the DEF without one decap cell and with
+a table macro moved off the die, the power table without a buffer macro,
+the cut current file and the notes without their markers each failed with
+its own line:
+
+::
+
+   FAIL decap total 69378 cells, 2.2474 nF against the decap stage's 69379 cells, 2.2474 nF (build/flow/results/ihp-sg13g2/listowel_tre/decap/decap.txt)
+   FAIL switched total 0.4135 nF against 0.4157 nF from the power check's 71.867 mW dynamic
+   FAIL VDD feed resistance: build/decap_tiles_planted/run/ir/VDD.current.csv: 673801 rows against 675801 resistors in the analysis log
+   PASS decap-tiles-planted: the good inputs pass and each planted input fails with its line
+
 The kit's density rules ran on the three GDS of run r42 (1,270, 638 and
 562 s). GatPoly rose to 15.78% in the eight-lane block and 15.94% in the
 derivative, above the kit's 15%, and Activ and Metal1 to about 25% and

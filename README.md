@@ -68,8 +68,10 @@ c44c85c (run r44) gave SIGNOFF PASS for all four configurations, passed
 every own check of the three layouts, the decap count, the timing against
 release 1.6, the window currents and the current density among them, and
 read the hand-off views back at every corner. `signoff run --release` then
-passed for each configuration (run r45). Later commits change documents,
-records and pictures only. The figures below come from run r44.
+passed for each configuration (run r45). Later commits add the script and
+targets of the chip's decoupling tables and picture (`make decap-tiles`,
+`make decap-map`), which `make signoff` does not run, and change
+documents, records and pictures. The figures below come from run r44.
 [signoff/pending](signoff/pending) holds one row of the project's own: with
 decap cells the sign-off's static analysis carries the rail current
 through the cells' supply pins, so on the same grid its drop reads up to 2%
