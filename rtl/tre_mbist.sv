@@ -50,6 +50,7 @@ module tre_mbist
   phase_t                          phase;
   logic                            request;
   logic                            armed;
+  logic                            withdrawn;
   logic [1:0]                      idle_count;
   logic                            bist_active_reg;
 
@@ -109,6 +110,19 @@ module tre_mbist
   assign start_march  = (phase == PHASE_PENDING) && request && (idle_count == IDLE_SAMPLES);
   assign finish_march = (phase == PHASE_DRAIN) && !read_issued && !read_delayed && !bist_compare;
 
+  // A request that falls while March C- runs withdraws the run, even if it
+  // rises again before the run ends: the run completes unacknowledged, and a
+  // request that is high again by then goes straight on to a run of its own,
+  // with the ingress still held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      withdrawn <= 1'b0;
+    else if (start_march)
+      withdrawn <= 1'b0;
+    else if (!request && (phase == PHASE_ENTER || phase == PHASE_MARCH || phase == PHASE_DRAIN))
+      withdrawn <= 1'b1;
+  end
+
   // --------------------------------------------------------------------------
   // Phase
   // --------------------------------------------------------------------------
@@ -146,8 +160,10 @@ module tre_mbist
 
         // A request withdrawn during the test gets no acknowledge
         PHASE_LEAVE: begin
-          if (request)
+          if (request && !withdrawn)
             phase <= PHASE_DONE;
+          else if (request)
+            phase <= PHASE_PENDING;
           else
             phase <= PHASE_IDLE;
         end
@@ -278,11 +294,12 @@ module tre_mbist
       tables_invalidate <= finish_march;
   end
 
-  // The fail vector changes only in the leave phase, while the acknowledge is low
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      bist_fail <= '0;
-    else if (phase == PHASE_LEAVE)
+  // The fail vector changes only in the leave phase, while the acknowledge is
+  // low, and rst_n does not clear it: it holds the last result until the next
+  // March C- ends, so the TAP may load it at any time after the acknowledge
+  // rose.
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_LEAVE)
       bist_fail <= macro_fail;
   end
 
@@ -290,7 +307,7 @@ module tre_mbist
     if (!rst_n)
       bist_ack <= 1'b0;
     else if (phase == PHASE_LEAVE)
-      bist_ack <= request;
+      bist_ack <= request && !withdrawn;
     else if (!request)
       bist_ack <= 1'b0;
   end

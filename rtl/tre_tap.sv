@@ -63,6 +63,7 @@ module tre_tap
   logic [31:0]                  data_next;
 
   logic                         ack;
+  logic                         ack_seen;
   logic                         request_seen;
   logic [MACROS-1:0]            fail_capture;
   logic [STATUS_FLAGS-1:0]      status_synchronized;
@@ -208,13 +209,23 @@ module tre_tap
       request_seen <= bist_request;
   end
 
-  // The fail vector is held by the core while its acknowledge is high, so it
-  // is sampled only then. A new request clears the previous result on the
+  // The acknowledge as the last rising edge saw it
+  always_ff @(posedge clk or negedge jtag_trst_n) begin
+    if (!jtag_trst_n)
+      ack_seen <= 1'b0;
+    else
+      ack_seen <= ack;
+  end
+
+  // The core writes its fail vector in the cycle that raises the acknowledge
+  // and holds it until its next March C- ends, rst_n included, so it is
+  // loaded once, on the rising edge of the synchronised acknowledge, and
+  // kept until a new request or jtag_trst_n. A new request clears it on the
   // rising edge that leaves Update-DR.
   always_ff @(posedge clk or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
       fail_capture <= '0;
-    else if (ack)
+    else if (ack && !ack_seen)
       fail_capture <= bist_fail;
     else if (bist_request && !request_seen)
       fail_capture <= '0;

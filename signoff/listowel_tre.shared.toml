@@ -66,7 +66,7 @@ reason = "sticky status flags and the two levels of the BIST handshake, each thr
 scheme = "qualified"
 from   = ["u_mbist.bist_fail"]
 to     = ["u_tap.fail_capture"]
-reason = "the fail flags are held while the acknowledge is high, and the TAP captures them only while its synchronised acknowledge is high"
+reason = "the core writes the fail flags only in its leave phase, in the cycle that raises the acknowledge, and rst_n does not clear them, so they hold until its next March C- ends; the TAP loads them once, on the rising edge of its synchronised acknowledge"
 
 [[crossing]]
 scheme = "static"
