@@ -527,27 +527,28 @@ SIGNOFF_JOBS   = 7
 OWN_BLOCKS     = listowel_tre listowel_tre_6lane listowel_tre_6lane_eco
 VIEW_BLOCKS    = listowel_tre listowel_tre_6lane_eco
 
-# Three runs side by side take about 36 GB of memory.
-SIGNOFF_SIDE_BY_SIDE = 3
+# The runs go side by side as far as their peak memory allows: each starts
+# only when its expected peak, from SIGNOFF_MEMORY, fits into three
+# quarters of the machine's memory beside the expected peaks of the runs
+# still going. The peak of each run's whole process tree is measured again
+# every time into $(BUILD)/signoff/memory.csv, and make signoff fails if
+# one rises more than 15% above its expected figure.
+SIGNOFF_MEMORY = runs/signoff_memory.csv
 
 # make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# runs/signoff.csv, one run at a time, since each rewrites the file.
 signoff: release-1.3
 	@for block in $(BLOCKS); do \
 	    $(MAKE) --no-print-directory decap BLOCK=$$block || exit 1; \
 	done
 	@$(MAKE) --no-print-directory eco-layout eco-synth || exit 1
 	@mkdir -p $(BUILD)/signoff; \
-	failed=0; pids=""; \
+	failed=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade -j $(SIGNOFF_JOBS) \
-	        > $(BUILD)/signoff/$$grade.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	    case "$(SIGNOFF_FLAGS)" in *--record*) wait $$! || failed=1; pids="" ;; esac; \
-	    set -- $$pids; \
-	    if [ $$# -ge $(SIGNOFF_SIDE_BY_SIDE) ]; then wait $$1 || failed=1; shift; pids="$$*"; fi; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
+	    printf '%s\t%s\t%s\n' $$grade $(BUILD)/signoff/$$grade.log \
+	        "signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade -j $(SIGNOFF_JOBS)"; \
+	done | python3 scripts/side_by_side.py --table $(SIGNOFF_MEMORY) --report $(BUILD)/signoff/memory.csv \
+	    $(if $(findstring --record,$(SIGNOFF_FLAGS)),--serial) || failed=1; \
 	for grade in $(SIGNOFF_GRADES); do echo "=== signoff $$grade"; cat $(BUILD)/signoff/$$grade.log; done; \
 	for block in $(OWN_BLOCKS); do \
 	    $(MAKE) --no-print-directory signoff-own BLOCK=$$block || failed=1; \
@@ -1118,11 +1119,26 @@ $(RELEASE_1_3_DEF):
 
 release-1.3: $(RELEASE_1_3_DEF)
 
-# Release 1.3's RTL, the reference of the release equivalence
-$(RELEASE_1_3_SRC)/design.json:
+# Release 1.3's RTL with the BIST handshake repair of release 1.7.1, the
+# reference of the release equivalence. The patch is committed and written
+# by make release-1.3-repair-patch from the repair's commit.
+RELEASE_1_7     = 39073dc
+BIST_REPAIR     = 5f107d0
+BIST_REPAIR_RTL = rtl/tre_mbist.sv rtl/tre_tap.sv
+RELEASE_1_3_FIX = patches/release_1.3_bist_repair.patch
+
+$(RELEASE_1_3_SRC)/design.json: $(RELEASE_1_3_FIX)
 	rm -rf $(RELEASE_1_3_SRC)
 	mkdir -p $(RELEASE_1_3_SRC)
 	git archive $(RELEASE_1_3) rtl design.json | tar -x -C $(RELEASE_1_3_SRC)
+	patch -d $(RELEASE_1_3_SRC) -p1 --forward --no-backup-if-mismatch < $(RELEASE_1_3_FIX)
+
+.PHONY: release-1.3-repair-patch
+release-1.3-repair-patch:
+	{ printf '%s\n' "# The BIST handshake repair of release 1.7.1 (commit $(BIST_REPAIR)) on the RTL of" \
+	      "# the mended files, for the release equivalence's copy of release 1.3's RTL." \
+	      "# Written by make release-1.3-repair-patch from git diff $(RELEASE_1_7) $(BIST_REPAIR)."; \
+	  git diff $(RELEASE_1_7) $(BIST_REPAIR) -- $(BIST_REPAIR_RTL); } > $(RELEASE_1_3_FIX)
 
 release-1.3-source: $(RELEASE_1_3_SRC)/design.json
 
