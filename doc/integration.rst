@@ -910,12 +910,12 @@ Each reset is asserted asynchronously and must be held for the length
 below. The effect of each reset alone is given in the Listowel-TRE
 Interface, section 9.
 
-=============== ============================= =========================
+=============== ============================= =======================================
 Reset           Minimum length                Domain
-=============== ============================= =========================
-``rst_n``       3 rising edges of clk_core    core logic
-``jtag_trst_n`` 2 rising edges of tck         TAP controller
-=============== ============================= =========================
+=============== ============================= =======================================
+``rst_n``       3 rising edges of clk_core    core logic, except the BIST fail flags
+``jtag_trst_n`` 2 rising edges of tck         TAP controller and its registers
+=============== ============================= =======================================
 
 8.2 Start-up and memory BIST
 ----------------------------
@@ -940,11 +940,11 @@ section 7. The steps are the following:
    buffers, lane tables and clip list).
 5. Write BIST_CONTROL with the request clear, so that done returns to 0. A
    second BIST needs the request written low and then high again.
-6. Send a twiddle load again before any symbol that must be corrected.
-   March C- overwrites the tables and marks them not loaded. Until the
-   reload, every symbol of a port with reserved tones and an iteration
-   count above 0 passes unchanged and sets flag 6 of STATUS. The port
-   configuration survives the BIST.
+6. After a BIST, reported or withdrawn, send a twiddle load again before any
+   symbol that must be corrected. March C- overwrites the tables and marks
+   them not loaded. Until the reload, every symbol of a port with reserved
+   tones and an iteration count above 0 passes unchanged and sets flag 6 of
+   STATUS. The port configuration survives the BIST.
 
 8.3 Scan
 --------

@@ -184,8 +184,8 @@ the work side takes it. The hold rules are the following:
   loading, loaded or working.
 - Symbols that are done or draining hold nothing.
 
-Every symbol is therefore processed with the configuration and tables in
-force when its first beat was accepted, and the configuration applies in
+Every symbol is therefore processed with the configuration and tables set
+by the frames ahead of it in the stream, and the configuration applies in
 stream order. A packet right behind a symbol of its port never changes that
 symbol, and the next symbol of the port always sees the packet. The stream
 keeps its order, so a held packet also holds every beat behind it, whatever
@@ -214,7 +214,8 @@ When both ask in the same cycle, the work side is served. The ingress keeps
 its clip entries in a short FIFO and lowers ``in_ready`` while the FIFO is
 full. No entry is lost and the entries keep sample order, so the first list
 of every symbol holds exactly its first 64 clipped samples. The depth of the
-FIFO is free and is seen only as ``in_ready`` low inside a symbol.
+FIFO is free and is seen only as ``in_ready`` low inside a symbol and before
+the first beat of the frame that follows it.
 
 6. Malformed input
 ==================
@@ -235,7 +236,7 @@ the STATUS register (section 7.3), in the bit given.
    * - Long symbol (no ``in_last`` on beat 511)
      - Beat 511 closes the symbol, which is processed normally. The beats up to and including the next ``in_last`` are discarded.
      - 1
-   * - Port change (``in_port`` of a later beat differs from beat 0)
+   * - Port change in a symbol (``in_port`` of a later beat differs from beat 0)
      - Ignored. The first beat's tag stands.
      - 2
    * - Unknown packet type
@@ -258,9 +259,11 @@ the STATUS register (section 7.3), in the bit given.
      - 7
 
 Beats discarded after a long symbol or a long packet set no further flag.
-A short tones packet sets flag 4 only, whatever it holds. A long tones packet
-with a tone index of 0 sets flags 5 and 7 and changes nothing. A twiddle load
-that is cut short has already overwritten the table words before the cut.
+A short tones packet with a count of 16 or less sets flag 4 only, whatever its
+indices, and a tones packet with a count above 16 sets flag 7 only, whatever
+its length. A short symbol never sets flag 6. A long tones packet with a tone
+index of 0 sets flags 5 and 7 and changes nothing. A twiddle load that is cut
+short has already overwritten the table words before the cut.
 
 7. Test access port
 ===================
@@ -347,13 +350,14 @@ Clip list                      bit 12              bit 10
 
 Test software tells the blocks apart by the IDCODE's part number, and the
 derivative's two revisions by its version field (section 10.2). The fail
-bits are valid while done is 1. When done returns to 0 they keep the last
-result until a new request or ``jtag_trst_n`` clears them. Each
-STATUS bit is synchronized into tck on its own, which is safe because the
-flags only rise. A flag that rises during Capture-DR may read as 0 or 1, and
+bits are valid while done is 1. They keep the result of the last reported
+BIST after done returns to 0, until a new request or ``jtag_trst_n`` clears
+them. Each STATUS bit is synchronized into tck on its own, which is safe
+because the flags only rise. A flag that rises during Capture-DR may read as 0 or 1, and
 it reads 1 at every later capture. ITERATION_CYCLES crosses without a
-handshake, so it must be read while no symbol is working. All three read
-registers of the core domain read 0 after ``rst_n``.
+handshake, so it must be read while no symbol is working. STATUS and
+ITERATION_CYCLES read 0 after ``rst_n``, and BIST_STATUS reads done = 0 with
+the fail flags of the last reported BIST.
 
 7.4 BIST handshake
 ------------------
@@ -379,9 +383,17 @@ A memory BIST is started and read as follows:
 The core domain acts on a request only after it has seen the request low
 since its own reset. A second BIST therefore needs the request to be written
 low and then high again. If the request falls while the BIST is pending, no
-BIST runs and the tables stay loaded. If it falls while March C- runs, the
-run completes and marks the tables not loaded, but the acknowledge does not
-rise, so the result is never reported.
+BIST runs and the tables stay loaded.
+
+If the request falls while March C- runs, the run is withdrawn for good. It
+completes and marks the tables not loaded, but the acknowledge does not rise
+and its result is never reported, even if the request is written high again
+before the run ends. A request written high again after the withdrawal
+starts a March C- of its own once the withdrawn run ends. Done then rises no
+sooner than a whole March C- (Listowel-TRE Specification, section 7) after
+that write, and the ingress stays held until the second run ends. Because
+the ports do not show whether a withdrawn request had started March C-, the
+host must reload the tables after every withdrawn request.
 
 8. Memory BIST during traffic
 =============================
@@ -389,11 +401,13 @@ rise, so the result is never reported.
 A BIST request that arrives during traffic is held until the engine is idle
 at a frame boundary. Idle means that every symbol buffer is free, so no
 symbol is loading, loaded, working, done or draining, and that the ingress is
-between frames. A frame that has started,
-configuration packets included, is completed first, and no new frame starts
-while the BIST is pending or running. The first two beats of a frame offered
-meanwhile are taken into the ingress input buffer, and ``in_ready`` stays low
-after them until the BIST ends.
+between frames. A frame that has started, configuration packets included, is
+completed first, and no new frame starts while the BIST is pending or
+running. A frame has started once the ingress has taken its first beat from
+the input buffer. A packet held at its header (section 5.1) is processed
+after the BIST. The first two beats of a frame offered meanwhile are taken
+into the ingress input buffer, and ``in_ready`` stays low after them until
+the BIST ends.
 Symbols in flight are worked and drained normally, so ``out_ready`` must
 accept them before the BIST can start.
 
@@ -410,13 +424,17 @@ T > 0 and an iteration count above 0 passes unchanged and sets flag 6.
 
 Each reset is asserted asynchronously and must be held for the length below,
 which is long enough for the synchronizers and the handshake between the
-domains. Its release is synchronized in its own domain.
+domains. The release of ``rst_n`` is synchronized in clk_core.
+``jtag_trst_n`` acts on the TAP's flops directly, without a synchronizer, and
+the TAP follows ``jtag_tms`` from the first rising edge of ``jtag_tck`` after
+the release.
 
 ===============  =============================  ==================================
 Reset            Minimum length                 Domain
 ===============  =============================  ==================================
 ``rst_n``        3 rising edges of clk_core     clk_core logic, the core side of
-                                                every crossing
+                                                every crossing, except the BIST
+                                                fail flags
 ``jtag_trst_n``  2 rising edges of tck          TAP controller and its registers
 ===============  =============================  ==================================
 
@@ -438,7 +456,8 @@ A reset of the core domain alone has the following effects:
   are not loaded.
 - The STATUS flags and ITERATION_CYCLES are cleared.
 - The core side of the BIST handshake returns to idle and a running BIST
-  stops. The acknowledge is low, so BIST_STATUS reads done = 0.
+  stops. The acknowledge is low, so BIST_STATUS reads done = 0, and its fail
+  flags keep the result of the last reported BIST.
 - The request synchronizer resets to 1, so a request held high by the TAP
   never starts a BIST after ``rst_n`` alone. The host must write the request
   low and then high to start one.
@@ -449,13 +468,13 @@ The TAP keeps its state and its BIST_CONTROL register.
 -------------------------
 
 A reset of the TAP alone puts the controller in Test-Logic-Reset, with IDCODE
-in the instruction register, and the request returns low. A BIST that is
-pending is withdrawn. A BIST that is running completes and marks the tables
-not loaded, but its result is never reported, and only a new request starts
-another BIST. The
-streams, the configuration, the STATUS flags and ITERATION_CYCLES are not
-affected. The same holds when Test-Logic-Reset is reached through
-``jtag_tms``.
+in the instruction register, returns the request low and clears the fail
+flags of BIST_STATUS. A BIST that is pending is withdrawn and does not run.
+A BIST that is running is withdrawn as section 7.4 describes, and a request
+written after the reset starts a BIST of its own. The streams, the
+configuration, the STATUS flags and ITERATION_CYCLES are not affected.
+Test-Logic-Reset reached through ``jtag_tms`` has the same effects, except
+that the fail flags are kept.
 
 9.4 Both resets
 ---------------

@@ -193,9 +193,10 @@ energy E built by the ingress:
 ======================================
 
 An iteration with T tones, C clip entries and L = ``LANES`` lanes takes
-about ceil(T/L)·(C + L) cycles of projection and ceil(1024/L)·max(T, L)
-cycles of correction, plus pipeline fill. The work buffer then sees L
-accesses in every max(T, L) cycles, which its single port can serve.
+about ceil(T/L)·(C + L) cycles of projection and ceil(1024/L)·max(T', L)
+cycles of correction, plus pipeline fill, where T' is T rounded up to an
+even count. The work buffer then sees L accesses in every max(T', L) cycles,
+which its single port can serve.
 
 The budget at L = 8, T = 16 and C = 64 is given below. The fill and hand-off
 figures are estimates. The bench measures the longest iteration at 2,219
@@ -221,16 +222,18 @@ Latency limit                                                    7,200
 The line sends 1,088 samples a symbol at 4.416 MS/s, so each port delivers
 4,058.8 symbols per second. Four ports need one symbol every
 120·10^6 / (4 × 4,058.8) = 7,391 cycles, and the project holds itself to
-7,390. Loading and draining a symbol take 512 cycles each and overlap the
-work on other symbols, because three buffers are in the pool. The symbol
-period is therefore set by the work side at about 6,700 cycles, a margin of
-about 690 cycles (9%) on 7,390. With fewer than 8 lanes an iteration would
-exceed 2,300 cycles and the third iteration would no longer fit, which is why
-``LANES`` is 8 in ``listowel_tre``. The six-lane derivative runs two
-iterations a symbol instead. Its bench measures the longest iteration at
-2,964 cycles, an uncontended latency of 5,656 cycles and 5,648 cycles a
-symbol (run r30, and the function run of commit e185302), against its
-budget in section 13.2.
+7,390. Loading and draining a symbol take 512 cycles each, and loading into
+an idle engine takes up to 32 cycles more when the first 64 clipped samples
+come densely, because the ingress writes one clip entry a cycle while a beat
+brings two samples. Both overlap the work on other symbols, because three
+buffers are in the pool. The symbol period is therefore set by the work side
+at about 6,700 cycles, a margin of about 690 cycles (9%) on 7,390. With
+fewer than 8 lanes an iteration would exceed 2,300 cycles and the third
+iteration would no longer fit, which is why ``LANES`` is 8 in
+``listowel_tre``. The six-lane derivative runs two iterations a symbol
+instead. Its bench measures the longest iteration at 2,964 cycles, an
+uncontended latency of 5,656 cycles and 5,648 cycles a symbol (run r30, and
+the function run of commit e185302), against its budget in section 13.2.
 
 5. Symbol buffers and clip list
 ===============================
@@ -292,8 +295,8 @@ Every crossing between the domains goes through a two-flop synchronizer
 behind the ``tre_sync`` wrapper and is bounded by one clk_core period. In
 scan test the TAP runs on clk_core, and these paths are timed as ordinary
 clk_core paths. The BIST request and its done status cross on a four-phase
-level handshake, with the status held stable while it is qualified by the
-acknowledge. ``rst_n`` is asserted asynchronously and released through the
+level handshake, and the fail vector is stable whenever the TAP loads it
+(section 7). ``rst_n`` is asserted asynchronously and released through the
 ``tre_reset_sync`` wrapper in clk_core, which ``test_mode`` bypasses so that
 scan controls the reset. ``jtag_trst_n`` resets the TAP asynchronously.
 The reset lengths and the effect of each reset alone are given in the
@@ -517,6 +520,18 @@ before and the cycle after A_BIST_EN changes, so ``tre_mbist`` holds A_MEN
 and A_BIST_MEN low across each change. A_DLY is tied to 1, as the kit's
 datasheet requires. The BIST is started and read through the TAP, whose
 instructions and registers are given in the Listowel-TRE Interface.
+
+The sequencer writes its fail vector only in its leave phase, the last cycle
+of a run, in which it also raises the acknowledge of a reported run.
+``rst_n`` does not clear the vector, which holds until the next run ends.
+The TAP loads the vector once, on the rising edge of its synchronized
+acknowledge, and keeps it until a new request or ``jtag_trst_n``. The vector
+therefore never changes while the TAP loads it, and BIST_STATUS keeps the
+flags of the last reported BIST through ``rst_n`` alone. A register of the
+sequencer records a request that falls while March C- runs, and that run
+then ends without an acknowledge, whatever the request's level at its end.
+If the request is high again by then, the sequencer goes straight back to
+pending, so the ingress stays held until the run of the new request ends.
 
 8. Floorplan
 ============
