@@ -225,19 +225,19 @@ for {set port 0} {$port < 4} {incr port} {
 # -----------------------------------------------------------------------------
 # IDCODE version
 # -----------------------------------------------------------------------------
-# At part 0xA176 bit 27 of the IDCODE is 1, so in Capture-DR bit 27's input
-# is the IDCODE selection itself. Version 1 sets bit 28 likewise: bit 28's
-# flop takes bit 27's input in Capture-DR and its own otherwise, through a
-# mux on the Capture-DR decode.
+# At part 0xA176 bit 27 of the IDCODE is 1, and no other register captures
+# bit 27 or 28. Version 1 sets bit 28 likewise: bit 28's flop takes the
+# capture term of bit 27's input besides its own input, through a spare mux
+# selected by that term (the term itself on input 1, an OR of the two).
 #
-# The decode is found in bit 27's input logic, a NOR3 of three NOR2 terms:
-# one is bit 27's own hold term, NOR of its flop's output and the load
-# enable (Capture-DR or Shift-DR), and the load enable is a NAND2 of the
-# inverted Capture-DR and inverted Shift-DR decodes. The inverted Shift-DR
-# decode also reaches the NOR2 with bit 28's output, so the NAND2's other
-# input is the inverted Capture-DR decode.
+# Bit 27's input is a NAND2B of the capture term, on its inverted input, and
+# an AOI22 of the hold term (bit 27's own output) and the shift term (bit
+# 28's output). Bit 28's input is an inverter on an AOI22 of bit 28's and
+# bit 29's outputs under the same hold and shift decodes, with no capture
+# term.
 set bit27 [find_one "u_tap.data_shift?\\\[27?\\\]*"]
 set bit28 [find_one "u_tap.data_shift?\\\[28?\\\]*"]
+set bit29 [find_one "u_tap.data_shift?\\\[29?\\\]*"]
 set input27 [pin_net $bit27 D]
 set input28 [pin_net $bit28 D]
 
@@ -252,56 +252,58 @@ proc driven_by {net master} {
 proc inputs_of {inst} {
     lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }
 }
-# Through buffers and inverter pairs to the net that a logic gate drives
-proc source_of {net} {
+# A net as the logic gate behind buffers and inverters gives it: that gate's
+# output net and the count of inversions, for comparing decodes
+proc source_of {net {inversions 0}} {
     set inst [[driver $net] getInst]
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $name]} {
-        return [source_of [lindex [inputs_of $inst] 0]]
+        return [source_of [lindex [inputs_of $inst] 0] $inversions]
     }
     if {[string match sg13g2_inv_* $name]} {
-        set inner [lindex [inputs_of $inst] 0]
-        set inner_inst [[driver $inner] getInst]
-        if {[string match sg13g2_inv_* [[$inner_inst getMaster] getName]]} {
-            return [source_of [lindex [inputs_of $inner_inst] 0]]
+        return [source_of [lindex [inputs_of $inst] 0] [expr {$inversions + 1}]]
+    }
+    return [list [$net getName] [expr {$inversions % 2}]]
+}
+# The hold and shift decodes of an AOI22 whose AND pairs hold the two flop
+# outputs given, as sources
+proc decodes_of {aoi own next} {
+    set pairs [list [list [pin_net $aoi A1] [pin_net $aoi A2]] [list [pin_net $aoi B1] [pin_net $aoi B2]]]
+    set hold {}
+    set shift {}
+    foreach pair $pairs {
+        lassign $pair first second
+        foreach {output decode} [list $first $second $second $first] {
+            if {$output eq $own} {
+                set hold [source_of $decode]
+            } elseif {$output eq $next} {
+                set shift [source_of $decode]
+            }
         }
     }
-    return $net
+    if {$hold eq {} || $shift eq {}} {
+        error "metal_eco.tcl: [$aoi getName] is not the AOI22 of [$own getName] and [$next getName]"
+    }
+    return [list $hold $shift]
 }
 
 set output27 [pin_net $bit27 Q]
 set output28 [pin_net $bit28 Q]
-set nor3 [driven_by $input27 sg13g2_nor3_*]
-set hold_term {}
-set shift_term {}
-foreach term [inputs_of $nor3] {
-    set gate [[driver $term] getInst]
-    if {![string match sg13g2_nor2_* [[$gate getMaster] getName]]} {
-        continue
-    }
-    set gate_inputs [inputs_of $gate]
-    if {$output27 in $gate_inputs} {
-        set hold_term $gate
-    } elseif {$output28 in $gate_inputs} {
-        set shift_term $gate
-    }
+set output29 [pin_net $bit29 Q]
+set nand [driven_by $input27 sg13g2_nand2b_*]
+set capture [pin_net $nand A_N]
+set aoi27 [driven_by [pin_net $nand B] sg13g2_a22oi_*]
+set decodes27 [decodes_of $aoi27 $output27 $output28]
+set inverter28 [driven_by $input28 sg13g2_inv_*]
+set aoi28 [driven_by [lindex [inputs_of $inverter28] 0] sg13g2_a22oi_*]
+set decodes28 [decodes_of $aoi28 $output28 $output29]
+if {$decodes27 ne $decodes28} {
+    error "metal_eco.tcl: bits 27 and 28 hold and shift under different decodes ($decodes27, $decodes28)"
 }
-if {$hold_term eq {} || $shift_term eq {}} {
-    error "metal_eco.tcl: bit 27's input logic is not the expected NOR3 of NOR2 terms"
+if {[source_of $capture] in $decodes27} {
+    error "metal_eco.tcl: the capture term of bit 27 is its hold or shift decode"
 }
-set load_enable [lindex [lsearch -all -inline -not [inputs_of $hold_term] $output27] 0]
-set nand [driven_by $load_enable sg13g2_nand2_*]
-set not_shift [source_of [lindex [lsearch -all -inline -not [inputs_of $shift_term] $output28] 0]]
-set not_capture {}
-foreach term [inputs_of $nand] {
-    if {[source_of $term] ne $not_shift} {
-        set not_capture $term
-    }
-}
-if {$not_capture eq {} || [source_of $not_capture] eq $not_shift} {
-    error "metal_eco.tcl: no inverted Capture-DR decode beside the inverted Shift-DR decode"
-}
-record decode "inverted Capture-DR [$not_capture getName], inverted Shift-DR [$not_shift getName]"
+record decode "capture term of bit 27 [$capture getName], hold and shift decodes $decodes27"
 
 set box [$bit28 getBBox]
 set placed 0
@@ -311,9 +313,9 @@ foreach entry [groups_near [$box xCenter] [$box yCenter]] {
         continue
     }
     use $mux
-    connect $mux S $not_capture
-    connect $mux A0 $input27
-    connect $mux A1 $input28
+    connect $mux S $capture
+    connect $mux A0 $input28
+    connect $mux A1 $capture
     set version_input [new_net]
     connect $mux X $version_input
     connect $bit28 D $version_input
