@@ -53,10 +53,10 @@
       "+test=malformed",
       "+test=stalls",
       "+test=tap",
-      "+test=reset_core",
+      "+test=reset_core,bist_reset",
       "+test=reset_tap",
       "+test=reset_both",
-      "+test=bist_reload"
+      "+test=bist_reload,bist_rerequest"
     ]
   },
   "spec": "doc/specification.rst",

@@ -185,14 +185,14 @@
    endtask
  
    task automatic run_malformed();
-@@ -1830,6 +1903,7 @@
-       "reset_tap":   run_reset_tap();
-       "reset_both":  run_reset_both();
-       "bist_reload": run_bist_reload();
-+      "clamp":       run_clamp();
-       default:       abort($sformatf("unknown test %s", test_name));
+@@ -2109,6 +2182,7 @@
+       "bist_reload":    run_bist_reload();
+       "bist_rerequest": run_bist_rerequest();
+       "bist_reset":     run_bist_reset();
++      "clamp":          run_clamp();
+       default:          abort($sformatf("unknown test %s", name));
      endcase
- 
+   endtask
 --- a/tb/four_state_tb.sv
 +++ b/tb/four_state_tb.sv
 @@ -4,10 +4,14 @@
