@@ -64,6 +64,7 @@ module tre_tap
 
   logic                         ack;
   logic                         ack_seen;
+  logic                         done;
   logic                         request_seen;
   logic [MACROS-1:0]            fail_capture;
   logic [STATUS_FLAGS-1:0]      status_synchronized;
@@ -136,7 +137,7 @@ module tre_tap
     case (instruction)
       INSTRUCTION_IDCODE:           data_capture = IDCODE;
       INSTRUCTION_BIST_CONTROL:     data_capture = {31'd0, bist_request};
-      INSTRUCTION_BIST_STATUS:      data_capture = {{(32 - BIST_STATUS_WIDTH){1'b0}}, fail_capture, ack};
+      INSTRUCTION_BIST_STATUS:      data_capture = {{(32 - BIST_STATUS_WIDTH){1'b0}}, fail_capture, done};
       INSTRUCTION_STATUS:           data_capture = {{(32 - STATUS_FLAGS){1'b0}}, status_synchronized};
       INSTRUCTION_ITERATION_CYCLES: data_capture = {{(32 - ITERATION_WIDTH){1'b0}}, iteration_cycles};
       default:                      data_capture = 32'd0;
@@ -216,6 +217,10 @@ module tre_tap
     else
       ack_seen <= ack;
   end
+
+  // Done reads 1 from the edge after the load, so a capture never pairs it
+  // with the flags of an earlier BIST.
+  assign done = ack && ack_seen;
 
   // The core writes its fail vector in the cycle that raises the acknowledge
   // and holds it until its next March C- ends, rst_n included, so it is
