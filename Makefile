@@ -1123,7 +1123,7 @@ release-1.3: $(RELEASE_1_3_DEF)
 # reference of the release equivalence. The patch is committed and written
 # by make release-1.3-repair-patch from the repair's commit.
 RELEASE_1_7     = 39073dc
-BIST_REPAIR     = 5f107d0
+BIST_REPAIR     = 844bbf1
 BIST_REPAIR_RTL = rtl/tre_mbist.sv rtl/tre_tap.sv
 RELEASE_1_3_FIX = patches/release_1.3_bist_repair.patch
 
