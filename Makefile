@@ -50,7 +50,7 @@ TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # -----------------------------------------------------------------------------
 # Every step runs even after one fails, and the last line counts them. The
 # derivative's placed design is checked too, and make early places it.
-CI_STEPS = function bounds checks release-equivalence derivative-checks eco-checks early
+CI_STEPS = function bounds bist-status-race checks release-equivalence derivative-checks eco-checks early
 
 ci:
 	@passed=0; failed=0; \
@@ -104,6 +104,25 @@ bound-checks:
 bound-checks-fault:
 	SIMULATE="$(call SIMULATE_TOP,listowel_tre_bounds_fault_tb)" \
 	    scripts/bound_checks.sh fault $(BUILD)/bounds_fault
+
+# -----------------------------------------------------------------------------
+# BIST_STATUS capture race
+# -----------------------------------------------------------------------------
+# The bench's bist_status_race run puts a BIST_STATUS capture on every tck
+# edge around the one on which done first reads 1, at both lane counts and
+# both clk_core periods. It is too long for the sign-off's list of runs, so
+# it runs here on the RTL, and must fail on the TAP of commit 5f107d0, whose
+# done rose on the edge that loaded the fail flags.
+RACE_DESIGNS = design.json design_6lane.json design_140.json
+
+.PHONY: bist-status-race
+bist-status-race:
+	@failed=0; \
+	SIMULATE="$(call SIMULATE_TOP,listowel_tre_tb)" DESIGN="$(RACE_DESIGNS)" \
+	    scripts/bist_status_race.sh check $(BUILD)/bist_status_race || failed=1; \
+	SIMULATE="$(call SIMULATE_TOP,listowel_tre_tb)" DESIGN="$(RACE_DESIGNS)" \
+	    scripts/bist_status_race.sh planted $(BUILD)/bist_status_race_planted || failed=1; \
+	[ $$failed -eq 0 ]
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -322,7 +322,8 @@ IDCODE             0       1
 BIST_CONTROL       0       request, written on the falling edge in
                            Update-DR and cleared in Test-Logic-Reset
 BIST_STATUS        0       done, the acknowledge of the handshake after its
-                           synchronizer
+                           synchronizer, from the tck edge after the fail
+                           flags are loaded
 BIST_STATUS        3:1     fail, symbol buffers 0 to 2
 BIST_STATUS        3+L:4   fail, lane twiddle tables 0 to L - 1
 BIST_STATUS        4+L     fail, clip list
@@ -374,8 +375,9 @@ A memory BIST is started and read as follows:
    on every macro, twelve in ``listowel_tre`` and ten in
    ``listowel_tre_6lane`` (section 8).
 4. At the end, the tables are marked not loaded, the fail flags are held and
-   the acknowledge rises. BIST_STATUS then reads done = 1 with the fail
-   flags.
+   the acknowledge rises. The TAP loads the fail flags on the rising edge of
+   ``jtag_tck`` that first sees the acknowledge, and BIST_STATUS reads
+   done = 1 with them from the next rising edge on.
 5. Frames start again as soon as March C- ends, with the request still set.
    The host then writes BIST_CONTROL with the request clear, the
    acknowledge falls and done returns to 0.

@@ -813,9 +813,13 @@ and ties aside. The six-lane derivative is sized in section 13.3.
 
 The self-checking testbench drives the ports alone. It plays the case files
 of ``tests/cases``, which the reference model writes, and compares every
-egress beat with the model bit for bit. The sign-off command runs it in each
-of the runs below, on the RTL and on the synthesized and final netlists of
-either block. The top module is the one that the bench define
+egress beat with the model bit for bit. A run names one test, or several
+separated by commas, which follow one another after a single start. Each
+block's design description lists the first twelve runs of the table below,
+the most that the sign-off command takes, and the command runs each of them
+on the RTL and on the synthesized and final netlists. The last run is not in
+that list, and ``scripts/bist_status_race.sh`` runs it on the RTL alone
+(below). The top module is the one that the bench define
 ``DUT_MODULE`` names, ``listowel_tre`` unless the design description sets
 it, as the derivative's does.
 
@@ -828,41 +832,76 @@ models are not ``g_lane[0]`` to ``g_lane[L - 1]``. The ``virus`` run reads
 the IDCODE beside its traffic, so that its power window keeps its place,
 and ``reset_both`` after its random start.
 
-================  ===========================================================
-Run               Content
-================  ===========================================================
-``workload``      Four ports, 16 tones, sustained. It plays the ``workload``
-                  case at eight lanes and ``workload_6lane`` at six, the same
-                  stimulus and seed with three and two iterations. Prints
-                  the symbol period, the latency and the longest iteration,
-                  checks that each peak falls as the model predicts, and
-                  checks the lane clocks (below).
-``virus``         The power virus of section 10, with its power window, at
-                  three iterations for both blocks. Prints the longest
-                  iteration, and its cycles a symbol and latency on a plain
-                  line of its own, which no sign-off goal reads. Checks that
-                  the lane clocks stop after it.
-``mbist``         A twiddle load, a fault-free BIST, one BIST with a planted
-                  fault in each macro (twelve at eight lanes, ten at six) and
-                  a fault-free BIST again (section 12.2). Measures the length
-                  of BIST_STATUS.
-``peaks``         An isolated peak, clips in one word and clips on the last
-                  beat.
-``config``        Every packet type in traffic, then the overlap case below.
-``malformed``     Every malformed input of the Listowel-TRE Interface.
-``stalls``        Gaps on the ingress and stalls on the egress, bypassed
-                  symbols and a reset.
-``tap``           TAP registers, their lengths, pauses, Test-Logic-Reset by
-                  ``jtag_tms``, the update edges with ``jtag_tck`` stopped
-                  (below) and the TAP in ``test_mode``.
-``reset_core``    ``rst_n`` alone in traffic, in each pass and around a BIST.
-``reset_tap``     ``jtag_trst_n`` alone, and Test-Logic-Reset by ``jtag_tms``,
-                  in traffic and in each phase of the BIST handshake.
-``reset_both``    A random start, both resets together, and ``rst_n`` in each
-                  cycle of the handshake.
-``bist_reload``   A BIST requested in traffic and halfway through a twiddle
-                  load, and the reload after it.
-================  ===========================================================
+=====================================  ======================================
+Run                                    Content
+=====================================  ======================================
+``+test=workload``                     Four ports, 16 tones, sustained. It
+                                       plays the ``workload`` case at eight
+                                       lanes and ``workload_6lane`` at six,
+                                       the same stimulus and seed with three
+                                       and two iterations. Prints the symbol
+                                       period, the latency and the longest
+                                       iteration, checks that each peak falls
+                                       as the model predicts, and checks the
+                                       lane clocks (below).
+``+test=virus``                        The power virus of section 10, with
+                                       its power window, at three iterations
+                                       for both blocks. Prints the longest
+                                       iteration, and its cycles a symbol and
+                                       latency on a plain line of its own,
+                                       which no sign-off goal reads. Checks
+                                       that the lane clocks stop after it.
+``+test=mbist``                        A twiddle load, a fault-free BIST, one
+                                       BIST with a planted fault in each
+                                       macro (twelve at eight lanes, ten at
+                                       six) and a fault-free BIST again
+                                       (section 12.2). Measures the length of
+                                       BIST_STATUS.
+``+test=peaks``                        An isolated peak, clips in one word
+                                       and clips on the last beat.
+``+test=config``                       Every packet type in traffic, then the
+                                       overlap case below.
+``+test=malformed``                    Every malformed input of the
+                                       Listowel-TRE Interface.
+``+test=stalls``                       Gaps on the ingress and stalls on the
+                                       egress, bypassed symbols and a reset.
+``+test=tap``                          TAP registers, their lengths, pauses,
+                                       Test-Logic-Reset by ``jtag_tms``, the
+                                       update edges with ``jtag_tck`` stopped
+                                       (below) and the TAP in ``test_mode``.
+``+test=reset_core,bist_reset``        ``rst_n`` alone in traffic, in each
+                                       pass and around a BIST. Then ``rst_n``
+                                       alone after a BIST with a fault planted
+                                       in lane 1's table, once while done is 1
+                                       and once after done has returned to 0.
+                                       BIST_STATUS must read done = 0 with
+                                       exactly that fault's flag after each,
+                                       and 0 after ``jtag_trst_n``.
+``+test=reset_tap``                    ``jtag_trst_n`` alone, and
+                                       Test-Logic-Reset by ``jtag_tms``, in
+                                       traffic and in each phase of the BIST
+                                       handshake.
+``+test=reset_both``                   A random start, both resets together,
+                                       and ``rst_n`` in each cycle of the
+                                       handshake.
+``+test=bist_reload,bist_rerequest``   A BIST requested in traffic and
+                                       halfway through a twiddle load, and the
+                                       reload after it. Then a request
+                                       withdrawn while March C- runs, by
+                                       BIST_CONTROL = 0, by ``jtag_trst_n``
+                                       and by Test-Logic-Reset, and written
+                                       high again 10 to 300 cycles later.
+                                       Done and the end of the ingress hold
+                                       must come no sooner than a whole
+                                       March C- (section 7) after the new
+                                       request.
+``+test=bist_status_race``             Five BISTs with a fault planted in
+                                       lane 1's table, whose polls of
+                                       BIST_STATUS capture on every tck edge
+                                       around the first read of done = 1
+                                       (below). Every read of done = 1 must
+                                       carry exactly that fault's flag.
+=====================================  ======================================
 
 The ``mbist`` and ``tap`` runs measure a register's length by shifting a
 single one in behind its captured bits and fail unless BIST_STATUS has
@@ -880,6 +919,25 @@ instruction register changes, because nothing reads it before the next
 rising edge. The RTL asserts it instead (``instruction_updated``,
 ``instruction_held`` and their twins for the request in ``tre_tap``), in
 the RTL runs only.
+
+The TAP loads the fail flags of BIST_STATUS on one tck edge, and done must
+not read 1 at a capture on that edge, or it would pair with the flags of
+the earlier BIST. The ``bist_status_race`` run polls with the shortest loop
+that shifts done out (Select-DR-Scan, Capture-DR, Shift-DR, Exit1-DR and
+Update-DR), so a capture comes every five edges, and the flags follow
+through Pause-DR only when done reads 1. It makes five BISTs, and the polls
+of each start one edge later than those of the one before. Before each
+request ``jtag_tck`` is held low until its falling edge lies 1.001 ns after
+a rising edge of clk_core, so every request meets clk_core at the same
+phase and the flags are loaded on the same edge after each. Over the five
+BISTs a capture then falls on every edge from the 14th after the request to
+the fourth after the first read of done = 1. The run fails on a read of
+done = 1 whose flags are not exactly the planted fault's, and when the
+first reads of done = 1 do not fall on five consecutive edges.
+``scripts/bist_status_race.sh`` runs it on the RTL of each design
+description that it is given, at its clk_core period, and again with the
+TAP of commit 5f107d0, whose done rose on the edge that loads the flags.
+There each run must fail on such a read.
 
 The lane clock gates only save power, so no data output shows them. The
 lane tables' clock pins do, and each table's model counts the edges there

@@ -185,12 +185,12 @@
    endtask
  
    task automatic run_malformed();
-@@ -2109,6 +2182,7 @@
-       "bist_reload":    run_bist_reload();
-       "bist_rerequest": run_bist_rerequest();
-       "bist_reset":     run_bist_reset();
-+      "clamp":          run_clamp();
-       default:          abort($sformatf("unknown test %s", name));
+@@ -2275,6 +2348,7 @@
+       "bist_rerequest":   run_bist_rerequest();
+       "bist_reset":       run_bist_reset();
+       "bist_status_race": run_bist_status_race();
++      "clamp":            run_clamp();
+       default:            abort($sformatf("unknown test %s", name));
      endcase
    endtask
 --- a/tb/four_state_tb.sv
