@@ -658,7 +658,7 @@ SKEW_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The checks of the layout are the same at both grades and run once. The
 # checks of a grade read its own sign-off run.
 LAYOUT_CHECKS = check-utilization check-feeds check-topmetal2 check-decap scan-shift four-state $(BLOCK_CHECKS)
-GRADE_CHECKS  = check-skew ir-map check-current-density check-timing-figures current-windows
+GRADE_CHECKS  = check-skew ir-map check-current-density current-windows
 
 signoff-own:
 	@failed=0; \
@@ -760,7 +760,11 @@ SIGNOFF_NAME = $(or $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG)
 CURRENT_LEFS = --tech-lef $(firstword $(TECH_LEFS)) --cell-lef $(lastword $(TECH_LEFS)) --macro-lef $(SRAM_LEFS)
 
 # Every slack, skew and clock arrival of the sign-off run against release
-# 1.6, whose layouts had the same wires, within 2 ps.
+# 1.6, whose layouts had the same wires, within 2 ps. This held release
+# 1.7's decap cells to release 1.6's timing, and ran in make signoff up to
+# commit 39073dc. Release 1.7.1's layouts are new, so make signoff no
+# longer runs it; TIMING_REFERENCE may name another table written by
+# scripts/timing_figures.py write.
 TIMING_REFERENCE = runs/release_1.6_timing.csv
 
 check-timing-figures:

@@ -305,26 +305,62 @@ if {[source_of $capture] in $decodes27} {
 }
 record decode "capture term of bit 27 [$capture getName], hold and shift decodes $decodes27"
 
+# The capture term already drives the kit's fanout limit of eight pins in
+# this base, so a spare copy of its gate, on the same inputs, drives the mux
+# instead. Each input of that gate gains one pin.
+set max_fanout 8
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set capture_gate [[driver $capture] getInst]
+set capture_master [[$capture_gate getMaster] getName]
+if {![regexp {^sg13g2_([a-z0-9]+)_[0-9]+$} $capture_master -> capture_kind]} {
+    error "metal_eco.tcl: no spare kind for the capture term's gate $capture_master"
+}
+
 set box [$bit28 getBBox]
 set placed 0
 foreach entry [groups_near [$box xCenter] [$box yCenter]] {
-    set mux [spare [lindex $entry 0] mux2]
-    if {$mux eq {}} {
+    set group [lindex $entry 0]
+    set mux [spare $group mux2]
+    set copy [spare $group $capture_kind]
+    if {$mux eq {} || $copy eq {} || [[$copy getMaster] getName] ne $capture_master} {
         continue
     }
+    use $copy
+    set capture_copy [new_net]
+    foreach iterm [$capture_gate getITerms] {
+        if {[$iterm isInputSignal]} {
+            connect $copy [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    connect $copy [[[driver $capture] getMTerm] getName] $capture_copy
     use $mux
-    connect $mux S $capture
+    connect $mux S $capture_copy
     connect $mux A0 $input28
-    connect $mux A1 $capture
+    connect $mux A1 $capture_copy
     set version_input [new_net]
     connect $mux X $version_input
     connect $bit28 D $version_input
-    record version "IDCODE bit 28" [lindex $entry 0] [format "%.0f um" [lindex $entry 1]] mux
+    record version "IDCODE bit 28" $group [format "%.0f um" [lindex $entry 1]] "$capture_kind copy of [$capture_gate getName] and mux"
     set placed 1
     break
 }
 if {!$placed} {
-    error "metal_eco.tcl: no spare mux left for IDCODE bit 28"
+    error "metal_eco.tcl: no spare group left with a mux and a $capture_master for IDCODE bit 28"
+}
+
+foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne "" && [fanout $net] > $max_fanout} {
+        error "metal_eco.tcl: net $name drives [fanout $net] pins, over $max_fanout"
+    }
 }
 
 # -----------------------------------------------------------------------------
