@@ -543,7 +543,12 @@ while {1} {
     set nodes [clock_level core [incr level] $nodes]
 }
 
-# A strong buffer beside the port drives the top of the tree
+# A strong buffer beside the port drives two more, each at the centre of
+# half the tree's top nodes, which drive them. With one buffer alone, the
+# trunk's millimetre of wire up from the port reached the top nodes with a
+# slew of 0.36 to 0.50 ns at the slow corner, which slowed the farther top
+# nodes most (run r46). The trunk's nets run on Metal4 and Metal5
+# (flow/route.tcl), whose pattern their names keep.
 set box  [[$block findBTerm clk_core] getBBox]
 set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_core_trunk]
 $driver setLocation [expr {[$box xCenter] - [[$driver getMaster] getWidth] / 2}] [$core yMin]
@@ -552,11 +557,88 @@ $driver setPlacementStatus PLACED
 set trunk [odb::dbNet_create $block clock_core_trunk_net]
 $trunk setSigType CLOCK
 [$driver findITerm X] connect $trunk
-foreach node $nodes {
-    [lindex $node 0] disconnect
-    [lindex $node 0] connect $trunk
-}
 lappend ::clock_cells $driver
+
+# The top nodes split in two halves across the longer side of their box,
+# each driven by a repeater at its centre.
+set halves [clock_clusters $nodes]
+if {[llength $halves] < 2} {
+    set xs [lmap node $nodes { lindex $node 1 }]
+    set ys [lmap node $nodes { lindex $node 2 }]
+    set by [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $by $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+set index 0
+foreach half $halves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach node $half {
+        set sum_x [expr {$sum_x + [lindex $node 1]}]
+        set sum_y [expr {$sum_y + [lindex $node 2]}]
+    }
+    incr index
+    set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_core_trunk_$index]
+    set width    [[$repeater getMaster] getWidth]
+    set height   [[$repeater getMaster] getHeight]
+    set left     [expr {min(max(int($sum_x / [llength $half] * $::micron), [$core xMin]), [$core xMax] - $width)}]
+    set bottom   [expr {min(max(int($sum_y / [llength $half] * $::micron), [$core yMin]), [$core yMax] - $height)}]
+    $repeater setLocation $left $bottom
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $trunk
+    set top_net [odb::dbNet_create $block clock_core_trunk_${index}_net]
+    $top_net setSigType CLOCK
+    [$repeater findITerm X] connect $top_net
+    foreach node $half {
+        [lindex $node 0] disconnect
+        [lindex $node 0] connect $top_net
+    }
+    lappend ::clock_cells $repeater
+    puts [format "clock_tree.tcl: trunk repeater %d at (%.0f, %.0f) um for %d top nodes" \
+        $index [expr {$left / $::micron}] [expr {$bottom / $::micron}] [llength $half]]
+}
+
+# The read registers' leaves sit behind one delay buffer each, so that they
+# all lag the other registers alike. A second-level inverter that drives
+# few of those buffers came out as inv_1 and clocked its read registers
+# 0.15 ns after the others, the block's latest sinks (run r46), so each
+# inverter above the delay buffers is at least inv_4.
+set widened 0
+foreach inst $::clock_cells {
+    if {![string match clock_core_2_* [$inst getName]] ||
+        [lsearch -exact {sg13g2_inv_1 sg13g2_inv_2} [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach load [[[output_iterm $inst] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match clock_core_delay_* [[$load getInst] getName]]} {
+            $inst swapMaster [$db findMaster sg13g2_inv_4]
+            incr widened
+            break
+        }
+    }
+}
+puts "clock_tree.tcl: $widened inverters above the read registers' delay buffers widened to inv_4"
+
+# The read registers lag the others by their delay buffer alone, so their
+# leaf inverters are inv_2, which leaves the delay buffer as the lag. On
+# inv_1, the latest read registers of the eight-lane block came 0.05 to
+# 0.07 ns beyond the 1.8 ns aim (run r47).
+set read_leaf_inverters 0
+foreach inst $::clock_cells {
+    if {![string match clock_core_1_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_inv_1"} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach driver [$input getITerms] {
+        if {[$driver isOutputSignal] && [string match clock_core_delay_* [[$driver getInst] getName]]} {
+            $inst swapMaster [$db findMaster sg13g2_inv_2]
+            incr read_leaf_inverters
+            break
+        }
+    }
+}
+puts "clock_tree.tcl: $read_leaf_inverters leaf inverters of the read registers on inv_2"
 
 # -----------------------------------------------------------------------------
 # Leaf slew
@@ -596,7 +678,10 @@ puts "clock_tree.tcl: $resized leaf inverters one size up for slew"
 # 0.08 ns before the registers' median, by the timer's estimate at the slow
 # corner, gets one buffer in front of its gate, and again, at most three.
 # The ingress FIFO, which feeds the clip list, then comes later than the
-# macro, which its hold needs.
+# macro, which its hold needs. Its group takes buffers until its median is
+# within 0.02 ns of the registers', since at 0.036 and 0.061 ns before it
+# the clip list's hold at the fast corner came to -0.022 and +0.024 ns once
+# routed, against +0.082 ns at 0.016 ns before it (runs r46 and r47).
 proc median_arrival {names} {
     set arrivals [lsort -real [lmap name $names { get_property [get_pins $name] arrival_max_rise }]]
     lindex $arrivals [expr {[llength $arrivals] / 2}]
@@ -610,7 +695,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set added 0
     dict for {gate names} $::group_sinks {
         set median [median_arrival $names]
-        if {$median >= $target - 0.08} {
+        set early  [expr {$gate eq {u_ingress.datapath_gate.gate} ? 0.02 : 0.08}]
+        if {$median >= $target - $early} {
             continue
         }
         set inst   [$block findInst $gate]
@@ -637,16 +723,18 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
-# A group more than 0.1 ns after the registers' median has its inverters
+# A group more than 0.05 ns after the registers' median has its inverters
 # above the leaves one size up. The lanes farthest from their gates' tap on
 # the trunk came last, with 0.33 ns in an inv_8 at the second level (run
-# r25), and the latest sink is held to 1.8 ns at 120 MHz.
+# r25), and the latest sink is held to 1.8 ns at 120 MHz. At 0.1 ns, lanes
+# 0.05 to 0.07 ns late by this estimate were left as they were, and their
+# tails set the derivative's skew at 0.652 ns once routed (run r46).
 estimate_parasitics -placement
 set target [median_arrival [concat $core_names {*}[dict values $::group_sinks]]]
 set larger_inverter {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
 dict for {gate names} $::group_sinks {
     set median [median_arrival $names]
-    if {$median <= $target + 0.1} {
+    if {$median <= $target + 0.05} {
         continue
     }
     set drivers [dict create]
