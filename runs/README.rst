@@ -84,6 +84,9 @@ r42   ff65e92          decap stage          n/a      n/a      n/a       n/a     
 r43   ff65e92 + edits  sign-off, decap      +0.133   0.00     +0.066    0        0     53.99  56,510
 r44   c44c85c          make signoff, clean  +0.133   0.00     +0.066    0        0     53.99  56,510
 r45   c44c85c          release 1.7, clean   +0.133   0.00     +0.066    0        0     53.99  56,510
+r46   844bbf1          sign-off, BIST fix   +0.117   0.00     +0.082    0        0     54.00  56,698
+r47   15642d1 + edits  clock tree trials    +0.070   0.00     +0.062    0        0     53.89  56,477
+r48   15642d1          make signoff, clean  +0.070   0.00     +0.062    0        0     53.89  56,477
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -181,3 +184,12 @@ The records are listed below.
   record, and the planted runs and density rules in its clone.
 - r45_release.rst: the release runs of the four configurations of
   release 1.7.
+- r46_signoff_repair.rst: the bench's new runs on release 1.7's RTL and
+  the repair, and the first sign-off of the repaired layouts, with the
+  planted fault, the metal revision's fanout and the clock tree that it
+  found.
+- r47_clock_tree_trials.rst: the trials of the clock tree script on the
+  repaired layouts, and the one committed.
+- r48_signoff.rst: ``make signoff`` of the repaired layouts from a clean
+  checkout with no flags, its memory and time, and the static analysis
+  without decap cells.

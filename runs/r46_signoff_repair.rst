@@ -66,11 +66,13 @@ over its limit. Run r47 mends the tree.
 Memory
 ======
 
-Each run's whole process tree was sampled every 2 s: 10.41 GB at the most
-for ``listowel_tre`` and 10.20 GB for ``listowel_tre_140``, side by side,
-with at least 15.7 GB of the machine's 47 GB left free throughout. The
-static analysis of the same layouts without decap cells (``--only
-power,ir`` on the layouts with spares) took 2.7 GB and 14 to 15 minutes a
+Each run's whole process tree was sampled every 2 s, but the sampler
+started 52 minutes into the runs: from then on 10.41 GB at the most for
+``listowel_tre`` and 10.20 GB for ``listowel_tre_140``, side by side. The
+first table of expected peaks, 12 GB a run (commit feea16d), came from
+these figures and was too low; run r48 sampled whole runs. The static
+analysis of the same layouts without decap cells (``--only power,ir`` on
+the layouts with spares) took 2.7 GB and 14 to 15 minutes a
 configuration.
 
 Decap cells and the static analysis

@@ -62,6 +62,12 @@ F: E with the read registers' leaf         1.795     0.458     +0.024    +0.019 
 inverters at inv_2
 G: D with the read registers' leaf         1.830     0.463     -0.022    +0.061    0.545     +0.042
 inverters at inv_2
+H: F with the ingress group within 0.02    1.806     0.476     +0.062    +0.070    0.564     +0.013
+ns of the registers' median (committed)
+I: H with every second-level inverter at   1.804     0.476     +0.033    +0.059    0.563     +0.037
+least inv_4
+J: H with the core tree's second-level     1.829     0.459     +0.040    +0.075    0.596     +0.035
+inverters at least inv_4
 =========================================  ========  ========  ========  ========  ========  ========
 
 Latest sink and skew in ns at the slow corner; hold and setup in ns. In
@@ -75,3 +81,15 @@ that differ only in a net's layers. The read registers' leaf inverter
 trades the latest sink against the 140 MHz read of the symbol buffers
 directly: at inv_2 they come 0.075 ns earlier and the read's slack falls
 by 0.10 ns.
+
+Trial H is committed (15642d1). Its clock power on the virus is 6.335 mW
+and its virus power 72.28 mW (``--only power``). It meets every figure
+above but the eight-lane latest sink, which four of the update unit's
+result registers hold at 1.806 ns, 6 ps beyond the aim; the eight-lane
+hold is the worst at the fast corner and lies in a lane table's inputs,
+and the derivative's +0.013 ns in its lane 1 table's. Trials I and J
+widened the second-level inverters that hold those registers, and moved
+other figures by more than they gained. A stage that widens the late
+leaves on the routed layout was written and timed the tree on the flow's
+own parasitics, which read the latest leaf at 1.641 ns where the
+sign-off's read 1.806 ns, so it found none; it is not committed.

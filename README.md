@@ -27,138 +27,145 @@ both blocks in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The routed eight-lane layout of releases 1.3 and 1.4 (run r26), on whose
-free sites release 1.5 places its spare groups: lane tables in two columns at
-the lower left, symbol buffers under the notch, clip list at the top left. The derivative's routed layout is
+*The routed eight-lane layout of release 1.7.1 (run r48): lane tables in
+two columns at the lower left, symbol buffers under the notch, clip list
+at the top left. The derivative's routed layout is
 [doc/images/listowel_tre_6lane_routed.png](doc/images/listowel_tre_6lane_routed.png).*
 
 ## Status
 
-This is **release 1.7**. Both blocks now carry the kit's decap cells on
-their free sites, with every wire, via, logic cell, pin and clock tree cell
-of release 1.5's layouts kept:
+This is **release 1.7.1**, a repair of the memory BIST handshake in the
+RTL of both blocks, laid out again:
 
-- A decap stage on each routed layout with spares (`flow/decap.tcl`, `make
-  decap`) places `sg13g2_decap_8` and `sg13g2_decap_4` wherever their
-  Metal1 keeps the technology LEF's spacing, the wide-metal rule included,
-  to every routed shape (`scripts/decap_sites.py`), and plain fill on the
-  rest. No site was refused: the router reaches the pins from Metal2, and
-  no Via1 pad comes within its spacing of a decap plate. Each configuration
-  is frozen against its layout with spares on Metal1 to TopMetal1 and every
-  via, and the metal revision is made again on the new derivative base.
-- The cells' capacitance, series resistance and leakage were measured in
-  ngspice from the kit's netlists and models (`make decap-capacitance`,
-  [flow/decap_cells.csv](flow/decap_cells.csv)). The capacitance is the
-  models' quasi-static figure, a floor; the RF mode's larger figure exceeds
-  the drawn gate's oxide.
-- A check of the project's own counts each layout's decap cells against
-  the stage (`make check-decap`), since fill removal would strip them
-  unseen, and another holds every slack, skew and clock arrival within
-  2 ps of release 1.6 (`make check-timing-figures`).
-- The integration notes (section 4.6) give the chip its part of the
-  dynamic analysis: decap and switched capacitance by tile, the virus's
-  supply current in windows of at most 256 cycles over the whole run
-  (`make current-windows`), and each feed's resistance into the grid.
+- A request that falls while March C- runs withdraws that run for good:
+  the run completes unacknowledged even if the request rises again before
+  it ends, and a request that is high again by then starts a March C- of
+  its own, with the ingress still held (Interface 7.4). Release 1.7
+  acknowledged the new request with the withdrawn run.
+- BIST_STATUS keeps the fail flags of the last reported BIST through
+  `rst_n` alone; only a new request or `jtag_trst_n` clears them. The core
+  writes its fail vector only at the end of a run and no longer resets it,
+  and the TAP loads it once, on the rising edge of its synchronized
+  acknowledge. Release 1.7 cleared or kept the flags by handshake phase.
+- Done reads 1 from the tck edge after the flags are loaded. In release
+  1.7 a capture on the loading edge read done = 1 with the flags of the
+  earlier BIST.
 
-Specification section 16 gives the plan, and design review sections 7 and
-8 its faults G1 to G4 and the review of the stage as built, R33 to R37.
+The bench has a run for each (`bist_rerequest`, `bist_reset`, riding on
+two of the sign-off's twelve bench entries, so the sign-off runs them on
+the synthesized and final netlists too), and `make bist-status-race`, in
+CI, captures BIST_STATUS on every tck edge around the flag load. Each
+fails on release 1.7's RTL and passes on the repair (runs r46 and r47).
+The Interface, the specification and the integration notes state the new
+rules, with nine further places of the Interface and the specification
+made exact.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-c44c85c (run r44) gave SIGNOFF PASS for all four configurations, passed
-every own check of the three layouts, the decap count, the timing against
-release 1.6, the window currents and the current density among them, and
-read the hand-off views back at every corner. `signoff run --release` then
-passed for each configuration (run r45). Later commits add the script and
-targets of the chip's decoupling tables and picture (`make decap-tiles`,
-`make decap-map`), which `make signoff` does not run, and change
-documents, records and pictures. The figures below come from run r44.
-[signoff/pending](signoff/pending) holds one row of the project's own: with
-decap cells the sign-off's static analysis carries the rail current
-through the cells' supply pins, so on the same grid its drop reads up to 2%
-lower and its worst Metal1 rail rows up to twice as high as release 1.6's
-(design review R33); release 1.6's analysis of that grid (run r40) stands
-in. The runs are recorded in [runs/](runs/README.rst).
+Both blocks were laid out again from synthesis by the committed scripts;
+floorplan, pins, grid and feeds are unchanged. The clock tree script was
+mended for the new placements (run r47): the trunk drives two repeaters at
+the top of the tree, the read registers' leaves lag the others by their
+delay buffer alone, and the group balance is tighter. The metal revision's
+ECO was made again on the new derivative base with a new search for IDCODE
+bit 27's capture term, and a spare copy of that term's gate keeps its
+fanout within the kit's limit. `make signoff` now schedules its four runs
+by their measured peak memory, two at a time on the project's machine,
+after three side by side ran out of memory.
+
+`make signoff` from a clean checkout of commit 15642d1 (run r48) did not
+pass. Each of the four configurations passed 31 of the command's checks,
+DRC, LVS, timing in every mode and corner, power and the static drop
+among them, and failed the record check alone: runs/signoff.csv still held
+release 1.7's figures, and the new layouts moved the excepted endpoints
+and the setup slack beyond its 2%. Those figures were then renewed from
+the same layouts with `signoff run --record --only`, so the next run
+compares against them. The eight-lane block's hand-off views were not
+written in that run (a second clone on its build folder emptied the flow's
+folders during the own checks; run r48's record says how); the metal
+revision's were written and read back. The own checks passed but one: the eight-lane
+block's latest clk_core sink comes at 1.806 ns, 6 ps beyond the 1.8 ns aim
+of specification section 6.1. Release 1.7 (commit cc25c2a) stays the last
+signed-off release, and this repair is signed off once a clean `make
+signoff` passes. [signoff/pending](signoff/pending) holds one row of the
+project's own: with decap cells the sign-off's static analysis carries the
+rail current through the cells' supply pins (design review R33), so the
+analysis of each layout with spares, the same grid without decap cells,
+stands in for the drop and the current density.
+The runs are recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
-targets (run r44 unless another run is named). Where the derivative's goal
+targets (run r48 unless another run is named). Where the derivative's goal
 differs, it is given in its column.
 
 | Target | Specification | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` 120 MHz | metal revision `listowel_tre_6lane-eco` |
 |---|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 8.33 ns; 7.14 ns | +1.323 ns | +0.133 ns | +0.774 ns | +0.774 ns |
-| Hold at slow and fast, 0.05 ns uncertainty | met | +0.066 ns (fast) | the same | +0.082 ns (fast) | +0.082 ns (fast) |
-| Scan shift on the core tree | 50 MHz | setup +1.078 ns | the same | setup +1.160 ns | setup +1.160 ns |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 8.33 ns; 7.14 ns | +1.260 ns | +0.070 ns | +1.161 ns | +1.161 ns |
+| Hold at slow and fast, 0.05 ns uncertainty | met | +0.062 ns (fast) | the same | +0.013 ns (fast) | +0.013 ns (fast) |
+| Scan shift on the core tree | 50 MHz | setup +1.267 ns | the same | setup +1.123 ns | setup +1.123 ns |
 | tck | 25 MHz, asynchronous | crossings bounded to 8.33 ns | to 7.14 ns | to 8.33 ns | to 8.33 ns |
 | Modes | func, shift, capture, mbist | all four met at slow, typical and fast | the same | the same | the same |
 | Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | met | met | met |
 | Test pins | 40% of the tck period | met | met | met | met |
-| Skew within clk_core, macro clock pins included | 0.6 ns | 0.539 / 0.355 / 0.256 ns (slow, typical, fast; own script) | the same | 0.501 / 0.317 / 0.232 ns | 0.501 / 0.317 / 0.232 ns |
-| Utilization on the L-shaped core, spares included | 52 +- 2% (at most 54.0%) | 53.99% (own script) | the same layout | 53.19% | 53.19% |
+| Skew within clk_core, macro clock pins included | 0.6 ns | 0.476 / 0.335 / 0.250 ns (slow, typical, fast; own script) | the same | 0.564 / 0.342 / 0.208 ns | 0.564 / 0.342 / 0.208 ns |
+| Latest clk_core sink at 120 MHz, slow corner | 1.8 ns (specification section 6.1) | **1.806 ns, missed by 6 ps** (own script) | not judged at 140 MHz | not judged | not judged |
+| Utilization on the L-shaped core, spares included | 52 +- 2% (at most 54.0%) | 53.89% (own script) | the same layout | 53.07% | 53.07% |
 | Die area (bounding box) | 3,834,000 um2; derivative 3,486,600 um2 | 3,834,000 um2 (2,130 x 1,800 um) | the same | 3,486,600 um2 (1,937 x 1,800 um) | the same |
-| Virus power, decap leakage included | | 71.93 mW | 83.89 mW | 57.71 mW | 57.89 mW (two iterations) |
-| Clock power (`clock_power_mw`) | | 6.15 mW | 7.17 mW | 5.38 mW | 5.39 mW |
-| Static IR drop at the virus power, release 1.6's analysis of the same grid (run r40) | 1.6% per rail | 0.69% VDD, 0.58% VSS | 0.81%, 0.68% | 0.45%, 0.42% | 0.45%, 0.42% |
-| Static IR drop at 1.25 x virus power, the same | 2% per rail | 0.87%, 0.73% | 1.01%, 0.85% | 0.56%, 0.52% | 0.56%, 0.52% |
-| Static IR drop at the virus power, the sign-off's analysis of release 1.7 (R33) | 1.6% per rail | 0.69%, 0.56% | 0.80%, 0.66% | 0.44%, 0.39% | 0.44%, 0.39% |
+| Virus power, decap leakage included | | 72.28 mW | 84.29 mW | 57.92 mW | 58.09 mW (two iterations) |
+| Clock power (`clock_power_mw`) | | 6.34 mW | 7.39 mW | 5.38 mW | 5.39 mW |
+| Static IR drop at the virus power, the same grid without decap cells (stand-in, R33) | 1.6% per rail | 0.65% VDD, 0.59% VSS | 0.76%, 0.69% | 0.49%, 0.40% | not run |
+| Static IR drop at 1.25 x virus power, the same | 2% per rail | 0.82%, 0.74% | 0.95%, 0.86% | 0.61%, 0.50% | not run |
+| Static IR drop at the virus power, the sign-off's analysis with decap cells (R33) | 1.6% per rail | 0.65%, 0.57% | 0.75%, 0.67% | 0.46%, 0.38% | 0.46%, 0.38% |
 | Iteration | 2,300 cycles; derivative 3,450 | 2,219 cycles (virus) | the same | 2,964 cycles | 2,964 cycles |
-| Latency, uncontended | 7,200 cycles at three iterations; two below eight lanes | 6,384 cycles | the same | 5,656 cycles at two iterations | 5,656 cycles; 5,953 with a count of 3 |
-| Cycles per symbol, four ports | at most 7,390 | 6,373 | the same | 5,648 at two iterations | 5,648; the virus 5,939 with 3 set |
-| Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag | the same, and the clamp case passes on the final netlist |
+| Latency, uncontended | 7,200 cycles at three iterations; two below eight lanes | 6,384 cycles | the same | 5,656 cycles at two iterations | 5,656 cycles |
+| Cycles per symbol, four ports | at most 7,390 | 6,373 | the same | 5,648 at two iterations | 5,648 |
+| Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag; the withdrawn-run and `rst_n` cases pass | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag; the withdrawn-run and `rst_n` cases pass | the same, with the clamp case |
 | DRC, LVS | clean | clean, decap cells included | the same layout | clean | clean |
-| Frozen against | | layout with spares (release 1.5): placement, netlist, clock tree, pins, pin order, outline, Metal1 to TopMetal1 and every via | the same | the same items | derivative with decap cells: base layers, clock tree, pins, outline |
-| Slack, skew and clock arrivals against release 1.6 | within 2 ps | 0.0 ps (47 figures, own script) | 0.0 ps | 0.0 ps | 0.0 ps |
-| Decap capacitance, typical, quasi-static (own measurement) | | 2.247 nF, 67,781 cells | the same layout | 2.161 nF, 64,747 cells | the same cells |
-| Free sites holding decap cells | every site the screen allows | 93.13% (none refused) | the same | 93.84% (none refused) | the same |
+| Frozen against | | its own layout with spares: placement, netlist, clock tree, pins, pin order, outline, Metal1 to TopMetal1 and every via | the same | the same items | derivative with decap cells: base layers, clock tree, pins, outline |
+| Decap capacitance, typical, quasi-static (own measurement) | | 2.257 nF, 67,953 cells | the same layout | 2.170 nF, 64,899 cells | the same cells |
+| Free sites holding decap cells | every site the screen allows | 93.21% (none refused) | the same | 93.89% (none refused) | the same |
 | Decap count against the decap stage | no unlisted loss | equal (own script) | the same | equal | equal to its base |
-| Spare cells | reach about 150 um | 52 groups, 7,170.5 um2, farthest cell 155.4 um | the same layout | 51 groups, 7,032.6 um2, 141.9 um | 7 spares used |
-| Current density at 1.25 x virus power, worst wire / via array, release 1.6's analysis (run r40) | kit's average limits at 105 C | 43.6% / 21.9% | 50.9% / 25.5% | 36.5% / 24.1% | 36.6% / 24.2% |
-| The same, the sign-off's analysis of release 1.7 (R33) | | 50.9% / 21.5% | 59.3% / 25.0% | 59.3% / 23.6% | 59.5% / 23.6% |
+| Spare cells | reach about 150 um | 51 groups, 7,032.6 um2, farthest cell 155.7 um | the same layout | 49 groups, 6,756.8 um2, 141.1 um | 8 spares used |
+| Current density at 1.25 x virus power, worst wire / via array, the same grid without decap cells (stand-in) | kit's average limits at 105 C | 40.9% / 22.1% | 47.7% / 25.8% | 36.6% / 24.3% | not run |
+| The same, the sign-off's analysis with decap cells (R33) | | 41.6% / 21.7% | 48.5% / 25.3% | 48.4% / 23.3% | 48.6% / 23.4% |
 | Window mean inside the power window | the sign-off's power within 1% | +0.00%; whole run -4.52% | +0.00%; -4.66% | +0.00%; -3.23% | -0.00%; -4.72% |
-| Size | 33,000 cells planned; derivative 27,400 | 56,510 placed (572 spares), 48,046 synthesized | the same | 48,298 placed (561 spares), 41,076 synthesized | 48,298 placed, 41,094 synthesized |
+| Size | 33,000 cells planned; derivative 27,400 | 56,477 placed (561 spares), 48,151 synthesized | the same | 48,882 placed (539 spares), 41,165 synthesized | 48,882 placed, 41,190 synthesized |
 
 The drop at 1.25 times the virus power is 1.25 times the measured static
 drop, which is linear in the current. The drop maps of each rail are in
 doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png`,
 `listowel_tre_6lane_ir_*.png` and the metal revision's
-`listowel_tre_6lane_eco_ir_*.png`, run r37), with the five feeds of the rail.
-The current of each grid element against its limit at 140 MHz is drawn in
+`listowel_tre_6lane_eco_ir_*.png`, run r48), with the five feeds of the
+rail. The current of each grid element against its limit at 140 MHz is
+drawn in
 [doc/images/listowel_tre_140_current_VDD.png](doc/images/listowel_tre_140_current_VDD.png)
-and [doc/images/listowel_tre_140_current_VSS.png](doc/images/listowel_tre_140_current_VSS.png)
-(run r40), and the spare groups of each layout in
+and [doc/images/listowel_tre_140_current_VSS.png](doc/images/listowel_tre_140_current_VSS.png),
+the spare groups of each layout in
 [doc/images/listowel_tre_spares.png](doc/images/listowel_tre_spares.png),
 [doc/images/listowel_tre_6lane_spares.png](doc/images/listowel_tre_6lane_spares.png)
-and [doc/images/listowel_tre_6lane_eco_spares.png](doc/images/listowel_tre_6lane_eco_spares.png)
-(run r37). The decap cells and plain fill of the eight-lane layout are
-drawn in [doc/images/listowel_tre_decap.png](doc/images/listowel_tre_decap.png)
-(run r44).
+and [doc/images/listowel_tre_6lane_eco_spares.png](doc/images/listowel_tre_6lane_eco_spares.png),
+and the decap cells and plain fill of the eight-lane layout in
+[doc/images/listowel_tre_decap.png](doc/images/listowel_tre_decap.png)
+(all run r48).
 
 ### Current density
 
 The worst element of each kind, over both rails, at 1.25 times the virus
-power against the kit's average limits at 105 C, from release 1.6's
-analysis of the same grid (run r40), which stands for release 1.7 (design
-review R33; the decap cells' leakage adds 0.07% to the currents):
+power against the kit's average limits at 105 C, from the sign-off's
+analysis of the eight-lane layout with decap cells (run r48), with the
+analysis of the same grid without them in brackets where it was read:
 
-| Element, worst of VDD and VSS | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` | metal revision |
-|---|---|---|---|---|
-| Metal1 followpin, 0.44 um | 43.6% | 50.9% | 30.1% | 30.1% |
-| Metal4 macro supply pin, 2.81 um | 18.3% | 21.3% | 18.8% | 18.8% |
-| Metal5 strap, ring or landing pad | 40.8% (strap) | 47.6% (strap) | 36.5% (ring) | 36.6% (ring) |
-| TopMetal1 stripe, ring or feed | 10.6% | 12.4% | 11.6% | 11.6% |
-| Via1 to Via4 array | 8.0% | 9.3% | 6.1% | 6.1% |
-| TopVia1 array, rows summed | 21.9% | 25.5% | 24.1% | 24.2% |
-| Worst VDD feed at 1.25 x | 21.22 mA | 24.75 mA | 20.56 mA | 20.61 mA |
+| Element, worst of VDD and VSS | `listowel_tre` 120 MHz | `listowel_tre_140` |
+|---|---|---|
+| Metal1 followpin, 0.44 um | 40.3% (32.5%) | 47.0% |
+| Metal4 macro supply pin, 2.81 um | 18.1% | 21.1% |
+| Metal5 strap, ring or landing pad | 41.6% (40.9%) | 48.5% (47.7%) |
+| TopMetal1 stripe, ring or feed | 10.5% | 12.2% |
+| Via1 to Via4 array | 9.4% | 10.9% |
+| TopVia1 array, rows summed | 21.7% (22.1%) | 25.3% (25.8%) |
+| Worst VDD feed at 1.25 x | 21.22 mA | 24.75 mA |
 
-At 140 MHz the worst Metal5 element of VDD (40.7%) is the row across the
-ring inside the bottom-left feed's TopVia1 array, and that of VSS a 2.4 um
-strap beside the upper left feed (47.6%). The worst TopVia1 array is the
-1 x 6 array on the stripe above the bottom-left VDD feed, whose three rows
-the check sums. Of each rail's rows,
-about a tenth run from a followpin into a cell's own supply pin; they are
-counted and not judged (31,591 on VDD in the eight-lane block, worst
-0.175 mA at 140 MHz).
+The derivative and the metal revision: the sign-off's analysis with decap cells reads the worst wire, a Metal1 followpin, at 48.4% (48.6% in the metal revision) and the worst via array at 23.3% (23.4%); without decap cells the derivative's worst wire is a Metal5 element at 36.6% and its worst via array 24.3% (run r48).
 
-### Spares against releases 1.3 and 1.4
+### Spares against releases 1.3 and 1.4 (release 1.5's layouts)
 
 The spares move no figure of the layouts beyond noise. The table compares
 the layouts with spares (run r37) with releases 1.3 and 1.4 (runs r26 and
@@ -187,6 +194,34 @@ The spare groups against the plan of specification section 14 (run r34):
 |---|---|---|---|---|---|
 | `listowel_tre` | 52 (3 beside units, 39 at the pitch, 10 for the reach) | 300 x 220 um | 7,170.5 um2 | 155.4 um (reach 160 um) | 237.7 um |
 | `listowel_tre_6lane` | 51 | 260 x 220 um | 7,032.6 um2 | 141.9 um (reach 150 um) | 216.2 um |
+
+### Closed in release 1.7.1
+
+- The BIST handshake: a withdrawn March C- is never acknowledged and a
+  re-request gets a run of its own (`rtl/tre_mbist.sv`); the fail flags
+  survive `rst_n` alone and are loaded once, on the synchronized
+  acknowledge's rising edge, with done one edge after (`rtl/tre_tap.sv`).
+  The crossing's reason in the sign-off configuration states this.
+- Bench runs `bist_rerequest` (withdrawn by BIST_CONTROL, `jtag_trst_n`
+  and Test-Logic-Reset, done no sooner than a whole March C- after the new
+  request, the ingress held until then) and `bist_reset` (a planted lane-1
+  fault, `rst_n` with done at 1 and at 0), on RTL and netlists; `make
+  bist-status-race` in CI. Each was seen to fail on release 1.7's RTL, the
+  race run on the TAP of commit 5f107d0.
+- The release equivalence proves the eight-lane netlist equal to release
+  1.3's RTL with the repair applied (`patches/release_1.3_bist_repair.patch`,
+  `make release-1.3-repair-patch`). It was seen to fail on a changed IDCODE.
+- The sign-off's planted fault of release 1.0's TAP applies to the
+  repaired TAP again.
+- `make signoff` schedules its runs by `runs/signoff_memory.csv` within
+  three quarters of the machine's memory and fails if a run's measured
+  peak exceeds its figure by more than 15% (`scripts/side_by_side.py`,
+  seen to fail on a job over its figure and on a failing job).
+- The Interface and the specification: the nine places of correction
+  cycles for odd T, loading time, the configuration a symbol sees, clip
+  FIFO back-pressure, port change, flags of short frames, tables after a
+  withdrawn request, a held packet under a BIST, and the release of
+  `jtag_trst_n`.
 
 ### Closed in release 1.7
 
@@ -290,31 +325,53 @@ The spare groups against the plan of specification section 14 (run r34):
 
 ### Open and weak
 
+- The eight-lane block's latest clk_core sink at the slow corner is
+  1.806 ns, 6 ps beyond the 1.8 ns aim of specification section 6.1: four
+  of the update unit's result registers (run r48). The own check fails, so
+  `make signoff` fails on it. The trials of run r47 moved it by more than
+  that with every change to the tree.
 - The eight-lane block's spares reach every cell outside the channel within
-  155.4 um, not the 150 um planned: 54 groups fit below 54.0%, and 150 um
-  needed about 56. The channel's cells, between tables and halos on both
-  sides, are up to 237.7 um (eight lanes) and 216.2 um (six lanes) from a
-  spare.
-- The eight-lane utilization is 53.99%, 0.01 points under the band's edge,
-  so a later ECO that adds cells in place of rewiring spares leaves the band.
-- The ECO finds the TAP's Capture-DR decode by the structure of bit 27's
-  input logic in this netlist. The script stops if that structure differs,
-  and the sign-off's equivalence check proves the result.
-- The derivative's setup margin at 120 MHz is +0.774 ns, on the update's
-  scaling multiplier; it is built for 8.33 ns alone and has no 140 MHz grade.
-  Its skew keeps 0.099 ns of the 0.6 ns (run r37).
+  155.7 um, not the 150 um planned; the channel's cells are up to 254.7 um
+  (eight lanes) and 220.7 um (six lanes) from a spare (run r48).
+- The eight-lane utilization is 53.89%, 0.11 points under the band's edge,
+  so a later ECO that adds cells in place of rewiring spares may leave the
+  band.
+- The ECO finds IDCODE bit 27's capture term by the structure of its input
+  logic in this netlist, which differs from release 1.7's. The script
+  stops if that structure differs, and the sign-off's equivalence check
+  proves the result.
+- The derivative's setup margin at 120 MHz is +1.161 ns; it is built for
+  8.33 ns alone and has no 140 MHz grade. Its skew keeps 0.036 ns of the
+  0.6 ns and its hold +0.013 ns (run r48).
 - One trial of the derivative's layout, with its lane band given on make's
   command line, came to +1.297 ns of setup in the flow's estimate where the
   committed settings give +0.513 ns, from the same global placement, and
   the cause was not found (run r29). The
   committed settings build the same final DEF in every build folder.
-- The margins are thin. Setup at 140 MHz keeps +0.133 ns, on a symbol
-  buffer's read data. The skew keeps 0.061 ns of its 0.6 ns, and the latest
-  sink 0.021 ns against 1.8 ns at 120 MHz. Setup in shift is +1.078 ns,
-  below release 1.2's +1.124 ns, and above the goal of +0.819 ns (run r26).
+- The margins are thin. Setup at 140 MHz keeps +0.070 ns, on a symbol
+  buffer's read data, whose registers' clock the latest-sink aim holds
+  back (run r47). The eight-lane hold keeps +0.062 ns, on a lane table's
+  inputs (run r48).
 - The tree's group balance acts on the timer's estimate before routing,
   which reads the registers' arrivals about 0.2 ns later than the
-  sign-off's parasitics, so a new placement can move the routed skew.
+  sign-off's parasitics, so a new placement can move the routed skew. Run
+  r47 saw it: any change to the tree moved the routed latest sink and the
+  hold by up to 0.07 ns, more than their margins.
+- The release equivalence (`make release-equivalence`) also passed
+  against release 1.3's RTL without the BIST repair: a difference that
+  needs a whole March C- to show lies beyond what the equivalence tool
+  resolves. The bench's runs stand for the repair.
+- The repaired layouts keep release 1.7's IDCODE versions (0, and 1 in the
+  metal revision), so test software cannot tell them from release 1.7's by
+  IDCODE.
+- `scripts/bound_checks.sh` and the metal revision's clamp runs read the
+  timescale file before the kit's cell models, whose own timescale then
+  sets clk_core to 8.34 ns in those runs; the sign-off's bench and `make
+  bist-status-race` run at 8.33 ns.
+- `bist_rerequest` polls done about 130 cycles apart and does not check
+  that the withdrawn run marks the tables not loaded; `bist_status_race`
+  rests on every request meeting clk_core at the same phase, which only a
+  probe inside the design showed, and runs on the RTL alone.
 - The equivalence check of the placed netlist (`make equivalence`, in CI)
   takes the TAP update flops' scan enable from the input of the layout's
   scan-enable flop, which it holds at 0. The sign-off's equiv check proves
@@ -324,9 +381,9 @@ The spare groups against the plan of specification section 14 (run r34):
   bits. The equivalence check proves the placed netlist equal to the RTL
   with the RTL's x as either value and `scan_en` at 0 (in CI), and the
   sign-off's `equiv` proves the routed netlist equal to the synthesis.
-- Size: 56,510 cells as placed, 572 of them spares, against the 33,000
+- Size: 56,477 cells as placed, 561 of them spares, against the 33,000
   planned. The size is corrected and `LANES` stays at 8 (run r01). The
-  derivative places 48,298 cells against the 27,400 planned for six lanes,
+  derivative places 48,882 cells against the 27,400 planned for six lanes,
   since a lane takes about 3,300 cells, not 2,800 (run r28).
 - No port can show the edge on which the instruction register changes. Only
   RTL assertions check it, in the RTL runs (run r16).
@@ -347,7 +404,7 @@ The spare groups against the plan of specification section 14 (run r34):
   runs, not in the netlist runs.
 - The current limits are the kit's at 105 C, below the block's 125 C slow
   corner, so the chip must derate them for its own mission profile. The
-  worst element stands at 50.9% at 140 MHz. The feed currents hold only
+  worst element stands at 48.5% at 140 MHz (run r48). The feed currents hold only
   with every feed of a rail at one potential.
 - Not checked: the dynamic drop (the chip's analysis, for which the block
   gives its decoupling and current data), the supply current of scan shift
@@ -356,11 +413,12 @@ The spare groups against the plan of specification section 14 (run r34):
   signal nets (the kit gives no RMS or peak limits) and glitch power.
 - With decap cells the sign-off's static analysis carries the rail current
   through the cells' supply pins (design review R33, the pending row
-  `decap_pin_current`). On the same grid its drop reads up to 2% lower and
-  its worst Metal1 followpin rows up to twice as high as release 1.6's
-  (59.3% against 30.1% of the limit in the derivative, run r44); release
-  1.6's analysis (run r40) stands in. The current-density check
-  still judges the new files, which read high on Metal1.
+  `decap_pin_current`). Run again with sign-off 1.6d on the layouts of run
+  r48, its drop still reads 1.5% to 2.7% lower and its worst Metal1
+  followpin at 120 MHz 40.3% against 32.5% of the limit on the same grid
+  without decap cells, so the analysis of the layouts with spares stands
+  in (runs r46 and r48); the metal revision has no such layout and was not
+  run so.
 - Counted at each clock edge, the macros' enables give about 13% more macro
   clock energy inside the power window than pricing each enable on its
   own, which the sign-off's power appears to do. If so, the virus power is
@@ -413,30 +471,46 @@ masks it changes.
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
 release 1.3 first, since the eight-lane floorplan check holds the macros to
-its places, which are release 1.2's. The frozen checks of release 1.7
-compare each layout with its own layout with spares, which is release
-1.5's and which the same run builds on the way.
+its places, which are release 1.2's. The frozen checks compare each
+layout with its own layout with spares, which the same run builds on the
+way. Scripts that earlier layouts needed and the present ones do not stay
+in the tree outside the build: the metal revision's ECO of releases 1.5 to
+1.7 (`flow/release_1.7/metal_eco.tcl`, which ran as `flow/metal_eco.tcl`
+up to commit 39073dc), and `make check-timing-figures` with
+`runs/release_1.6_timing.csv`, which held release 1.7's decap cells to
+release 1.6's timing in `make signoff` up to commit 39073dc.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, the bench runs of both blocks with the
-range assertions bound and their fault runs, synthesis and the layout flow through
-placement, the project's constraint and floorplan checks and the
-equivalence of the placed netlist with the RTL, for both blocks; the
-equivalence of the eight-lane netlist with release 1.3's RTL; the metal
-revision's checks of its sources (its cases against the patched generator,
-the patched RTL's eight-lane netlist, the clamp case failing on release
-1.4's RTL, and the revision's bench, coverage and mutants); and the early
-sign-off of every configuration on its placed DEF. It ends with a count of
-its steps and took 16.3 minutes on a clean clone of commit c44c85c.
+range assertions bound and their fault runs, the BIST_STATUS capture race
+at both lane counts and both periods with its planted TAP, synthesis and
+the layout flow through placement, the project's constraint and floorplan
+checks and the equivalence of the placed netlist with the RTL, for both
+blocks; the equivalence of the eight-lane netlist with release 1.3's RTL
+and the repair; the metal revision's checks of its sources (its cases
+against the patched generator, the patched RTL's eight-lane netlist, the
+clamp case failing on release 1.4's RTL, and the revision's bench,
+coverage and mutants); and the early sign-off of every configuration on
+its placed DEF. It ends with a count of its steps and took 59 minutes, beside run r48 (16.3 minutes alone for release 1.7) on a
+clean clone of commit 15642d1.
+
 `make signoff` builds release 1.3, both layouts with their spares and
 decap cells and the metal revision from a clean checkout, runs the whole
-sign-off of all four configurations, three side by side, then the
-project's own checks of the three layouts (among them the decap count, and
-for every configuration the current density, the timing against release
-1.6 and the window currents), and the hand-off views. With
-`SIGNOFF_FLAGS=--record`, which writes the runs' figures to
+sign-off of all four configurations, then the project's own checks of the
+three layouts (among them the decap count, and for every configuration
+the skew, the current density and the window currents), and the hand-off
+views. It starts each sign-off run only when the run's expected peak
+memory from [runs/signoff_memory.csv](runs/signoff_memory.csv) fits into
+three quarters of the machine's memory beside the runs still going, which
+on the project's machine (15 cores, 47 GB) means two at a time, and it
+writes each run's measured peak to build/signoff/memory.csv. In run r48 the four runs peaked at 15.6, 19.3, 14.3 and 14.2 GB and
+took 64 to 76 minutes each, two side by side; the largest sum of two was
+33.5 GB and the machine kept at least 12.3 GB free. The whole command took
+172 minutes on 15 cores: 9 of layout, 146 of sign-off, and the own checks
+and views.
+With `SIGNOFF_FLAGS=--record`, which writes the runs' figures to
 runs/signoff.csv, the configurations run one after the other.
 
 Most targets take `BLOCK=listowel_tre_6lane` for the derivative, which builds
@@ -461,7 +535,7 @@ the metal revision.
 | `make check-decap-screen-planted` | the site screen on a planted wire beside a decap, with and without the wide-metal rule |
 | `make decap-capacitance` | flow/decap_cells.csv measured again in ngspice |
 | `make check-decap-capacitance-planted` | the quasi-static fit, which must fail, beside the RF fit |
-| `make check-timing-figures` | every slack, skew and clock arrival of a grade's run against release 1.6 (`GRADE=`) |
+| `make check-timing-figures` | every slack, skew and clock arrival of a grade's run against release 1.6 (`GRADE=`); ran in `make signoff` up to commit 39073dc |
 | `make current-windows` | the virus's supply current in windows over the whole run (`GRADE=`) |
 | `make current-windows-planted` | the window check on a copy with one inside window removed, all four configurations |
 | `make decap-tiles` | decap and switched capacitance by tile and the feed resistances, into the integration notes |
@@ -474,7 +548,9 @@ the metal revision.
 | `make check-compare-masks` | the layer comparison seen to pass on a layout against itself and fail on one moved cell |
 | `make signoff` | release 1.3, both layouts with spares and decap cells, the metal revision, the whole sign-off of all four configurations, the own checks, the hand-off views and their read-back |
 | `make release-1.0` to `make release-1.4` | an earlier release's layout, rebuilt from its commit |
-| `make release-equivalence` | the synthesized eight-lane netlist proved equal to release 1.3's RTL |
+| `make release-equivalence` | the synthesized eight-lane netlist proved equal to release 1.3's RTL with the BIST repair |
+| `make release-1.3-repair-patch` | patches/release_1.3_bist_repair.patch written again from the repair's commits |
+| `make bist-status-race` | BIST_STATUS captured on every tck edge around the fail flags' load, both lane counts and periods, and on the TAP of commit 5f107d0, which must fail (in CI) |
 | `make derivative-rtl`, `make derivative-design`, `make derivative-pins` | the derivative's top, design description and pin places written again from the eight-lane ones |
 | `make pin-places` | flow/pin_places.tcl written again from release 1.1's layout |
 | `make check-skew` | skew, latest sink, levels, cells and power of the clk_core tree (`GRADE=` picks the configuration's run) |
@@ -504,6 +580,7 @@ never committed.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
+| patches/ | the BIST repair as a patch on release 1.3's RTL, for the release equivalence |
 | tb/ | self-checking top-level testbench, and the scan and four-state benches |
 | model/ | bit-exact reference model and the generator of the bench's case files |
 | tests/cases/ | stimulus and expected output of each bench run, generated |
