@@ -25,7 +25,9 @@ two iterations a symbol. It sits beside the same IFFT engine and has the
 same ports, but it is 193 um narrower and holds ten macros. Section 8.8
 gives what differs, and the rest of these notes describe the eight-lane
 block. Release 1.5 adds spare cells to both blocks (section 8.9) and hands
-off the derivative as its metal revision (section 8.10).
+off the derivative as its metal revision (section 8.10). Release 1.7 adds
+decap cells (section 4.6), and release 1.7.1 repairs the BIST handshake
+with new layouts of both blocks (section 8.13).
 
 ``make views`` writes the hand-off views to ``build/views/listowel_tre/``
 from the final layout and the sign-off run's extraction, and
@@ -47,12 +49,11 @@ File                           Content
 ============================== ==============================================
 
 Figures marked with a run name come from that run. The views that these
-notes describe are those of release 1.3, built by run r26, ``make signoff``
-on a clean checkout of commit 0d4d693, which gave SIGNOFF PASS at 120 MHz
-and at 140 MHz. Release 1.3 is a new layout of release 1.2's design with
-the same pins, outline, macros and grid, signed off at both speed grades
-(section 8.6). The eight-lane layout of release 1.4 is that of release 1.3
-(run r29).
+notes describe are those of release 1.7.1, built by run r48, ``make
+signoff`` on a clean checkout of commit 15642d1. Release 1.7.1 lays out both
+blocks again from synthesis, with the pins, outline, macros and grid of
+release 1.3, and the eight-lane block is timed at both speed grades
+(sections 8.6 and 8.13).
 
 2. Outline
 ==========
@@ -339,43 +340,44 @@ the block's own drop with ideal sources at its five feeds. Static drop is
 linear in current, so the block's drop at 1.25 times the power is 1.25
 times the measured drop, and the rest of the 2% is left to the chip's grid.
 The share of each rail at 120 MHz is listed below, from the IR check of run
-r26 on the typical corner (1.20 V, 25 C) at the virus power of 71.88 mW.
-The 140 MHz grade's figures are in section 8.6.
+r48 on the typical corner (1.20 V, 25 C) at the virus power of 72.23 mW.
+That check ran on the layout with spares before its decap cells were
+placed, on the same grid (below). The 140 MHz grade's figures are in
+section 8.6.
 
 =================================== ======== ========= ======== =========
 Figure                              VDD (%)  VDD (mV)  VSS (%)  VSS (mV)
 =================================== ======== ========= ======== =========
-Block drop at the virus power       0.695    8.34      0.582    6.98
-Block drop at 1.25 times the power  0.869    10.4      0.727    8.7
+Block drop at the virus power       0.655    7.85      0.590    7.08
+Block drop at 1.25 times the power  0.818    9.8       0.737    8.8
 Limit at 1.25 times the power       2.000    24.0      2.000    24.0
-Left to the chip's grid             1.131    13.6      1.273    15.3
+Left to the chip's grid             1.182    14.2      1.263    15.2
 =================================== ======== ========= ======== =========
 
-Each rail carries 59.9 mA at the virus power, the 71.88 mW of the typical
-corner over its 1.20 V supply, and 74.9 mA at 1.25 times that power.
+Each rail carries 60.2 mA at the virus power, the 72.23 mW of the typical
+corner over its 1.20 V supply, and 75.2 mA at 1.25 times that power.
 
 The chip's grid must therefore keep the drop from its supply to every VDD
-feed within 13.6 mV, and to every VSS feed within 15.3 mV, while the block
-draws 74.9 mA. That is the drop of an effective 0.18 ohm on VDD and 0.20 ohm
+feed within 14.2 mV, and to every VSS feed within 15.2 mV, while the block
+draws 75.2 mA. That is the drop of an effective 0.19 ohm on VDD and 0.20 ohm
 on VSS, from the chip's supply to the five feeds of the rail taken
 together. Section 4.5 gives how the current divides between the feeds.
 
-The worst drop inside the block lies on VDD at (492.5, 1009.3) um and on VSS
-at (833.8, 975.2) um (run r26).
+The worst drop inside the block lies on VDD at (806.4, 1213.8) um and on VSS
+at (781.7, 778.3) um (run r48).
 
-The decap cells of release 1.7 change no wire of the grid, and their
-leakage adds 0.07% to the virus power, so the budget above stands. The
-sign-off's static analysis of release 1.7 reads the block's drop a little
-lower (8.26 mV on VDD and 6.78 mV on VSS at 120 MHz, run r44), because it
-joins each decap cell's supply pin shapes at one node and so carries part
-of the rail current through the cells. The metal of the rail is the same,
-so the chip keeps the figures above, which the sign-off of release 1.6 on
-the same grid gave.
+The decap cells change no wire of the grid, and their leakage adds 0.07%
+to the virus power (72.28 mW), so the budget above stands. The sign-off's
+static analysis of the layout with decap cells reads the block's drop a
+little lower (7.74 mV on VDD and 6.89 mV on VSS at 120 MHz, run r48),
+because it joins each decap cell's supply pin shapes at one node and so
+carries part of the rail current through the cells. The metal of the rail
+is the same, so the chip keeps the figures above.
 
 ``make ir-map`` draws the drop of each rail from the sign-off run's own
 files, with the feeds marked and a scale in mV and in percent of the supply
 that the IR check used. It reads that supply and corner from the run and
-stops if it cannot find them. The pictures of run r26 are kept in
+stops if it cannot find them. The pictures of run r48 are kept in
 ``doc/images/`` as ``listowel_tre_ir_VDD.png`` and ``listowel_tre_ir_VSS.png``,
 and those of the 140 MHz grade as ``listowel_tre_140_ir_VDD.png`` and
 ``listowel_tre_140_ir_VSS.png``.
@@ -387,9 +389,11 @@ The grid of every configuration is judged for current density by the
 block's own check (Listowel-TRE Specification, section 15), at 1.25 times
 the virus power, against the maximum average currents of SG13G2 Process
 Specification, Rev. 1.2, section 2.15, for 11 years at 105 C. At 140 MHz
-the worst wire of the eight-lane block, a Metal1 followpin, carries 50.9%
-of its limit and the worst via array, a TopVia1 array beside a feed, 25.5%
-(runs r39 and r40). The check also gives the current that leaves each feed.
+the worst wire of the eight-lane block, a Metal5 strap of VSS beside the
+upper left feed, carries 47.7% of its limit and the worst via array, a
+TopVia1 array beside a feed, 25.8% (run r48, on the layout without its
+decap cells as in section 4.4). The check also gives the current that
+leaves each feed.
 
 The feed currents below hold only when every feed of a rail sits at one
 potential, as they did in the analysis. A chip grid that feeds one pin
@@ -398,8 +402,8 @@ TopVia2 array on each feed pin is the chip's, and it must be sized from the
 drop left to the chip's grid (section 4.4, section 8.6 at 140 MHz and
 section 8.8 for the derivative), at 2.2 ohm a cut by the kit's technology
 LEF. The fewest cuts that the kit's 10 mA per cut allows are only a floor.
-At the worst VDD feed at 120 MHz they are three cuts, which drop 15.6 mV,
-more than the 13.6 mV that is left to the chip's whole grid. A full array
+At the worst VDD feed at 120 MHz they are three cuts, which drop 15.5 mV,
+more than the 14.2 mV that is left to the chip's whole grid. A full array
 on the pin (0.9 um cuts at 1.96 um pitch, 0.5 um enclosure) drops a tenth
 of the budget or less. The table below gives both for every feed, with
 the drop left to the chip's grid of each rail. It is written by
@@ -407,54 +411,61 @@ the drop left to the chip's grid of each rail. It is written by
 
 .. begin generated feed currents
 
-.. Generated by scripts/feed_table.py from the current-density reports of run r40. Not edited by hand.
+.. Generated by scripts/feed_table.py from the current-density reports of run r48. Not edited by hand.
 
 ==========================  ====  =========  ===============  ===========  ==========  =========  ===========  =========
 Configuration               Rail  Left (mV)  Pin centre (um)  mA at 1.25x  Floor cuts  Drop (mV)  Cuts on pin  Drop (mV)
 ==========================  ====  =========  ===============  ===========  ==========  =========  ===========  =========
-``listowel_tre``            VDD   13.6       (337.44, 21.8)   19.32        2           21.2       30           1.42
+``listowel_tre``            VDD   14.3       (337.44, 21.8)   19.13        2           21.0       30           1.40
                                              (1074.54, 21.8)  21.22        3           15.6       30           1.56
-                                             (1754.94, 21.8)  8.26         1           18.2       30           0.61
-                                             (14.04, 450.0)   11.18        2           12.3       50           0.49
-                                             (14.04, 1350.0)  14.90        2           16.4       50           0.66
-                            VSS   15.3       (356.34, 34.8)   18.43        2           20.3       30           1.35
-                                             (1055.64, 34.8)  20.33        3           14.9       30           1.49
-                                             (1792.74, 34.8)  7.66         1           16.8       30           0.56
-                                             (27.04, 450.0)   12.55        2           13.8       50           0.55
-                                             (27.04, 1350.0)  15.91        2           17.5       50           0.70
-``listowel_tre_140``        VDD   11.8       (337.44, 21.8)   22.53        3           16.5       30           1.65
+                                             (1754.94, 21.8)  8.13         1           17.9       30           0.60
+                                             (14.04, 450.0)   11.17        2           12.3       50           0.49
+                                             (14.04, 1350.0)  15.59        2           17.1       50           0.69
+                            VSS   15.4       (356.34, 34.8)   18.20        2           20.0       30           1.33
+                                             (1055.64, 34.8)  19.91        2           21.9       30           1.46
+                                             (1792.74, 34.8)  7.91         1           17.4       30           0.58
+                                             (27.04, 450.0)   12.47        2           13.7       50           0.55
+                                             (27.04, 1350.0)  16.73        2           18.4       50           0.74
+``listowel_tre_140``        VDD   12.7       (337.44, 21.8)   22.32        3           16.4       30           1.64
                                              (1074.54, 21.8)  24.75        3           18.2       30           1.82
-                                             (1754.94, 21.8)  9.63         1           21.2       30           0.71
-                                             (14.04, 450.0)   13.04        2           14.3       50           0.57
-                                             (14.04, 1350.0)  17.38        2           19.1       50           0.76
-                            VSS   13.8       (356.34, 34.8)   21.50        3           15.8       30           1.58
-                                             (1055.64, 34.8)  23.71        3           17.4       30           1.74
-                                             (1792.74, 34.8)  8.93         1           19.6       30           0.65
-                                             (27.04, 450.0)   14.64        2           16.1       50           0.64
-                                             (27.04, 1350.0)  18.55        2           20.4       50           0.82
-``listowel_tre_6lane``      VDD   17.3       (318.54, 21.8)   14.09        2           15.5       30           1.03
-                                             (942.24, 21.8)   20.56        3           15.1       30           1.51
-                                             (1603.74, 21.8)  5.89         1           13.0       30           0.43
-                                             (14.04, 450.0)   8.91         1           19.6       50           0.39
-                                             (14.04, 1350.0)  10.62        2           11.7       50           0.47
-                            VSS   17.8       (299.64, 34.8)   13.19        2           14.5       30           0.97
-                                             (961.14, 34.8)   19.67        2           21.6       30           1.44
-                                             (1641.54, 34.8)  5.66         1           12.5       30           0.42
-                                             (27.04, 450.0)   10.60        2           11.7       50           0.47
-                                             (27.04, 1350.0)  10.94        2           12.0       50           0.48
-``listowel_tre_6lane-eco``  VDD   17.3       (318.54, 21.8)   14.10        2           15.5       30           1.03
-                                             (942.24, 21.8)   20.61        3           15.1       30           1.51
-                                             (1603.74, 21.8)  5.97         1           13.1       30           0.44
-                                             (14.04, 450.0)   8.92         1           19.6       50           0.39
-                                             (14.04, 1350.0)  10.64        2           11.7       50           0.47
-                            VSS   17.7       (299.64, 34.8)   13.20        2           14.5       30           0.97
-                                             (961.14, 34.8)   19.72        2           21.7       30           1.45
-                                             (1641.54, 34.8)  5.74         1           12.6       30           0.42
-                                             (27.04, 450.0)   10.62        2           11.7       50           0.47
-                                             (27.04, 1350.0)  10.97        2           12.1       50           0.48
+                                             (1754.94, 21.8)  9.48         1           20.9       30           0.70
+                                             (14.04, 450.0)   13.03        2           14.3       50           0.57
+                                             (14.04, 1350.0)  18.18        2           20.0       50           0.80
+                            VSS   14.0       (356.34, 34.8)   21.23        3           15.6       30           1.56
+                                             (1055.64, 34.8)  23.22        3           17.0       30           1.70
+                                             (1792.74, 34.8)  9.23         1           20.3       30           0.68
+                                             (27.04, 450.0)   14.55        2           16.0       50           0.64
+                                             (27.04, 1350.0)  19.52        2           21.5       50           0.86
+``listowel_tre_6lane``      VDD   17.1       (318.54, 21.8)   13.69        2           15.1       30           1.00
+                                             (942.24, 21.8)   19.75        2           21.7       30           1.45
+                                             (1603.74, 21.8)  6.24         1           13.7       30           0.46
+                                             (14.04, 450.0)   9.07         1           20.0       50           0.40
+                                             (14.04, 1350.0)  11.53        2           12.7       50           0.51
+                            VSS   18.3       (299.64, 34.8)   12.93        2           14.2       30           0.95
+                                             (961.14, 34.8)   18.60        2           20.5       30           1.36
+                                             (1641.54, 34.8)  5.94         1           13.1       30           0.44
+                                             (27.04, 450.0)   10.73        2           11.8       50           0.47
+                                             (27.04, 1350.0)  12.07        2           13.3       50           0.53
+``listowel_tre_6lane-eco``  VDD   17.1       (318.54, 21.8)   13.71        2           15.1       30           1.01
+                                             (942.24, 21.8)   19.79        2           21.8       30           1.45
+                                             (1603.74, 21.8)  6.32         1           13.9       30           0.46
+                                             (14.04, 450.0)   9.08         1           20.0       50           0.40
+                                             (14.04, 1350.0)  11.55        2           12.7       50           0.51
+                            VSS   18.3       (299.64, 34.8)   12.95        2           14.2       30           0.95
+                                             (961.14, 34.8)   18.65        2           20.5       30           1.37
+                                             (1641.54, 34.8)  6.02         1           13.2       30           0.44
+                                             (27.04, 450.0)   10.75        2           11.8       50           0.47
+                                             (27.04, 1350.0)  12.10        2           13.3       50           0.53
 ==========================  ====  =========  ===============  ===========  ==========  =========  ===========  =========
 
 .. end generated feed currents
+
+The table is written from the sign-off's static analysis of the layouts
+with decap cells (run r48), whose feed currents and drop differ from those
+of the same grids without decap cells by the cells' supply pins (design
+review R33). Section 4.4 takes the drop budget from the analysis without
+decap cells, which leaves the chip 0.1 to 0.4 mV less than the "Left"
+column here; the table was not written again from that analysis.
 
 The kit's figures are for 105 C, and the block's slow timing corner is
 125 C. The limits fall with temperature, so the chip must derate them for
@@ -481,7 +492,7 @@ measured, so the decap figure is a floor on the block's decoupling.
 The switched capacitance is the internal and switching power of the
 sign-off's power by instance over the square of the 1.2 V supply and the
 clk_core frequency, so both grades of the eight-lane block switch about
-0.416 nF a cycle. The maps divide the die into equal tiles of about
+0.418 nF a cycle. The maps divide the die into equal tiles of about
 200 um. A cell counts on the tile that holds its centre, and a macro is
 shared out by its area on each tile. Tiles that hold no row are left blank.
 Over the lane tables the ratio falls well below 1, because each table
@@ -495,15 +506,15 @@ grid's own loss at that current. A feed's resistance is that mean drop over
 the feed's own current, so the feeds in parallel give the grid resistance
 and share the current as in the static analysis, with every feed of a rail
 at one potential. These figures hold for the virus's spread of load
-current only. They come from the sign-off's static analysis of release
-1.7, which carries the rail current through the decap cells' supply pins
-(section 4.4), and read about 2% lower than the same analysis of release
-1.6 on the same grid (0.0935 against 0.0952 ohm on VDD of the eight-lane
-block, runs r44 and r40).
+current only. They come from the sign-off's static analysis of the
+layouts with decap cells (run r48), which carries part of the rail current
+through the cells' supply pins (section 4.4). On the same grid without
+decap cells the same analysis reads the worst drop 1.5% higher in the
+eight-lane block and 6% higher in the derivative.
 
 .. begin generated decap tiles
 
-.. Generated by scripts/decap_tiles.py from the decap layouts and the sign-off runs of r44. Not edited by hand.
+.. Generated by scripts/decap_tiles.py from the decap layouts and the sign-off runs of r48. Not edited by hand.
 
 The decap cells and the capacitance that the virus switches per cycle are
 listed below for each configuration. The cells' capacitance and leakage are
@@ -514,10 +525,10 @@ named.
 ==========================  ===========  ==========  =============  ==========================  =============  =====
 Configuration               Decap cells  Decap (nF)  Series (mohm)  Leakage typ/slow/fast (uW)  Switched (nF)  Ratio
 ==========================  ===========  ==========  =============  ==========================  =============  =====
-``listowel_tre``            67,781       2.247       3.29           50.7/24.9/104.4             0.416          5.40
-``listowel_tre_140``        67,781       2.247       3.29           50.7/24.9/104.4             0.416          5.41
-``listowel_tre_6lane``      64,747       2.161       3.42           48.8/24.0/100.4             0.334          6.48
-``listowel_tre_6lane-eco``  64,747       2.161       3.42           48.8/24.0/100.4             0.335          6.46
+``listowel_tre``            67,953       2.257       3.28           50.9/25.0/104.9             0.418          5.40
+``listowel_tre_140``        67,953       2.257       3.28           50.9/25.0/104.9             0.418          5.40
+``listowel_tre_6lane``      64,899       2.170       3.41           49.0/24.1/100.8             0.335          6.48
+``listowel_tre_6lane-eco``  64,899       2.170       3.41           49.0/24.1/100.8             0.336          6.46
 ==========================  ===========  ==========  =============  ==========================  =============  =====
 
 The resistance of each feed into the grid is listed below with the feed's
@@ -527,46 +538,46 @@ the worst drop.
 ==========================  ====  ==============  ===============  ==========  ===============  ============  ==========
 Configuration               Rail  Mean drop (mV)  Worst drop (mV)  Grid (ohm)  Pin centre (um)  Current (mA)  Feed (ohm)
 ==========================  ====  ==============  ===============  ==========  ===============  ============  ==========
-``listowel_tre``            VDD   5.60            8.25             0.0935      (337.44, 21.8)   15.15         0.369
-                                                                               (1074.54, 21.8)  17.00         0.329
-                                                                               (1754.94, 21.8)  6.50          0.862
-                                                                               (14.04, 450.0)   8.85          0.632
-                                                                               (14.04, 1350.0)  12.40         0.452
-                            VSS   4.85            6.78             0.0810      (356.34, 34.8)   14.39         0.337
-                                                                               (1055.64, 34.8)  15.74         0.308
-                                                                               (1792.74, 34.8)  6.32          0.769
-                                                                               (27.04, 450.0)   9.89          0.491
-                                                                               (27.04, 1350.0)  13.57         0.358
-``listowel_tre_140``        VDD   6.53            9.63             0.0934      (337.44, 21.8)   17.67         0.369
-                                                                               (1074.54, 21.8)  19.83         0.329
-                                                                               (1754.94, 21.8)  7.58          0.861
-                                                                               (14.04, 450.0)   10.33         0.632
-                                                                               (14.04, 1350.0)  14.46         0.452
-                            VSS   5.66            7.91             0.0810      (356.34, 34.8)   16.78         0.337
-                                                                               (1055.64, 34.8)  18.36         0.308
-                                                                               (1792.74, 34.8)  7.37          0.769
-                                                                               (27.04, 450.0)   11.54         0.491
-                                                                               (27.04, 1350.0)  15.82         0.358
-``listowel_tre_6lane``      VDD   3.76            5.27             0.0782      (318.54, 21.8)   10.92         0.344
-                                                                               (942.24, 21.8)   16.01         0.235
-                                                                               (1603.74, 21.8)  4.99          0.753
-                                                                               (14.04, 450.0)   7.22          0.521
-                                                                               (14.04, 1350.0)  8.92          0.421
-                            VSS   3.28            4.66             0.0683      (299.64, 34.8)   10.20         0.322
-                                                                               (961.14, 34.8)   14.95         0.220
-                                                                               (1641.54, 34.8)  4.84          0.678
-                                                                               (27.04, 450.0)   8.56          0.384
-                                                                               (27.04, 1350.0)  9.50          0.345
-``listowel_tre_6lane-eco``  VDD   3.77            5.29             0.0781      (318.54, 21.8)   10.93         0.344
-                                                                               (942.24, 21.8)   16.05         0.235
-                                                                               (1603.74, 21.8)  5.05          0.745
-                                                                               (14.04, 450.0)   7.23          0.521
-                                                                               (14.04, 1350.0)  8.94          0.421
-                            VSS   3.29            4.67             0.0683      (299.64, 34.8)   10.22         0.322
-                                                                               (961.14, 34.8)   14.98         0.220
-                                                                               (1641.54, 34.8)  4.91          0.671
-                                                                               (27.04, 450.0)   8.56          0.384
-                                                                               (27.04, 1350.0)  9.53          0.346
+``listowel_tre``            VDD   5.64            7.74             0.0938      (337.44, 21.8)   15.31         0.369
+                                                                               (1074.54, 21.8)  16.98         0.332
+                                                                               (1754.94, 21.8)  6.50          0.868
+                                                                               (14.04, 450.0)   8.93          0.632
+                                                                               (14.04, 1350.0)  12.47         0.453
+                            VSS   4.95            6.89             0.0823      (356.34, 34.8)   14.56         0.340
+                                                                               (1055.64, 34.8)  15.93         0.311
+                                                                               (1792.74, 34.8)  6.33          0.782
+                                                                               (27.04, 450.0)   9.98          0.496
+                                                                               (27.04, 1350.0)  13.39         0.370
+``listowel_tre_140``        VDD   6.58            9.03             0.0938      (337.44, 21.8)   17.85         0.369
+                                                                               (1074.54, 21.8)  19.80         0.332
+                                                                               (1754.94, 21.8)  7.58          0.868
+                                                                               (14.04, 450.0)   10.42         0.632
+                                                                               (14.04, 1350.0)  14.54         0.453
+                            VSS   5.77            8.03             0.0822      (356.34, 34.8)   16.99         0.340
+                                                                               (1055.64, 34.8)  18.58         0.311
+                                                                               (1792.74, 34.8)  7.38          0.782
+                                                                               (27.04, 450.0)   11.64         0.496
+                                                                               (27.04, 1350.0)  15.62         0.370
+``listowel_tre_6lane``      VDD   3.73            5.49             0.0774      (318.54, 21.8)   10.95         0.341
+                                                                               (942.24, 21.8)   15.80         0.236
+                                                                               (1603.74, 21.8)  5.00          0.747
+                                                                               (14.04, 450.0)   7.26          0.514
+                                                                               (14.04, 1350.0)  9.22          0.405
+                            VSS   3.29            4.58             0.0683      (299.64, 34.8)   10.34         0.318
+                                                                               (961.14, 34.8)   14.88         0.221
+                                                                               (1641.54, 34.8)  4.75          0.693
+                                                                               (27.04, 450.0)   8.59          0.383
+                                                                               (27.04, 1350.0)  9.66          0.341
+``listowel_tre_6lane-eco``  VDD   3.74            5.51             0.0774      (318.54, 21.8)   10.96         0.341
+                                                                               (942.24, 21.8)   15.83         0.236
+                                                                               (1603.74, 21.8)  5.06          0.740
+                                                                               (14.04, 450.0)   7.27          0.515
+                                                                               (14.04, 1350.0)  9.24          0.405
+                            VSS   3.30            4.59             0.0682      (299.64, 34.8)   10.36         0.319
+                                                                               (961.14, 34.8)   14.92         0.221
+                                                                               (1641.54, 34.8)  4.81          0.685
+                                                                               (27.04, 450.0)   8.60          0.384
+                                                                               (27.04, 1350.0)  9.68          0.341
 ==========================  ====  ==============  ===============  ==========  ===============  ============  ==========
 
 The decap capacitance of ``listowel_tre`` on tiles of 193.6 x 200.0 um is
@@ -576,15 +587,15 @@ tile in um. Tiles that hold no row are blank.
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 y     0      194    387    581    775    968    1162   1355   1549   1743   1936
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-1600  0.071  0.088  0.026  0.010  0.012  0.020  0.009
-1400  0.064  0.044  0.039  0.037  0.034  0.037  0.031
-1200  0.033  0.040  0.040  0.047  0.056  0.039  0.022
-1000  0.000  0.000  0.011  0.000  0.000  0.021  0.012
-800   0.033  0.041  0.038  0.041  0.039  0.040  0.037  0.030  0.033
-600   0.004  0.005  0.019  0.006  0.005  0.044  0.039  0.043  0.030  0.016  0.013
-400   0.002  0.003  0.020  0.003  0.002  0.028  0.041  0.039  0.029
-200   0.047  0.041  0.041  0.057  0.042  0.042  0.038  0.041  0.028
-0                   0.022                0.037  0.072  0.052  0.045  0.044  0.036
+1600  0.071  0.083  0.021  0.011  0.013  0.023  0.009
+1400  0.063  0.052  0.039  0.038  0.035  0.040  0.033
+1200  0.032  0.041  0.037  0.042  0.046  0.048  0.015
+1000  0.000  0.000  0.010  0.001  0.000  0.021  0.017
+800   0.033  0.042  0.038  0.043  0.042  0.051  0.033  0.032  0.026
+600   0.005  0.005  0.021  0.005  0.005  0.051  0.037  0.042  0.036  0.016  0.013
+400   0.001  0.003  0.017  0.002  0.002  0.025  0.040  0.040  0.025
+200   0.045  0.046  0.043  0.039  0.050  0.038  0.046  0.043  0.036
+0                   0.026                0.046  0.064  0.044  0.040  0.045  0.036
 ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The ratio of decap capacitance to switched capacitance of ``listowel_tre``
@@ -592,19 +603,19 @@ on tiles of 193.6 x 200.0 um is mapped below, with north at the top and the
 lower left corner of each tile in um. Tiles that hold no row are blank. A
 ratio above 100 is shown as >100.
 
-====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
-y     0     194   387   581  775  968   1162  1355  1549  1743  1936
-====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
-1600  >100  >100  16.3  3.1  4.9  8.9   11.3
-1400  28.4  5.0   5.3   5.5  9.8  11.4  >100
-1200  4.2   3.5   4.5   4.4  8.8  10.3  9.4
-1000  0.0   0.0   1.9   0.0  0.0  4.5   3.8
-800   4.9   4.9   4.5   4.3  4.6  11.7  7.5   7.6   42.7
-600   0.5   0.5   2.8   0.6  0.5  8.6   11.1  6.8   12.8  10.3  11.0
-400   0.3   0.3   2.8   0.3  0.2  6.6   27.0  8.5   31.9
-200   8.8   3.9   5.3   8.5  4.6  5.9   14.7  6.5   47.0
-0                 7.4             9.9   63.4  25.1  >100  60.6  52.8
-====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
+====  ====  ====  ====  ===  ====  ====  ====  ====  ====  ====  ====
+y     0     194   387   581  775   968   1162  1355  1549  1743  1936
+====  ====  ====  ====  ===  ====  ====  ====  ====  ====  ====  ====
+1600  >100  >100  11.6  4.3  5.4   11.7  9.8
+1400  30.1  6.4   5.5   8.0  10.8  15.3  76.7
+1200  3.9   3.8   3.4   3.9  5.2   7.5   55.3
+1000  0.0   0.0   1.7   0.1  0.0   5.1   11.7
+800   4.7   4.9   4.3   4.6  6.0   7.9   5.2   8.8   13.2
+600   0.6   0.5   3.2   0.5  0.4   15.4  9.1   8.0   24.8  10.3  10.2
+400   0.2   0.4   2.8   0.2  0.2   5.9   13.4  8.6   16.8
+200   8.1   4.5   5.0   4.1  4.9   8.6   21.3  7.4   51.5
+0                 9.4              21.3  44.7  18.4  75.3  61.5  50.9
+====  ====  ====  ====  ===  ====  ====  ====  ====  ====  ====  ====
 
 .. end generated decap tiles
 
@@ -619,21 +630,21 @@ included, and its switching power over the toggles of its outputs. A
 macro's power follows its clock edges, priced by the state of its enables.
 Leakage is held constant. Inside the power window the windows reproduce
 the sign-off's power within 1%. Outside it they are estimates that no
-other analysis confirms. The figures of run r44 at 1.2 V, as means over
+other analysis confirms. The figures of run r48 at 1.2 V, as means over
 the named span, are listed below.
 
 ==========================  =======  ============  =========  ========  ========  ============  ===========
 Configuration               Windows  Power window  Whole run  Before    After     First inside  Peak window
 ==========================  =======  ============  =========  ========  ========  ============  ===========
-``listowel_tre``            113      59.94 mA      57.23 mA   25.89 mA  10.96 mA  60.63 mA      65.43 mA
-``listowel_tre_140``        113      69.91 mA      66.65 mA   30.02 mA  12.70 mA  70.71 mA      76.32 mA
-``listowel_tre_6lane``      148      48.09 mA      46.54 mA   22.94 mA  10.76 mA  50.88 mA      55.97 mA
-``listowel_tre_6lane-eco``  101      48.24 mA      45.96 mA   22.98 mA  10.80 mA  50.90 mA      54.79 mA
+``listowel_tre``            113      60.23 mA      57.51 mA   25.94 mA  11.05 mA  60.88 mA      65.71 mA
+``listowel_tre_140``        113      70.25 mA      66.97 mA   30.08 mA  12.80 mA  71.01 mA      76.64 mA
+``listowel_tre_6lane``      148      48.27 mA      46.71 mA   23.00 mA  10.85 mA  50.95 mA      56.02 mA
+``listowel_tre_6lane-eco``  101      48.41 mA      46.12 mA   23.03 mA  10.89 mA  50.97 mA      54.87 mA
 ==========================  =======  ============  =========  ========  ========  ============  ===========
 
 Before and after mean the spans before and after the power window, reset,
 test-port reset and loading before it and the drain after it. The last
-window before the power window draws 14.9, 17.3, 14.6 and 14.7 mA in the
+window before the power window draws 14.9, 17.4, 14.7 and 14.7 mA in the
 four configurations, so the current steps by a factor of about four into
 the first window inside it.
 
@@ -950,7 +961,7 @@ section 7. The steps are the following:
 --------
 
 Every flop is a scan flop. Chains 0 to 6 hold 861 or 862 flops of clk_core
-each and chain 7 holds the 77 flops of the TAP. In scan test (``test_mode``
+each and chain 7 holds the 78 flops of the TAP. In scan test (``test_mode``
 high) the TAP runs on clk_core, so all eight chains shift on the core tree
 at 50 MHz and capture at 120 MHz. ``scan_en`` must reach the block within
 16 ns of the rising edge in shift, and every chain starts and ends at the
@@ -1066,23 +1077,24 @@ insertion delay at the slow corner moved from 0.989 to 1.513 ns to 1.149 to
 (1.307 ns), because the repair at 7.14 ns shortened their paths.
 
 The virus power and the block's static drop at 140 MHz are listed below,
-from the IR check of run r26 on the typical corner, with the virus run at
-7.14 ns.
+from the IR check of run r48 on the typical corner, with the virus run at
+7.14 ns, on the layout without its decap cells as in section 4.4.
 
 =================================== ======== ========= ======== =========
 Figure                              VDD (%)  VDD (mV)  VSS (%)  VSS (mV)
 =================================== ======== ========= ======== =========
-Block drop at the virus power       0.811    9.73      0.678    8.14
-Block drop at 1.25 times the power  1.013    12.2      0.848    10.2
+Block drop at the virus power       0.763    9.16      0.688    8.26
+Block drop at 1.25 times the power  0.954    11.5      0.860    10.3
 Limit at 1.25 times the power       2.000    24.0      2.000    24.0
-Left to the chip's grid             0.987    11.8      1.152    13.8
+Left to the chip's grid             1.046    12.5      1.140    13.7
 =================================== ======== ========= ======== =========
 
-The virus power is 83.84 mW, so each rail carries 69.9 mA, and 87.3 mA at
-1.25 times the power. A chip that runs the block at 140 MHz must keep the
-drop from its supply to the five feeds within 11.8 mV on VDD and 13.8 mV on
-VSS at that current, an effective 0.135 ohm and 0.158 ohm, and four engines
-take about 335 mW from its grid.
+The virus power is 84.24 mW, so each rail carries 70.2 mA, and 87.8 mA at
+1.25 times the power. With the decap cells' leakage the block takes
+84.29 mW. A chip that runs the block at 140 MHz must keep the drop from its
+supply to the five feeds within 12.5 mV on VDD and 13.7 mV on VSS at that
+current, an effective 0.143 ohm and 0.156 ohm, and four engines take about
+337 mW from its grid.
 
 The chip team must change the following from release 1.2:
 
@@ -1120,10 +1132,9 @@ registers, clocks, modes, constraints and test structure of the eight-lane
 block and sits beside the same IFFT engine, in a notch of the same size. It
 is narrower, holds ten macros in place of twelve, draws less power and has
 one speed grade, 120 MHz. Where a figure below names no run, it comes from
-the derivative's first whole sign-off (run r30), from the project's own
-checks on the same final layout, or from the views written from that run's
-extraction. The clean ``make signoff`` of release 1.4 (run r31) built the
-same final layout.
+the sign-off of release 1.7.1's layouts (run r48), from the project's own
+checks on the same final layouts, or from the views written from that
+run's extraction.
 
 8.8.1 Views
 ~~~~~~~~~~~
@@ -1157,8 +1168,9 @@ File                                 Content
 ==================================== =========================================
 
 The constraints name no cell, lane or macro, so one set serves both blocks.
-The read-back of section 7 passed at all three corners. Its lines for the
-abstract and the slow view were:
+The read-back of section 7 passed at all three corners on the metal
+revision's views of run r48. Its lines for the abstract and the slow view
+were:
 
 ::
 
@@ -1166,7 +1178,7 @@ abstract and the slow view were:
    ABSTRACT outline: L from OVERLAP, notch 852.00 x 810.00 um from corner (1085.00, 990.00)
    ABSTRACT pins: 100 signal (Metal2 39, Metal3 61), feeds VDD TopMetal1 5, VSS TopMetal1 5
    ABSTRACT sides: bottom 39, notch_side 38, left 23
-   ABSTRACT obstructions: Metal1 29, Metal2 2597, Metal3 3532, Metal4 3578, Metal5 3615, TopMetal1 50
+   ABSTRACT obstructions: Metal1 29, Metal2 2438, Metal3 3380, Metal4 3621, Metal5 3629, TopMetal1 50
    LIBERTY slow_1p08V_125C: cell listowel_tre_6lane, 100 ports, 187 arc sets
    PASS views readback slow_1p08V_125C: abstract, 100 ports and every required arc
 
@@ -1290,28 +1302,35 @@ Metal5 set reaches y = 1,238 um, over the lanes that stand above the top
 tables (run r29).
 
 The power and the drop were measured by the sign-off command's power and IR
-checks of run r30, on the virus at six lanes with the five feeds of each
-rail as sources. The virus takes
-57.66 mW at the typical corner (1.20 V, 25 C), of which the clock tree
-takes 5.37 mW and the macros 20.28 mW. The share of each rail is listed
-below, worked out as in section 4.4.
+checks of run r48, on the virus at six lanes with the five feeds of each
+rail as sources, on the layout without its decap cells as in section 4.4.
+The virus takes 57.87 mW at the typical corner (1.20 V, 25 C), of which the
+clock tree takes 5.38 mW and the macros 20.28 mW, and 57.92 mW with the
+decap cells' leakage. The share of each rail is listed below, worked out as
+in section 4.4.
 
 =================================== ======== ========= ======== =========
 Figure                              VDD (%)  VDD (mV)  VSS (%)  VSS (mV)
 =================================== ======== ========= ======== =========
-Block drop at the virus power       0.448    5.37      0.416    4.99
-Block drop at 1.25 times the power  0.560    6.72      0.520    6.24
+Block drop at the virus power       0.487    5.85      0.404    4.84
+Block drop at 1.25 times the power  0.609    7.3       0.505    6.1
 Limit at 1.25 times the power       2.000    24.0      2.000    24.0
-Left to the chip's grid             1.440    17.3      1.480    17.8
+Left to the chip's grid             1.391    16.7      1.495    17.9
 =================================== ======== ========= ======== =========
 
-Each rail carries 48.1 mA at the virus power and 60.1 mA at 1.25 times that
+Each rail carries 48.2 mA at the virus power and 60.3 mA at 1.25 times that
 power. The chip's grid must therefore keep the drop from its supply to the
-five feeds of a rail within 17.3 mV on VDD and 17.8 mV on VSS at 60.1 mA,
-an effective 0.29 ohm and 0.30 ohm, and four derivative blocks take about
-231 mW from it. The worst drop inside the block lies on VDD at
-(948.7, 1009.8) um and on VSS at (948.7, 1012.7) um, in the lane band above
-the right column of tables, about 140 um left of the notch corner.
+five feeds of a rail within 16.7 mV on VDD and 17.9 mV on VSS at 60.3 mA,
+an effective 0.28 ohm and 0.30 ohm, and four derivative blocks take about
+232 mW from it. The worst drop inside the block lies on VDD at
+(498.0, 571.3) um, in the channel between the table columns, and on VSS at
+(759.5, 930.1) um, above the right column of tables.
+
+The metal revision draws 58.09 mW on the virus with its decap cells, since
+its virus runs two iterations back to back, and the sign-off's analysis
+with decap cells reads the same drop for it as for the base (0.459% and
+0.383% against 0.458% and 0.382%, run r48). Its analysis without decap
+cells was not made, and the figures above stand for it.
 
 8.8.5 Clocks, timing views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1327,41 +1346,42 @@ the sign-off run are listed below.
 ====================================== ========== ================================
 Figure                                 Value      Path or place
 ====================================== ========== ================================
-Setup, func, capture and mbist, slow   +0.774 ns  inside the update unit
-Setup, shift, slow                     +1.160 ns  ``scan_en`` to the SE pins
-Hold, every mode, fast                 +0.082 ns  a lane operand into its table's
-                                                  data input
-Skew of clk_core, slow                 0.501 ns   5,524 sinks, 20 of them macro
+Setup, func, capture and mbist, slow   +1.161 ns  inside lane 0's multiplier
+Setup, shift, slow                     +1.123 ns  lane 1's table read register to
+                                                  ``scan_out[5]``
+Hold, every mode, fast                 +0.013 ns  lane 1's phase register into its
+                                                  table's address input
+Skew of clk_core, slow                 0.564 ns   5,525 sinks, 20 of them macro
                                                   clock pins, limit 0.6 ns
-Skew of clk_core, typical              0.317 ns
-Skew of clk_core, fast                 0.232 ns
-Latest clk_core sink, slow             1.624 ns   a symbol buffer's read register
+Skew of clk_core, typical              0.342 ns
+Skew of clk_core, fast                 0.208 ns
+Latest clk_core sink, slow             1.866 ns   a product register of lane 1
 ====================================== ========== ================================
 
 The skew comes from ``make check-skew BLOCK=listowel_tre_6lane`` on the
 sign-off run's parasitics. The timing at the pins is listed below in ns,
-read back from the views as in section 6.4, with the outputs as a range from
-the earliest to the latest.
+read back from the metal revision's views of run r48 as in section 6.4, with
+the outputs as a range from the earliest to the latest.
 
 ======================== ========================= =============== =============== ===============
 Group                    Figure                    slow            typical         fast
 ======================== ========================= =============== =============== ===============
-Ingress inputs (38)      setup, hold               2.372, 0.892    1.411, 0.581    0.907, 0.409
-Egress outputs (37)      clock to output           1.973 to 2.484  1.248 to 1.536  0.830 to 0.997
-``scan_in[6:0]``         setup, hold               0.062, 0.801    -0.075, 0.586   -0.142, 0.452
-TAP inputs (4)           setup, hold on tck        1.191, 0.240    0.711, 0.143    0.452, 0.089
-``jtag_tdo``             clock to output, fall     1.623 to 1.658  0.985 to 1.004  0.627 to 0.638
-``rst_n``                setup                     2.020           1.189           0.758
-clk_core                 insertion delay           1.038 to 1.515  0.704 to 1.006  0.496 to 0.717
-tck                      insertion delay           0.709 to 0.858  0.438 to 0.529  0.285 to 0.341
+Ingress inputs (38)      setup, hold               1.455, 1.005    0.841, 0.675    0.498, 0.488
+Egress outputs (37)      clock to output           2.124 to 2.488  1.365 to 1.575  0.928 to 1.051
+``scan_in[6:0]``         setup, hold               -0.245, 0.904   -0.251, 0.667   -0.254, 0.513
+TAP inputs (4)           setup, hold on tck        0.758, 0.110    0.463, 0.067    0.303, 0.049
+``jtag_tdo``             clock to output, fall     1.952 to 2.055  1.153 to 1.227  0.718 to 0.754
+``rst_n``                setup                     0.888           0.438           0.215
+clk_core                 insertion delay           1.208 to 1.745  0.840 to 1.166  0.622 to 0.820
+tck                      insertion delay           0.699 to 0.754  0.432 to 0.464  0.285 to 0.305
 ======================== ========================= =============== =============== ===============
 
-The derivative's clk_core insertion delay is about 0.11 to 0.15 ns shorter
-than the eight-lane block's at the slow corner. A chip tree that serves both
-blocks must balance each against its own figures. Its ingress inputs
-need 2.372 ns of setup at the slow corner, 1.07 ns more than the eight-lane
-block's, and ``rst_n`` needs 2.020 ns. An IFFT engine or reset tree that
-was timed against the eight-lane views must be timed again against these.
+The derivative's clk_core insertion delay is 1.208 to 1.745 ns at the slow
+corner. A chip tree that serves both blocks must balance each against its
+own figures. Its ingress inputs need 1.455 ns of setup at the slow corner,
+and ``rst_n`` needs 0.888 ns. An IFFT engine or reset tree that was timed
+against the views of an earlier release or of the eight-lane block must be
+timed again against these.
 
 8.8.6 Test access
 ~~~~~~~~~~~~~~~~~
@@ -1390,7 +1410,7 @@ therefore configure at most two iterations where four ports run at the line
 rate. The metal revision stores a count of 3 as 2 (section 8.10).
 
 The scan chains follow the rules of section 8.3. In the final layout chains
-0 to 6 hold 786 or 787 flops of clk_core each, and chain 7 holds the 75
+0 to 6 hold 786 or 787 flops of clk_core each, and chain 7 holds the 76
 flops of the TAP, two fewer than in the eight-lane block, since the TAP
 captures two fewer fail flags. Chain 7 again starts on the five
 falling-edge update flops and ends on the falling-edge TDO flop.
@@ -1398,9 +1418,9 @@ falling-edge update flops and ends on the falling-edge TDO flop.
 8.8.7 Differences from the eight-lane block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures that differ between the two blocks are listed below. The
-eight-lane figures are those of release 1.3 (run r26) and of the sections
-named. The derivative's figures come from run r30.
+The figures that differ between the two blocks are listed below. They are
+those of release 1.7.1 (run r48) and of the sections named. The drop is
+that of each layout without its decap cells (section 4.4).
 
 ================================ ============================ ============================
 Figure                           ``listowel_tre``             ``listowel_tre_6lane``
@@ -1411,23 +1431,23 @@ Notch corner                     (1278, 990), notch 40% of    (1085, 990), notch
                                  the width                    the width
 Macros                           12: 3 buffers, 8 tables,     10: 3 buffers, 6 tables,
                                  clip list                    clip list
-Placed cells                     55,938                       47,737
-Utilization of the L core        53.7%                        52.9%
+Placed cells                     56,477                       48,882
+Utilization of the L core        53.89%                       53.07%
 Ingress pins, x                  1277.43                      1084.43
 Egress pins, x                   1698.72 to 1733.28           1505.76 to 1540.32
 Bottom VDD feeds, centre x       337.44, 1074.54, 1754.94     318.54, 942.24, 1603.74
 Bottom VSS feeds, centre x       356.34, 1055.64, 1792.74     299.64, 961.14, 1641.54
-Virus power at 120 MHz           71.88 mW                     57.66 mW
-Clock tree power on the virus    6.14 mW                      5.37 mW
-Drop, VDD / VSS                  0.695% / 0.582%              0.448% / 0.416%
-Drop at 1.25 times the power     0.869% / 0.727%              0.560% / 0.520%
-Left to the chip's grid          13.6 / 15.3 mV at 74.9 mA    17.3 / 17.8 mV at 60.1 mA
-clk_core insertion, slow         1.149 to 1.662 ns            1.038 to 1.515 ns
-Skew of clk_core, slow           0.539 ns                     0.501 ns
+Virus power at 120 MHz           72.28 mW                     57.92 mW
+Clock tree power on the virus    6.34 mW                      5.38 mW
+Drop, VDD / VSS                  0.655% / 0.590%              0.487% / 0.404%
+Drop at 1.25 times the power     0.818% / 0.737%              0.609% / 0.505%
+Left to the chip's grid          14.2 / 15.2 mV at 75.2 mA    16.7 / 17.9 mV at 60.3 mA
+clk_core insertion, slow         1.149 to 1.662 ns (run r26)  1.208 to 1.745 ns
+Skew of clk_core, slow           0.476 ns                     0.564 ns
 IDCODE                           0x0A175001                   0x0A176001
 BIST_STATUS                      13 bits, clip list at 12     11 bits, clip list at 10
 Scan chains                      0 to 6: 861 or 862 flops,    0 to 6: 786 or 787 flops,
-                                 7: 77 flops                  7: 75 flops
+                                 7: 78 flops                  7: 76 flops
 Iterations at the line rate      3                            2
 Longest iteration                2,219 cycles, limit 2,300    2,964 cycles, limit 3,450
 Latency without contention       6,384 cycles, limit 7,200    5,656 cycles, limit 7,200
@@ -1443,28 +1463,24 @@ margins are those of section 8.8.5.
 8.9 Spare cells
 ---------------
 
-Release 1.5 adds spare cells to both blocks, so that a later change of the
-logic can be made in metal alone (Listowel-TRE Specification, section 14).
-The spares stand on free sites of the routed layouts of releases 1.3 and
-1.4, and no cell of those layouts moved. In run r36 the frozen check held
-each layout with spares to its release in placement, netlist, pins, pin
-order, outline, clock tree and TopMetal1, with the spares alone as the
-exception, and passed at both grades of the eight-lane block and on the
-derivative. The chip's floorplan, feeds and TopVia2 arrays therefore stand,
-but the netlist, GDS and parasitics hold the spares, and every view must be
-taken again.
+Both blocks carry spare cells, so that a later change of the logic can be
+made in metal alone (Listowel-TRE Specification, section 14). A scripted
+stage places them on free sites of the routed layout, and no placed cell
+moves. Release 1.5 added them to the layouts of releases 1.3 and 1.4, and
+release 1.7.1 places them again on its new layouts (Listowel-TRE
+Specification, section 17.4).
 
 The groups lie on a regular pitch over the standard-cell area of the L,
 with none in a macro halo, in the channel between the table columns or in
 the notch. Every standard cell outside the channel lies within the reach of
 a spare cell. The groups of each block are listed below, from the spare
-stage built for run r36, whose figures equal those of run r34.
+stage and the floorplan check of run r48.
 
 ====================== ====== ============ ====== =========== ===========
 Block                  Groups Pitch        Reach  Spare area  Utilization
 ====================== ====== ============ ====== =========== ===========
-``listowel_tre``       52     300 x 220 um 160 um 7,170.5 um2 53.99%
-``listowel_tre_6lane`` 51     260 x 220 um 150 um 7,032.6 um2 53.19%
+``listowel_tre``       51     300 x 220 um 160 um 7,032.6 um2 53.89%
+``listowel_tre_6lane`` 49     260 x 220 um 150 um 6,756.8 um2 53.07%
 ====================== ====== ============ ====== =========== ===========
 
 Utilization counts cells and macros over the L-shaped core and stays within
@@ -1475,9 +1491,9 @@ die's origin.
 ========================== ========= ===================== =====================
 Unit                       Group     ``listowel_tre``      ``listowel_tre_6lane``
 ========================== ========= ===================== =====================
-Configuration registers    spare_00  (962.0, 1386.5)       (396.8, 1280.9)
-Test access port           spare_01  (986.2, 1294.8)       (536.5, 1145.1)
-Iteration control          spare_02  (1183.3, 1241.5)      (636.1, 1209.0)
+Configuration registers    spare_00  (952.5, 1414.4)       (1088.6, 888.4)
+Test access port           spare_01  (939.3, 964.1)        (124.0, 1228.5)
+Iteration control          spare_02  (1074.0, 871.3)       (357.7, 1258.8)
 ========================== ========= ===================== =====================
 
 Each group holds eleven cells of the kit, 137.9 um2 in all. Every input is
@@ -1546,7 +1562,8 @@ TopMetal1, TopVia1          the grid and the ten feeds
 -------------------------------------
 
 The derivative's metal revision is the first metal-only ECO on the
-derivative's layout with spares (Listowel-TRE Specification, section 14.7).
+derivative's layout with spares (Listowel-TRE Specification, sections 14.7
+and 17.5).
 It changes two things that the chip sees, and nothing of the eight-lane
 block, which keeps its IDCODE of 0x0A175001 and its three iterations. Test
 software tells the revisions apart by the IDCODE version field
@@ -1572,57 +1589,63 @@ the line rate and the latency limit, and the advice of section 8.8.6
 applies only to the base.
 
 The revision has the derivative's pins, pin order, outline and TopMetal1,
-feeds included, which its frozen check held in run r36. Its timing views and
+feeds included, which its frozen check held in run r48. Its timing views and
 abstract replace the base's, and the base with spares is signed off but
 not handed off. ``make signoff`` writes the revision's views to
 ``build/views/listowel_tre_6lane_eco/`` with the files of section 8.8.1.
 Every view still names the cell ``listowel_tre_6lane``, so the base and the
 revision cannot stand in one chip library. The top SDC file is
 ``listowel_tre_6lane_eco.sdc``, which sets ``CLK_CORE_PERIOD`` to 8.33 and
-reads ``constraints/listowel_tre.sdc``. The pin times of the revision's
-views and their read-back (section 7) have not yet been measured.
+reads ``constraints/listowel_tre.sdc``. The pin times of section 8.8.5 and
+the read-back of section 8.8.1 are those of the revision's views (run
+r48).
 
-The GDS of the derivative with spares and that of the metal revision were
-compared layer by layer (``make check-masks``) on the build of run r36. The
-layers that changed are listed below with the area of their difference.
+The GDS of the derivative with spares and decap cells and that of the metal
+revision were compared layer by layer (``make check-masks``) on the build of
+run r48. The layers that changed are listed below with the area of their
+difference.
 
 ============== ======== ========== ========
 Layer          GDS      XOR (um2)  Polygons
 ============== ======== ========== ========
-Metal2         10/0     31.90      295
-Via1           19/0     0.81       66
-Via2           29/0     2.17       60
-Metal3         30/0     135.05     147
-Via3           49/0     0.97       27
-Metal4         50/0     62.49      58
-Via4           66/0     0.43       12
-Metal5         67/0     64.27      20
+Metal2         10/0     66.97      672
+Via1           19/0     1.06       58
+Via2           29/0     3.68       289
+Metal3         30/0     103.53     275
+Via3           49/0     1.19       33
+Metal4         50/0     185.51     97
+Via4           66/0     1.08       30
+Metal5         67/0     171.00     52
 ============== ======== ========== ========
 
-The other 27 of the 35 layers compared are the same, among them every base
+The other 26 of the 34 layers compared are the same, among them every base
 layer, Metal1, TopVia1 and TopMetal1 and the pin and text layers. The block
 draws no TopVia2 or TopMetal2, so the chip's masks of those layers do not
 depend on the revision. A chip that moves from the base to the metal
 revision therefore needs new masks for Metal2 to Metal5 and Via1 to Via4
 alone.
 
-The ECO used seven spare cells of three groups and routed 22 nets again.
-The cells are listed below, from the ECO's patch of run r36. The distance
-runs from the register to the centre of the group's cells.
+The ECO used eight spare cells of three groups and routed 24 nets again,
+and the router moved no other net. The cells are listed below, from the
+ECO's patch of run r48. The distance runs from the register to the centre
+of the group's cells. For bit 28 the NOR2 is a copy of the gate that
+drives bit 27's capture term, on the same inputs, because that gate
+already drives the kit's fanout limit of eight pins.
 
 ====================== ========= ======================== ========
 Function               Group     Cells                    Distance
 ====================== ========= ======================== ========
-Port 0 count clamp     spare_02  mux2                     86 um
-Port 1 count clamp     spare_02  inv, nor2                77 um
-Port 2 count clamp     spare_02  inv_2, a21oi             62 um
-Port 3 count clamp     spare_31  mux2                     118 um
-IDCODE version, bit 28 spare_01  mux2                     27 um
+Port 0 count clamp     spare_30  mux2                     120 um
+Port 1 count clamp     spare_30  inv, nor2                103 um
+Port 2 count clamp     spare_30  inv_2, a21oi             102 um
+Port 3 count clamp     spare_31  mux2                     158 um
+IDCODE version, bit 28 spare_01  nor2, mux2               53 um
 ====================== ========= ======================== ========
 
-Group ``spare_02``, beside the iteration control, keeps its NAND2, XOR and
-flip-flop, and ``spare_01``, beside the TAP, keeps all but its mux. A later
-ECO on the revision starts from its layout and the remaining spares.
+Group ``spare_30`` keeps its NAND2, XOR and flip-flop, ``spare_31`` keeps
+all but its mux, and ``spare_01``, beside the TAP, keeps all but its NOR2
+and its mux. A later ECO on the revision starts from its layout and the
+remaining spares.
 
 8.11 Changes from release 1.5
 -----------------------------
@@ -1670,6 +1693,47 @@ chip team gets the following:
   meets the kit's minimum in every layout, and Activ and Metal1 rise, but
   still lie below it.
 
+8.13 Changes from release 1.7
+-----------------------------
+
+Release 1.7.1 repairs the BIST handshake in the RTL of both blocks, and
+both blocks and the metal revision were laid out again from synthesis
+(Listowel-TRE Specification, section 17). The outline, the pins and their
+order, the macros' places, the grid and the ten feeds of each block are
+those of release 1.7, so the chip's floorplan, TopMetal2 lines and TopVia2
+arrays stand. The chip team must change the following:
+
+- Views. Every view must be taken again from release 1.7.1. Every standard
+  cell was placed and routed again, and the spares, decap cells and metal
+  revision were made again, so the netlists, GDS, abstracts' obstructions,
+  parasitics and timing views are new.
+- Clock insertion and pin times. The clock trees are new, so the clk_core
+  insertion delay and the times at the pins change (section 8.8.5 for the
+  derivative), and a chip tree that balances the block against the IFFT
+  engine must be rebalanced.
+- Supply. The virus power, the drop left to the chip's grid, the feed
+  currents, the decap data and the supply current in windows are those of
+  run r48 (sections 4.4 to 4.6, 8.6 and 8.8.4).
+- Scan patterns. The chains are stitched again by location, so their order
+  is new. Chain 7 holds 78 flops in the eight-lane block and 76 in the
+  derivative, one more than in release 1.7, and chains 0 to 6 hold one
+  flop more between them (sections 8.3 and 8.8.6).
+- BIST. A request written high again after it fell while March C- ran now
+  starts a March C- of its own once the withdrawn run ends. Done then rises
+  no sooner than a whole March C- after that write, and the ingress stays
+  held until the second run ends. In release 1.7 the withdrawn run
+  acknowledged it.
+- BIST_STATUS. The fail flags of the last reported BIST are kept through
+  ``rst_n`` alone, and only a new request or ``jtag_trst_n`` clears them.
+  Done reads 1 from the rising edge of ``jtag_tck`` after the one on which
+  the TAP loads the flags, so a capture never reads done = 1 with the flags
+  of an earlier BIST.
+- Reload. The host must send a twiddle load after every withdrawn request
+  (section 8.2, step 6), because the ports do not show whether March C-
+  ran.
+- IDCODE. The IDCODEs are those of release 1.7 (section 8.7), so test
+  software cannot tell the repaired layouts from release 1.7's by IDCODE.
+
 9. Known weaknesses
 ===================
 
@@ -1683,31 +1747,35 @@ Each names the run or document that shows it.
    * - Weakness
      - Effect at the chip
      - Source
-   * - Setup at 140 MHz has +0.133 ns of margin at the slow corner, on a
+   * - Setup at 140 MHz has +0.070 ns of margin at the slow corner, on a
        symbol buffer's read data into its register.
      - The 140 MHz grade must not see more drop or clock uncertainty than
        the sign-off assumed.
-     - Run r26
-   * - Setup in shift has +1.078 ns of margin at the slow corner, on the
-       path from ``scan_en`` to the SE pins.
+     - Run r48
+   * - Setup in shift has +1.267 ns of margin at the slow corner, on the
+       path from ``scan_en`` to the SE pins (+1.123 ns in the derivative,
+       into ``scan_out[5]``).
      - ``scan_en`` and the scan pins must keep to their 16 ns budgets at
        the block's pins.
-     - Run r26
-   * - Hold inside the block has only +0.066 ns of margin at the fast
-       corner, on a data input of the clip list from the ingress FIFO.
+     - Run r48
+   * - Hold inside the block has only +0.062 ns of margin at the fast
+       corner, and +0.013 ns in the derivative, on a lane's phase register
+       into the address input of its twiddle table.
      - Variation beyond the 5% derates, such as dynamic drop across the
        block, is not covered.
-     - Run r26
+     - Run r48
    * - The symbol buffers and the clip list are clocked about two stages
        ahead of the flops that register their read data, the symbol
        buffers' read registers one buffer later still, and the twiddle
        tables one stage ahead. The skew over every clk_core sink is
-       0.539 ns at the slow corner, against a limit of 0.6 ns.
+       0.476 ns at the slow corner (0.564 ns in the derivative), against a
+       limit of 0.6 ns. The latest sink arrives at 1.806 ns (1.866 ns in
+       the derivative), beyond the aim of 1.8 ns.
      - The early clock comes out of the setup margin of the paths into the
        SRAM inputs, which keep +1.3 ns or more at 140 MHz (run r24's
        classes). A chip flow that re-times the block flat must keep the
        SRAM clocks ahead of their read-data flops.
-     - Specification, sections 6.1 and 9.1, and run r26
+     - Specification, sections 6.1, 9.1 and 17.2, and run r48
    * - Timing views exist only for the functional mode.
      - Scan shift, capture and BIST at the chip top must be timed on the
        block's netlist with its parasitics and constraints.
@@ -1735,7 +1803,7 @@ Each names the run or document that shows it.
        peak limits.
      - The chip must budget dynamic drop, derate the current limits for its
        mission profile, and check its own TopVia2 arrays and TopMetal2 grid.
-     - Runs r05, r26 and r39, section 4.5
+     - Runs r05 and r48, section 4.5
    * - The block checks no dynamic drop. It gives its decap capacitance,
        the switched capacitance by tile and the virus's current in windows,
        for the virus alone. Scan shift with every clock gate open and
@@ -1745,23 +1813,23 @@ Each names the run or document that shows it.
      - The chip's dynamic analysis, with its package and its own
        decoupling, must cover the block, the tiles over the lane tables
        most of all.
-     - Section 4.6, runs r42 and r44
+     - Section 4.6, runs r42 and r48
    * - With decap cells the sign-off's static analysis carries the rail
-       current through the cells' supply pins. Its drop reads up to 2%
-       lower and its worst Metal1 rail rows up to twice as high as on the
-       same grid without them (design review R33).
-     - The drop budget and current density of release 1.6 on the same grid
-       stand (run r40). The block lists the item as open.
-     - Sections 4.4 and 4.5, runs r40 and r43
+       current through the cells' supply pins. Its drop reads up to 6%
+       lower and its worst Metal1 rail rows up to 1.7 times as high as on
+       the same grid without them (design review R33).
+     - The drop budget and current density of the same layouts without
+       decap cells stand. The block lists the item as open.
+     - Sections 4.4 and 4.5, run r48
    * - The window model, counting the macros' enables at each clock edge,
-       gives about 13% more macro clock energy inside the power window than
-       pricing each enable on its own, which the sign-off's power appears
-       to do. If so, the virus power is about 5% above the signed-off
-       figure (about 3.5 mW at 120 MHz, 4.1 mW at 140 MHz), which the
-       static drop's margin covers.
+       gives about 13% more macro clock energy inside the power window
+       (14% in the derivative) than pricing each enable on its own, which
+       the sign-off's power appears to do. If so, the virus power is about
+       5% above the sign-off's figure (about 3.5 mW at 120 MHz, 4.1 mW at
+       140 MHz), which the static drop's margin covers.
      - The chip's power budget should allow about 5% over the block's
        virus power.
-     - Section 4.6, run r44
+     - Section 4.6, run r48
    * - The windows outside the sign-off's power window (reset, loading and
        drain) price each toggle at the cell's mean energy over the
        iterations, and no other analysis confirms them.
@@ -1770,8 +1838,8 @@ Each names the run or document that shows it.
    * - The middle VSS feed moved with the grid, from x = 1,036.74 um in run
        r07 to 1,055.64 um.
      - The chip's TopVia2 arrays must be placed from the abstract of run
-       r14, r17, r22 or r26, whose feeds are the same, not from an earlier
-       one.
+       r14, r17, r22, r26 or r48, whose feeds are the same, not from an
+       earlier one.
      - Section 4.1
    * - The router's own grid analysis gave 0.85% to 1.26% drop on the same
        layout, against OpenROAD's 0.73%.

@@ -18,7 +18,7 @@ leave the engine as they entered.
 The engine is built in the IHP SG13G2 process at 120 MHz as one hardened
 level with the top module ``listowel_tre``, and the same layout is signed
 off at a 140 MHz speed grade too (section 9.1). It was planned at about 33,000
-standard cells, holds about 55,000 as routed (section 11) and 12 single-port
+standard cells, holds about 56,500 as routed (section 17) and 12 single-port
 SRAM macros. A derivative with six lanes, ``listowel_tre_6lane``, is built
 from the same RTL as a block of its own (section 13). Symbols are worked one at a time in arrival order, so they
 leave in the order they arrived. The ports, packets and registers are specified in the Listowel-TRE Interface. The reference
@@ -420,6 +420,11 @@ macros' pin edges (section 9.1). Their leaves take four registers each,
 since a leaf of eight along a pin edge spans about 100 um, and each leaf
 inverter is driven through one ``sg13g2_buf_2``, which clocks them about
 0.25 ns after the other registers and gives the 140 MHz read its time.
+Their leaf inverters are ``sg13g2_inv_2``, and every inverter above the
+delay buffers is at least ``sg13g2_inv_4``, so that the delay buffer alone
+sets their lag. An ``sg13g2_inv_1`` above four of the delay buffers had
+clocked their read registers 0.15 ns after the other read registers, the
+latest sinks of the block (run r46).
 
 Counting cells does not balance the groups. The large gated groups, the
 coefficient file and the ingress datapath, came 0.25 to 0.3 ns ahead of
@@ -428,20 +433,28 @@ the core tree's registers, and the lanes farthest from the trunk came last
 corner therefore sets each gated group against the median arrival of all
 registers. A group whose median lies more than 0.08 ns ahead takes one
 ``sg13g2_buf_2`` in front of its gate, in up to three rounds, and a group
-more than 0.1 ns behind has the inverters of its second level one size up.
-A small cluster joins a neighbour only within the level's span, since a
-leaf that took in a far cluster drove 216 fF and missed the clock-pin
-slew. The ingress FIFO, which feeds the clip list, then comes after the
-macro again, which its hold at the fast corner needs.
+more than 0.05 ns behind has the inverters of its second level one size up.
+Lanes 0.05 to 0.07 ns late by the estimate, left as they were, set the
+derivative's skew at 0.652 ns once routed (run r46). A small cluster joins
+a neighbour only within the level's span, since a leaf that took in a far
+cluster drove 216 fF and missed the clock-pin slew. The ingress FIFO, which
+feeds the clip list, then comes after the macro again, which its hold at
+the fast corner needs. The ingress group therefore takes buffers until its
+median lies within 0.02 ns of the registers', because at 0.036 and
+0.061 ns ahead the clip list's hold came to -0.022 and +0.024 ns once
+routed (runs r46 and r47).
 
 A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
-edge, drives the top nodes. The trunk and every net above the two inverter
-levels are routed on Metal4 and Metal5, and every net of the tree keeps
-twice the minimum spacing, which lowers its coupling capacitance and so its
-switching power. A repeater pays only where a wire's own slew passes the
-aim of 0.2 ns. Taking that slew as 1.1 r c L squared with the platform's
-wire values gives the lengths below, so no level of the tree needs a
-repeater.
+edge, drives two more, each at the centre of half the top nodes, and those
+two drive the top nodes. With the port's buffer alone, about a millimetre
+of trunk loaded by every top node reached them with a slew of 0.36 to
+0.50 ns at the slow corner (run r46). The trunk and every net above the two
+inverter levels are routed on Metal4 and Metal5, and every net of the tree
+keeps twice the minimum spacing, which lowers its coupling capacitance and
+so its switching power. A repeater pays only where a wire's own slew passes
+the aim of 0.2 ns. Taking that slew as 1.1 r c L squared with the
+platform's wire values gives the lengths below, so no level below the
+trunk needs a repeater.
 
 =======  ===========  ============  ======================
 Layer    r (ohm/um)   c (fF/um)     Longest wire for 0.2 ns
@@ -451,9 +464,10 @@ Metal4   0.63         0.166         1.32 mm
 Metal5   0.68         0.086         1.76 mm
 =======  ===========  ============  ======================
 
-The project's skew script counts four to six cells from the port to a
-sink: the trunk buffer, buffer levels or a clock gate and its buffer, and
-the two inverters, with the macros two levels higher. Every register of
+The project's skew script counts five to nine cells from the port to a
+sink in the eight-lane block (run r48): the trunk buffer and its repeater,
+buffer levels or a clock gate with the buffers that balance it, and the two
+inverters, with the macros two levels higher. Every register of
 one group lies the same number of cells below the port, but the count
 differs between groups by one, and cells of one level differ in delay. The
 plan expects an insertion delay of about 1.6 ns at the slow corner and
@@ -463,8 +477,8 @@ whatever the tree, and the leaf wire, at least 64,600 um, about 1.6 mW
 more, so the tree's power on the virus is expected at about 6 mW against
 release 1.1's 11.3 mW. With the symbol buffers' lead of about 0.45 ns,
 the registers must arrive within about 0.15 ns of one another for a skew
-of 0.6 ns, which leaves the skew little margin. The measured figures are
-given in the README and run r26.
+of 0.6 ns, which leaves the skew little margin. The measured figures of
+the present layouts are given in section 17.
 
 tck reaches the TAP's clock mux from its port through one buffer, and the
 TAP's own tree below the mux is the group listed above.
@@ -503,7 +517,7 @@ per lane, one per configuration port, one for the coefficient file, one for
 the ingress and one for the egress.
 
 In shift, ``scan_en`` arrives 16 ns into the 20 ns period and must reach
-6,108 SE pins and 15 clock-gate test enables before the next edge, so the
+6,111 SE pins and 15 clock-gate test enables before the next edge, so the
 layout builds its distribution from the floorplan rather than from fanout
 repair. The flops are halved by location again and again. A buffer stands
 at the centre of each leaf of up to eight flops and at every second halving
@@ -798,12 +812,13 @@ The kit has no full-adder cell, so a 16 x 16 multiplier costs about 900
 cells. The plan estimated a lane at about 2,800 cells and the rest of the
 engine at 14,000, so 36,000 cells at 8 lanes. The first synthesis counted
 3,286 to 3,334 cells a lane and 47,706 cells in all, and the routed layout
-holds about 55,300 cells with its tree and repair buffers. Ten lanes would
-move the engine further from 33,000 cells and fewer than 8 would cost the
-third iteration, which is function. ``LANES`` is therefore 8, with 12
-macros, and the planned size is corrected to the measured count. The
-sign-off ceiling of 44,000 cells allows 66,000 synthesized cells, buffers
-and ties aside. The six-lane derivative is sized in section 13.3.
+holds about 56,500 cells with its tree, repair buffers and spares (56,477 in
+run r48). Ten lanes would move the engine further from 33,000 cells and
+fewer than 8 would cost the third iteration, which is function. ``LANES`` is
+therefore 8, with 12 macros, and the planned size is corrected to the
+measured count. The sign-off ceiling of 44,000 cells allows 66,000
+synthesized cells, buffers and ties aside. The six-lane derivative is sized
+in section 13.3.
 
 12. Verification
 ================
@@ -1618,8 +1633,8 @@ With spares the eight-lane layout holds 860,274 um2 of cells and
 and 586,580 um2 over 2,530,701 um2.
 
 ``make spare-map`` draws each layout's groups with their numbers over its
-rows and macros, and marks the groups whose spares the metal revision
-uses. The maps of run r37's layouts are ``listowel_tre_spares.png``,
+rows and macros, and marks the groups whose spares the metal revision uses.
+The maps of the present layouts (run r48) are ``listowel_tre_spares.png``,
 ``listowel_tre_6lane_spares.png`` and ``listowel_tre_6lane_eco_spares.png``
 in ``doc/images``.
 
@@ -2297,3 +2312,220 @@ window and must fail on the gap.
 The data cover the virus alone. Scan shift with every clock gate open and
 memory BIST with all twelve macros busy are not covered, and no target is
 set on these figures.
+
+17. BIST handshake repair (release 1.7.1)
+==========================================
+
+Release 1.7.1 repairs the BIST handshake of section 7 in ``tre_mbist`` and
+``tre_tap``. A register of the sequencer (``withdrawn``) records a request
+that falls while March C- runs. That run then ends without an acknowledge,
+and a request that is high again at its end starts a run of its own. The
+sequencer's fail vector has no reset and changes only in the leave phase.
+The TAP keeps a copy of its synchronized acknowledge from the previous
+rising edge of its clock (``ack_seen``). It loads the fail flags once, on
+the edge on which the acknowledge is first high, and done reads 1 only from
+the next edge, so a capture never pairs done with the flags of an earlier
+BIST. The two registers add one flop to chains 0 to 6 and one to chain 7 of
+each block. The runs ``bist_reset`` and ``bist_rerequest`` of section 12.1
+fail on release 1.7's RTL, ``bist_status_race`` fails on the TAP of commit
+5f107d0, and all three pass on the repaired RTL.
+
+Both blocks were synthesized and laid out again. The floorplan, the pins and
+their order, the grid, the feeds and the macros' places are those of release
+1.7, and the floorplan check of run r48 found every eight-lane macro in its
+place of release 1.3 and every pin in its order. Placement, routing, the
+clock tree, the spare groups, the decap cells and the metal revision are
+new. The clock tree script of section 6.1 gained its trunk repeaters and its
+tighter balance in this release, because the first layouts of the repair
+missed its aims (run r46). Each layout with decap cells is frozen against
+its own layout with spares from the same build, on the items of section
+16.3, and the metal revision against the derivative's layout with decap
+cells, as before. The check of section 16.4 against release 1.6's timing no
+longer applies, since no wire of release 1.6 remains, and ``make signoff``
+no longer runs it.
+
+The metal revision is made again on the new derivative base by
+``flow/metal_eco.tcl``. In that base, bit 27's input is a NAND2B of its
+capture term and an AOI22 of its hold and shift terms. The stage checks that
+bits 27 and 28 hold and shift under the same decodes and ORs the capture
+term into bit 28's input through a spare mux whose select and input 1 take
+the term. The NOR2 that drives the term already drives the kit's fanout
+limit of eight pins, so a spare NOR2 on the same inputs makes the copy that
+drives the mux. The script's form for release 1.7's base is kept in
+``flow/release_1.7/``, outside the build, and ran as ``flow/metal_eco.tcl``
+up to commit 39073dc.
+
+Sections 13 to 16 keep the figures of the releases that they planned, each
+with its run. The figures of the present layouts are those of run r48,
+``make signoff`` from a clean checkout of commit 15642d1, and are listed
+below.
+
+17.1 Size and scan
+------------------
+
+The size and the scan chains of the present layouts are listed below. The
+cell counts are the sign-off's, and the utilization is that of the
+project's floorplan check, counted as in section 8 with the spares.
+
+====================================  ==================  ======================  ==================
+Figure (run r48)                      ``listowel_tre``    ``listowel_tre_6lane``  Metal revision
+====================================  ==================  ======================  ==================
+Registers                             6,111               5,581                   5,581
+Synthesized cells                     48,151              41,165                  41,190
+Placed cells                          56,477              48,882                  48,882
+Standard-cell area                    857,406 um2         756,587 um2             756,587 um2
+Utilization of the L-shaped core      53.89%              53.07%                  53.07%
+Chains 0 to 6                         861 or 862 flops    786 or 787 flops        786 or 787 flops
+Chain 7                               78 flops,           76 flops,               76 flops,
+                                      77 shifts           75 shifts               75 shifts
+====================================  ==================  ======================  ==================
+
+17.2 Timing and clock tree
+--------------------------
+
+The worst slacks and the clock trees of the present layouts are listed
+below, setup at the slow corner and hold at the fast corner. The skew, the
+sinks' arrivals and the second figure of the tree's power come from the
+project's own script, which counts every clk_core sink, the macros' clock
+pins included.
+
+=====================================  ===============  ===============  ===============  ===============
+Figure (run r48)                       120 MHz          140 MHz          Six lanes        Metal revision
+=====================================  ===============  ===============  ===============  ===============
+Setup, func, capture and mbist         +1.260 ns        +0.070 ns        +1.161 ns        +1.161 ns
+Setup, shift                           +1.267 ns        +1.267 ns        +1.123 ns        +1.123 ns
+Hold, every mode                       +0.062 ns        +0.062 ns        +0.013 ns        +0.013 ns
+Skew, slow / typical / fast            0.476 / 0.335 /  as at 120 MHz    0.564 / 0.342 /  as six lanes
+                                       0.250 ns                          0.208 ns
+Latest and earliest sink, slow         1.806, 1.330 ns  as at 120 MHz    1.866, 1.302 ns  as six lanes
+Sinks, of them macro clock pins        6,057, 24        6,057, 24        5,525, 20        5,525, 20
+Clock-pin slew, typical corner         136.6 ps         136.6 ps         139.3 ps         139.3 ps
+Tree power, sign-off / own script      6.34 / 6.33 mW   7.39 / 7.38 mW   5.38 / 5.37 mW   5.39 / 5.39 mW
+=====================================  ===============  ===============  ===============  ===============
+
+The worst setup path at both grades is a read of symbol buffer 0 into its
+read register, and in the derivative a lane's multiplier. The worst hold
+path of both blocks runs from a lane's phase register into the address
+input of its twiddle table. The latest sink of the eight-lane block, a
+result register of the update unit, arrives 6 ps after the aim of 1.8 ns
+of section 6.1, and the project's skew check fails on it at 120 MHz. The
+derivative's latest sink, a product register of lane 1, arrives 66 ps
+after the same aim (section 13.8), which its own check does not hold. Run
+r47 records the trials of the clock tree script.
+
+17.3 Power, drop and current density
+------------------------------------
+
+The sign-off's static analysis carries the rail current through the decap
+cells' supply pins (section 16.4). The drop and the current density of each
+layout are therefore also taken from the same analysis of its layout with
+spares, which has the same grid and no decap cells. That analysis was made
+for the eight-lane block at both grades and for the derivative, and not for
+the metal revision. The figures are listed below, at 1.25 times the virus
+power for the current density.
+
+==========================================  ===============  ===============  ===============  ===============
+Figure (run r48)                            120 MHz          140 MHz          Six lanes        Metal revision
+==========================================  ===============  ===============  ===============  ===============
+Virus power, decap leakage included         72.28 mW         84.29 mW         57.92 mW         58.09 mW
+Virus power without decap cells             72.23 mW         84.24 mW         57.87 mW         not analysed
+Drop without decap cells, VDD / VSS         0.655% /         0.763% /         0.487% /         not analysed
+                                            0.590%           0.688%           0.404%
+The same at 1.25 times the power            0.818% /         0.954% /         0.609% /         not analysed
+                                            0.737%           0.860%           0.505%
+Drop with decap cells, VDD / VSS            0.645% /         0.752% /         0.458% /         0.459% /
+                                            0.574%           0.669%           0.382%           0.383%
+Worst wire / via array, no decap cells      40.9% / 22.1%    47.7% / 25.8%    36.6% / 24.3%    not analysed
+Worst wire / via array, decap cells         41.6% / 21.7%    48.5% / 25.3%    48.4% / 23.3%    48.6% / 23.4%
+Worst Metal1 followpin, no decap / decap    32.5% / 40.3%    37.9% / 47.0%    27.8% / 48.4%    48.6% with decap
+Window mean over the whole run              -4.52%           -4.66%           -3.23%           -4.72%
+==========================================  ===============  ===============  ===============  ===============
+
+Without decap cells the worst wire is a Metal5 strap of VSS beside the
+upper left feed in the eight-lane block and the VDD ring beside the middle
+bottom feed in the derivative. The worst element of each kind in the
+eight-lane block at 140 MHz, without decap cells, is listed below.
+
+====================  ===============  ===============  ====================================
+Element               VDD              VSS              Place of the VDD worst (um)
+====================  ===============  ===============  ====================================
+Metal1 followpin      37.9%            37.8%            (489.9, 344.0)
+Metal4 macro pin      21.5%            16.1%            (333.6, 71.8)
+Metal5 strap or ring  41.0% (ring)     47.7% (strap)    (337.9, 16.8), across the ring
+TopMetal1             12.3%            12.5%            feed at (337.4, 16.8)
+Via1 to Via4 stack    9.6%             9.0%             (13.3, 1341.8)
+TopVia1 array         25.8%            24.1%            (335.1, 51.6)
+====================  ===============  ===============  ====================================
+
+The window mean over the whole run is given against the sign-off's power,
+and every window table reproduces that power inside its power window
+within 1%.
+
+17.4 Spare groups
+-----------------
+
+The spare stage placed the groups below on the new routed layouts, with
+the settings of section 14.2. The figures come from the stage's report and
+the floorplan check.
+
+=========================================  ==================  ======================
+Figure (run r48)                           ``listowel_tre``    ``listowel_tre_6lane``
+=========================================  ==================  ======================
+Groups beside units                        3                   3
+Groups at the pitch                        39                  37
+Groups added for the reach                 9                   9
+Groups in all                              51                  49
+Spare cells                                561                 539
+Spare area                                 7,032.6 um2         6,756.8 um2
+Farthest cell outside the channel          155.7 um            141.1 um
+Farthest cell in the channel               254.7 um            220.7 um
+Nets whose wires the router moved          88, 4 of them       91, 6 of them
+                                           clock nets          clock nets
+=========================================  ==================  ======================
+
+17.5 The metal revision
+-----------------------
+
+The ECO used the spares below on the derivative's layout of run r48,
+eight cells in three groups. It routed 24 nets again and moved no other
+net. The distance runs from the register to the centre of the group's
+cells.
+
+===================  =========  ==============  ==========================================  ========
+Function             Group      Cells           Connection                                  Distance
+===================  =========  ==============  ==========================================  ========
+Port 0 count clamp   spare_30   mux2            S on bit 1's input, A0 on bit 0's input,    120 um
+                                                A1 tied low
+Port 1 count clamp   spare_30   inv, nor2       NOR of bit 0's input inverted and bit 1's   103 um
+                                                input
+Port 2 count clamp   spare_30   inv_2, a21oi    A1 and A2 on bit 0's input inverted, B1 on  102 um
+                                                bit 1's input
+Port 3 count clamp   spare_31   mux2            as port 0                                   158 um
+IDCODE bit 28        spare_01   nor2, mux2      a copy of the NOR2 that drives bit 27's     53 um
+                                                capture term, whose output takes S and
+                                                A1, with A0 on bit 28's input
+===================  =========  ==============  ==========================================  ========
+
+The layer comparison of run r48 found Metal2 to Metal5 and Via1 to Via4
+changed, and none of the other 26 of the 34 layers compared.
+
+17.6 Decap cells
+----------------
+
+The decap stage's figures for the new layouts are listed below. No
+placement was refused for a routed shape or for a cell beside it, and the
+metal revision keeps the derivative's decap cells.
+
+==========================================  ================  ================
+Figure (run r48)                            Eight lanes       Six lanes
+==========================================  ================  ================
+Free sites                                  482,113           459,731
+Free area                                   0.875 mm2         0.834 mm2
+``sg13g2_decap_8`` cells                    59,183            57,348
+``sg13g2_decap_4`` cells                    8,770             7,551
+Sites with decap cells                      93.21%            93.89%
+Left in gaps of one to three sites          2.79%             2.51%
+Left as the remainder of a gap              4.00%             3.60%
+Refused for a routed shape or a cell        0                 0
+Decap capacitance, typical                  2.257 nF          2.170 nF
+==========================================  ================  ================

@@ -330,6 +330,11 @@ The spare groups against the plan of specification section 14 (run r34):
   of the update unit's result registers (run r48). The own check fails, so
   `make signoff` fails on it. The trials of run r47 moved it by more than
   that with every change to the tree.
+- The derivative's latest clk_core sink is 1.866 ns at the slow corner,
+  where specification section 13.8 asks for 1.8 ns too; its own check
+  reports it and does not judge it, as for the 140 MHz grade (run r48).
+  Its hold keeps +0.013 ns, from lane 1's phase register into its table's
+  address input.
 - The eight-lane block's spares reach every cell outside the channel within
   155.7 um, not the 150 um planned; the channel's cells are up to 254.7 um
   (eight lanes) and 220.7 um (six lanes) from a spare (run r48).
