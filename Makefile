@@ -42,7 +42,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TECH_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-.PHONY: ci function signoff spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted check-timing-figures check-timing-figures-planted current-windows check-current-windows-planted current-windows-planted decap-tiles decap-map decap-tiles-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
+.PHONY: ci function signoff clock-eco spares decap check-decap check-decap-planted check-decap-screen-planted decap-capacitance check-decap-capacitance-planted check-timing-figures check-timing-figures-planted current-windows check-current-windows-planted current-windows-planted decap-tiles decap-map decap-tiles-planted views views-readback signoff-own check-skew check-utilization check-feeds check-topmetal2 density ir-map check-current-density check-current-density-planted current-map feed-table spare-map scan-shift four-state scan-enable-report synth synth-units floorplan place cts route finish stage-report checks check-constraints \
         check-floorplan check-grade-design grade-design check-derivative-rtl derivative-rtl check-derivative-pins derivative-pins check-derivative-design derivative-design derivative-checks equivalence early early-block signoff-views picture picture-routed clean
 
 # -----------------------------------------------------------------------------
@@ -210,6 +210,41 @@ finish: route
 	$(FLOW) finish
 
 # -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+# A block that sets CLOCK_ECO_LIMIT gets a stage on the routed database
+# that widens the leaves of the clk_core tree whose latest register arrives
+# after the limit at the slow corner. It times the tree on the sign-off's
+# own extraction of the routed layout, which the sign-off command writes
+# with --only parasitics; the flow's single extraction reads the leaves
+# early. The spare stage then starts from this stage's database.
+CLOCK_ECO         = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/clock_eco
+CLOCK_ECO_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/clock_eco
+CLOCK_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/clock_eco
+CLOCK_ECO_EXTRACT = $(BUILD)/clock_eco_extraction$(SUFFIX)
+CLOCK_ECO_SPEF    = $(CLOCK_ECO_EXTRACT)/parasitics/slow_1p08V_125C.spef
+SPARE_START       = $(if $(CLOCK_ECO_LIMIT),$(CLOCK_ECO)/clock_eco.odb,$(RESULTS)/6_final.odb)
+
+$(CLOCK_ECO_SPEF): $(RESULTS)/6_final.odb
+	signoff run signoff/$(firstword $(GRADES)).toml --only parasitics -D results=$(RESULTS) \
+	    --out $(CLOCK_ECO_EXTRACT) -j 4 > $(CLOCK_ECO_EXTRACT).log 2>&1 || { tail -20 $(CLOCK_ECO_EXTRACT).log; exit 1; }
+	test -s $@
+
+$(CLOCK_ECO)/clock_eco.odb: $(RESULTS)/6_final.odb $(CLOCK_ECO_SPEF) flow/clock_eco.tcl flow/route.tcl flow/$(BLOCK).mk
+	rm -rf $(CLOCK_ECO) $(CLOCK_ECO_LOGS) $(CLOCK_ECO_REPORTS)
+	mkdir -p $(CLOCK_ECO) $(CLOCK_ECO_LOGS) $(CLOCK_ECO_REPORTS)
+	CLOCK_ECO_START_DB=$(RESULTS)/6_final.odb CLOCK_ECO_SPEF=$(CLOCK_ECO_SPEF) \
+	CLOCK_ECO_LIMIT=$(CLOCK_ECO_LIMIT) CLOCK_ECO_PERIOD=$(CLK_CORE_PERIOD) \
+	CLOCK_ECO_SDC=constraints/listowel_tre.sdc CLOCK_ECO_REPORT=$(CLOCK_ECO)/clock_eco.txt \
+	LIBERTY="$(SLOW_LIBERTY)" FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DIR=$(CURDIR)/flow \
+	RESULTS_DIR=$(CLOCK_ECO) REPORTS_DIR=$(CLOCK_ECO_REPORTS) \
+	    $(LAYOUT_SHELL) flow/clock_eco.tcl > $(CLOCK_ECO_LOGS)/clock_eco.log 2>&1 || { tail -20 $(CLOCK_ECO_LOGS)/clock_eco.log; exit 1; }
+	grep '^clock_eco.tcl:' $(CLOCK_ECO_LOGS)/clock_eco.log
+
+clock-eco: finish
+	$(if $(CLOCK_ECO_LIMIT),$(MAKE) --no-print-directory $(CLOCK_ECO)/clock_eco.odb,@echo "$(BLOCK) sets no CLOCK_ECO_LIMIT")
+
+# -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
 # A stage on the routed database places the block's spare groups on free
@@ -221,12 +256,12 @@ SPARES_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/spares
 SPARES_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/spares
 SPARES_FLOW    = $(FLOW) FLOW_VARIANT=spares
 
-$(SPARES)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/spares.tcl flow/route.tcl flow/$(BLOCK).mk
+$(SPARES)/6_1_fill.odb: $(SPARE_START) flow/spares.tcl flow/route.tcl flow/$(BLOCK).mk
 	rm -rf $(SPARES) $(SPARES_LOGS) $(SPARES_REPORTS)
 	mkdir -p $(SPARES) $(SPARES_LOGS) $(SPARES_REPORTS)
 	cp $(RESULTS)/6_final.sdc $(SPARES)/6_1_fill.sdc
 	cp $(RESULTS)/scan_chains.txt $(SPARES)/scan_chains.txt
-	SPARE_START_DB=$(RESULTS)/6_final.odb SPARE_REPORT=$(SPARES)/spares.txt \
+	SPARE_START_DB=$(SPARE_START) SPARE_REPORT=$(SPARES)/spares.txt \
 	SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE=$(SPARE_TIE) SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) \
 	SPARE_PITCH="$(SPARE_PITCH)" SPARE_OFFSET="$(SPARE_OFFSET)" SPARE_REACH=$(SPARE_REACH) \
 	SPARE_BESIDE="$(SPARE_BESIDE)" FLOW_CONFIG=$(FLOW_CONFIG) FLOW_DIR=$(CURDIR)/flow \

@@ -31,3 +31,8 @@ SPARE_PITCH      = 300 220
 SPARE_OFFSET     = 150 110
 SPARE_REACH      = 160
 SPARE_BESIDE     = u_config.port_registers* u_tap.* u_work.u_iteration.*
+
+# Leaves of the routed clk_core tree whose latest register arrives after
+# 1.78 ns at the slow corner are widened on the routed database, so that the
+# latest sink keeps 20 ps from the aim of 1.8 ns (specification section 6.1).
+CLOCK_ECO_LIMIT = 1.78
