@@ -582,12 +582,16 @@ OWN_BLOCKS     = listowel_tre listowel_tre_6lane listowel_tre_6lane_eco
 VIEW_BLOCKS    = listowel_tre listowel_tre_6lane_eco
 
 # The runs go side by side as far as their peak memory allows: each starts
-# only when its expected peak, from SIGNOFF_MEMORY, fits into three
-# quarters of the machine's memory beside the expected peaks of the runs
-# still going. The peak of each run's whole process tree is measured again
-# every time into $(BUILD)/signoff/memory.csv, and make signoff fails if
-# one rises more than 15% above its expected figure.
+# only when its expected peak, from SIGNOFF_MEMORY, fits into SIGNOFF_SHARE
+# of the machine's memory beside the expected peaks of the runs still
+# going. The peak of each run's whole process tree is measured again every
+# time into $(BUILD)/signoff/memory.csv, and make signoff fails if one
+# rises more than 15% above its expected figure. The runs' peaks do not
+# come together: two runs side by side held at most 33.5 GB at once
+# against 37.2 GB for their two peaks, and the machine kept at least
+# 12.3 GB available (runs r48 and r49).
 SIGNOFF_MEMORY = runs/signoff_memory.csv
+SIGNOFF_SHARE  = 0.8
 
 # make signoff SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv, one run at a time, since each rewrites the file.
@@ -602,6 +606,7 @@ signoff: release-1.3
 	    printf '%s\t%s\t%s\n' $$grade $(BUILD)/signoff/$$grade.log \
 	        "signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade -j $(SIGNOFF_JOBS)"; \
 	done | python3 scripts/side_by_side.py --table $(SIGNOFF_MEMORY) --report $(BUILD)/signoff/memory.csv \
+	    --budget-share $(SIGNOFF_SHARE) \
 	    $(if $(findstring --record,$(SIGNOFF_FLAGS)),--serial) || failed=1; \
 	for grade in $(SIGNOFF_GRADES); do echo "=== signoff $$grade"; cat $(BUILD)/signoff/$$grade.log; done; \
 	for block in $(OWN_BLOCKS); do \
