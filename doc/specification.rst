@@ -444,6 +444,18 @@ median lies within 0.02 ns of the registers', because at 0.036 and
 0.061 ns ahead the clip list's hold came to -0.022 and +0.024 ns once
 routed (runs r46 and r47).
 
+The routed tree is timed once more, at the slow corner on the sign-off's
+own extraction of the routed layout, before the spare groups go in. In the
+eight-lane block every leaf whose latest register arrives after 1.78 ns has
+its leaf inverter, and the second-level inverter above it, one size larger
+(``sg13g2_inv_1`` to ``sg13g2_inv_2``, and so on up to ``sg13g2_inv_8``);
+only those cells move, and only their nets are routed again
+(``flow/clock_eco.tcl``). The flow's own extraction reads
+the leaves about 0.17 ns earlier than the sign-off's, so it cannot judge
+them. Every change to the tree script moved the routed latest sink by more
+than the 20 ps that this keeps (run r47). The derivative's tree is left as
+routed.
+
 A ``sg13g2_buf_16`` beside the ``clk_core`` pin, at 1,127.5 um on the bottom
 edge, drives two more, each at the centre of half the top nodes, and those
 two drive the top nodes. With the port's buffer alone, about a millimetre
@@ -465,7 +477,7 @@ Metal5   0.68         0.086         1.76 mm
 =======  ===========  ============  ======================
 
 The project's skew script counts five to nine cells from the port to a
-sink in the eight-lane block (run r48): the trunk buffer and its repeater,
+sink in the eight-lane block (run r49): the trunk buffer and its repeater,
 buffer levels or a clock gate with the buffers that balance it, and the two
 inverters, with the macros two levels higher. Every register of
 one group lies the same number of cells below the port, but the count
@@ -813,7 +825,7 @@ cells. The plan estimated a lane at about 2,800 cells and the rest of the
 engine at 14,000, so 36,000 cells at 8 lanes. The first synthesis counted
 3,286 to 3,334 cells a lane and 47,706 cells in all, and the routed layout
 holds about 56,500 cells with its tree, repair buffers and spares (56,477 in
-run r48). Ten lanes would move the engine further from 33,000 cells and
+run r49). Ten lanes would move the engine further from 33,000 cells and
 fewer than 8 would cost the third iteration, which is function. ``LANES`` is
 therefore 8, with 12 macros, and the planned size is corrected to the
 measured count. The sign-off ceiling of 44,000 cells allows 66,000
@@ -1634,7 +1646,7 @@ and 586,580 um2 over 2,530,701 um2.
 
 ``make spare-map`` draws each layout's groups with their numbers over its
 rows and macros, and marks the groups whose spares the metal revision uses.
-The maps of the present layouts (run r48) are ``listowel_tre_spares.png``,
+The maps of the present layouts (run r49) are ``listowel_tre_spares.png``,
 ``listowel_tre_6lane_spares.png`` and ``listowel_tre_6lane_eco_spares.png``
 in ``doc/images``.
 
@@ -2332,12 +2344,13 @@ fail on release 1.7's RTL, ``bist_status_race`` fails on the TAP of commit
 
 Both blocks were synthesized and laid out again. The floorplan, the pins and
 their order, the grid, the feeds and the macros' places are those of release
-1.7, and the floorplan check of run r48 found every eight-lane macro in its
+1.7, and the floorplan check of run r49 found every eight-lane macro in its
 place of release 1.3 and every pin in its order. Placement, routing, the
 clock tree, the spare groups, the decap cells and the metal revision are
 new. The clock tree script of section 6.1 gained its trunk repeaters and its
 tighter balance in this release, because the first layouts of the repair
-missed its aims (run r46). Each layout with decap cells is frozen against
+missed its aims (run r46), and the eight-lane block's late leaves are
+widened on the routed layout (section 6.1, run r49). Each layout with decap cells is frozen against
 its own layout with spares from the same build, on the items of section
 16.3, and the metal revision against the derivative's layout with decap
 cells, as before. The check of section 16.4 against release 1.6's timing no
@@ -2356,9 +2369,10 @@ drives the mux. The script's form for release 1.7's base is kept in
 up to commit 39073dc.
 
 Sections 13 to 16 keep the figures of the releases that they planned, each
-with its run. The figures of the present layouts are those of run r48,
-``make signoff`` from a clean checkout of commit 15642d1, and are listed
-below.
+with its run. The figures of the present layouts are those of run r49,
+``make signoff`` from a clean checkout of commit 9119438, and are listed
+below. Run r50, ``make signoff`` from a clean checkout of commit 70e6cc3,
+built the same layouts and signed them off.
 
 17.1 Size and scan
 ------------------
@@ -2368,12 +2382,12 @@ cell counts are the sign-off's, and the utilization is that of the
 project's floorplan check, counted as in section 8 with the spares.
 
 ====================================  ==================  ======================  ==================
-Figure (run r48)                      ``listowel_tre``    ``listowel_tre_6lane``  Metal revision
+Figure (run r49)                      ``listowel_tre``    ``listowel_tre_6lane``  Metal revision
 ====================================  ==================  ======================  ==================
 Registers                             6,111               5,581                   5,581
 Synthesized cells                     48,151              41,165                  41,190
 Placed cells                          56,477              48,882                  48,882
-Standard-cell area                    857,406 um2         756,587 um2             756,587 um2
+Standard-cell area                    857,416 um2         756,587 um2             756,587 um2
 Utilization of the L-shaped core      53.89%              53.07%                  53.07%
 Chains 0 to 6                         861 or 862 flops    786 or 787 flops        786 or 787 flops
 Chain 7                               78 flops,           76 flops,               76 flops,
@@ -2390,28 +2404,31 @@ project's own script, which counts every clk_core sink, the macros' clock
 pins included.
 
 =====================================  ===============  ===============  ===============  ===============
-Figure (run r48)                       120 MHz          140 MHz          Six lanes        Metal revision
+Figure (run r49)                       120 MHz          140 MHz          Six lanes        Metal revision
 =====================================  ===============  ===============  ===============  ===============
 Setup, func, capture and mbist         +1.260 ns        +0.070 ns        +1.161 ns        +1.161 ns
-Setup, shift                           +1.267 ns        +1.267 ns        +1.123 ns        +1.123 ns
+Setup, shift                           +1.266 ns        +1.266 ns        +1.123 ns        +1.123 ns
 Hold, every mode                       +0.062 ns        +0.062 ns        +0.013 ns        +0.013 ns
-Skew, slow / typical / fast            0.476 / 0.335 /  as at 120 MHz    0.564 / 0.342 /  as six lanes
-                                       0.250 ns                          0.208 ns
-Latest and earliest sink, slow         1.806, 1.330 ns  as at 120 MHz    1.866, 1.302 ns  as six lanes
+Skew, slow / typical / fast            0.444 / 0.312 /  as at 120 MHz    0.564 / 0.342 /  as six lanes
+                                       0.234 ns                          0.208 ns
+Latest and earliest sink, slow         1.774, 1.330 ns  as at 120 MHz    1.866, 1.302 ns  as six lanes
 Sinks, of them macro clock pins        6,057, 24        6,057, 24        5,525, 20        5,525, 20
 Clock-pin slew, typical corner         136.6 ps         136.6 ps         139.3 ps         139.3 ps
-Tree power, sign-off / own script      6.34 / 6.33 mW   7.39 / 7.38 mW   5.38 / 5.37 mW   5.39 / 5.39 mW
+Tree power, sign-off / own script      6.34 / 6.33 mW   7.39 / 7.39 mW   5.38 / 5.37 mW   5.39 / 5.39 mW
 =====================================  ===============  ===============  ===============  ===============
 
 The worst setup path at both grades is a read of symbol buffer 0 into its
 read register, and in the derivative a lane's multiplier. The worst hold
 path of both blocks runs from a lane's phase register into the address
-input of its twiddle table. The latest sink of the eight-lane block, a
-result register of the update unit, arrives 6 ps after the aim of 1.8 ns
-of section 6.1, and the project's skew check fails on it at 120 MHz. The
-derivative's latest sink, a product register of lane 1, arrives 66 ps
-after the same aim (section 13.8), which its own check does not hold. Run
-r47 records the trials of the clock tree script.
+input of its twiddle table. The eight-lane block's latest sink, a read
+register of symbol buffer 2, arrives 26 ps before the aim of 1.8 ns of
+section 6.1. As routed, four result registers of the update unit arrived
+at 1.806 ns; the stage of section 6.1 widened their leaf inverter and the
+inverter above it, and two more leaves, on the routed layout (run r49),
+which took the skew at the slow corner from 0.476 to 0.444 ns and left the
+slacks as they were. The derivative's latest sink, a product register of
+lane 1, arrives 66 ps after the same aim (section 13.8), which its own
+check does not hold. Run r47 records the trials of the clock tree script.
 
 17.3 Power, drop and current density
 ------------------------------------
@@ -2425,15 +2442,15 @@ the metal revision. The figures are listed below, at 1.25 times the virus
 power for the current density.
 
 ==========================================  ===============  ===============  ===============  ===============
-Figure (run r48)                            120 MHz          140 MHz          Six lanes        Metal revision
+Figure (run r49)                            120 MHz          140 MHz          Six lanes        Metal revision
 ==========================================  ===============  ===============  ===============  ===============
-Virus power, decap leakage included         72.28 mW         84.29 mW         57.92 mW         58.09 mW
-Virus power without decap cells             72.23 mW         84.24 mW         57.87 mW         not analysed
-Drop without decap cells, VDD / VSS         0.655% /         0.763% /         0.487% /         not analysed
+Virus power, decap leakage included         72.28 mW         84.30 mW         57.92 mW         58.09 mW
+Virus power without decap cells             72.23 mW         84.25 mW         57.87 mW         not analysed
+Drop without decap cells, VDD / VSS         0.655% /         0.764% /         0.487% /         not analysed
                                             0.590%           0.688%           0.404%
 The same at 1.25 times the power            0.818% /         0.954% /         0.609% /         not analysed
                                             0.737%           0.860%           0.505%
-Drop with decap cells, VDD / VSS            0.645% /         0.752% /         0.458% /         0.459% /
+Drop with decap cells, VDD / VSS            0.645% /         0.753% /         0.458% /         0.459% /
                                             0.574%           0.669%           0.382%           0.383%
 Worst wire / via array, no decap cells      40.9% / 22.1%    47.7% / 25.8%    36.6% / 24.3%    not analysed
 Worst wire / via array, decap cells         41.6% / 21.7%    48.5% / 25.3%    48.4% / 23.3%    48.6% / 23.4%
@@ -2469,7 +2486,7 @@ the settings of section 14.2. The figures come from the stage's report and
 the floorplan check.
 
 =========================================  ==================  ======================
-Figure (run r48)                           ``listowel_tre``    ``listowel_tre_6lane``
+Figure (run r49)                           ``listowel_tre``    ``listowel_tre_6lane``
 =========================================  ==================  ======================
 Groups beside units                        3                   3
 Groups at the pitch                        39                  37
@@ -2486,7 +2503,7 @@ Nets whose wires the router moved          88, 4 of them       91, 6 of them
 17.5 The metal revision
 -----------------------
 
-The ECO used the spares below on the derivative's layout of run r48,
+The ECO used the spares below on the derivative's layout of run r49,
 eight cells in three groups. It routed 24 nets again and moved no other
 net. The distance runs from the register to the centre of the group's
 cells.
@@ -2506,7 +2523,7 @@ IDCODE bit 28        spare_01   nor2, mux2      a copy of the NOR2 that drives b
                                                 A1, with A0 on bit 28's input
 ===================  =========  ==============  ==========================================  ========
 
-The layer comparison of run r48 found Metal2 to Metal5 and Via1 to Via4
+The layer comparison of run r49 found Metal2 to Metal5 and Via1 to Via4
 changed, and none of the other 26 of the 34 layers compared.
 
 17.6 Decap cells
@@ -2517,14 +2534,14 @@ placement was refused for a routed shape or for a cell beside it, and the
 metal revision keeps the derivative's decap cells.
 
 ==========================================  ================  ================
-Figure (run r48)                            Eight lanes       Six lanes
+Figure (run r49)                            Eight lanes       Six lanes
 ==========================================  ================  ================
-Free sites                                  482,113           459,731
+Free sites                                  482,107           459,731
 Free area                                   0.875 mm2         0.834 mm2
-``sg13g2_decap_8`` cells                    59,183            57,348
-``sg13g2_decap_4`` cells                    8,770             7,551
+``sg13g2_decap_8`` cells                    59,182            57,348
+``sg13g2_decap_4`` cells                    8,769             7,551
 Sites with decap cells                      93.21%            93.89%
-Left in gaps of one to three sites          2.79%             2.51%
+Left in gaps of one to three sites          2.80%             2.51%
 Left as the remainder of a gap              4.00%             3.60%
 Refused for a routed shape or a cell        0                 0
 Decap capacitance, typical                  2.257 nF          2.170 nF

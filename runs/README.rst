@@ -87,6 +87,8 @@ r45   c44c85c          release 1.7, clean   +0.133   0.00     +0.066    0       
 r46   844bbf1          sign-off, BIST fix   +0.117   0.00     +0.082    0        0     54.00  56,698
 r47   15642d1 + edits  clock tree trials    +0.070   0.00     +0.062    0        0     53.89  56,477
 r48   15642d1          make signoff, clean  +0.070   0.00     +0.062    0        0     53.89  56,477
+r49   9119438          make signoff, clean  +0.070   0.00     +0.062    0        0     53.89  56,477
+r50   70e6cc3          make signoff, clean  +0.070   0.00     +0.062    0        0     53.89  56,477
 ===== ================ ==================== ======== ======== ========= ======== ===== ====== =========
 
 In r01 to r03, WNS and TNS are the functional mode's setup. Utilization
@@ -193,3 +195,8 @@ The records are listed below.
 - r48_signoff.rst: ``make signoff`` of the repaired layouts from a clean
   checkout with no flags, its memory and time, and the static analysis
   without decap cells.
+- r49_signoff.rst: ``make signoff`` with the clock leaf stage on the
+  eight-lane block, from a clean checkout with no flags: every
+  configuration signed off, the memory guard failed.
+- r50_signoff.rst: ``make signoff`` of release 1.7.1 from a clean checkout
+  with no flags, after the memory table was renewed.

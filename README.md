@@ -27,7 +27,7 @@ both blocks in [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/listowel_tre_routed.png" width="360" alt="Routed layout">
 
-*The routed eight-lane layout of release 1.7.1 (run r48): lane tables in
+*The routed eight-lane layout of release 1.7.1 (run r49): lane tables in
 two columns at the lower left, symbol buffers under the notch, clip list
 at the top left. The derivative's routed layout is
 [doc/images/listowel_tre_6lane_routed.png](doc/images/listowel_tre_6lane_routed.png).*
@@ -64,28 +64,31 @@ Both blocks were laid out again from synthesis by the committed scripts;
 floorplan, pins, grid and feeds are unchanged. The clock tree script was
 mended for the new placements (run r47): the trunk drives two repeaters at
 the top of the tree, the read registers' leaves lag the others by their
-delay buffer alone, and the group balance is tighter. The metal revision's
-ECO was made again on the new derivative base with a new search for IDCODE
-bit 27's capture term, and a spare copy of that term's gate keeps its
-fanout within the kit's limit. `make signoff` now schedules its four runs
-by their measured peak memory, two at a time on the project's machine,
-after three side by side ran out of memory.
+delay buffer alone, and the group balance is tighter. A stage on the routed
+eight-lane layout then widens the clock leaves that arrive after 1.78 ns on
+the sign-off's own extraction (`make clock-eco`, run r49), since the
+routed latest sink had missed the 1.8 ns aim by 6 ps. The metal
+revision's ECO was made again on the new derivative base with a new search
+for IDCODE bit 27's capture term, and a spare copy of that term's gate
+keeps its fanout within the kit's limit. `make signoff` schedules its four
+runs by their measured peak memory, two at a time on the project's
+machine, after three side by side ran out of memory.
 
-`make signoff` from a clean checkout of commit 15642d1 (run r48) did not
-pass. Each of the four configurations passed 31 of the command's checks,
-DRC, LVS, timing in every mode and corner, power and the static drop
-among them, and failed the record check alone: runs/signoff.csv still held
-release 1.7's figures, and the new layouts moved the excepted endpoints
-and the setup slack beyond its 2%. Those figures were then renewed from
-the same layouts with `signoff run --record --only`, so the next run
-compares against them. The eight-lane block's hand-off views were not
-written in that run (a second clone on its build folder emptied the flow's
-folders during the own checks; run r48's record says how); the metal
-revision's were written and read back. The own checks passed but one: the eight-lane
-block's latest clk_core sink comes at 1.806 ns, 6 ps beyond the 1.8 ns aim
-of specification section 6.1. Release 1.7 (commit cc25c2a) stays the last
-signed-off release, and this repair is signed off once a clean `make
-signoff` passes. [signoff/pending](signoff/pending) holds one row of the
+`make signoff` from a clean checkout of commit 70e6cc3 (run r50) passed,
+with no flags, in 171 minutes: SIGNOFF PASS for all four configurations
+(32 checks each, the record check among them), 0 failed own checks for
+each of the three layouts, and the hand-off views written and read back.
+This signs off release 1.7.1. The command's release bars (`signoff run
+--release`) have not been run on these layouts; release 1.7 (commit
+cc25c2a) is the last release that passed them.
+
+Run r49, the same command on commit 9119438, built the same layouts and
+gave every configuration SIGNOFF PASS and 0 failed own checks, but failed
+its memory guard: the derivative's run peaked 25% above the figure that
+run r48 had measured. Commit 70e6cc3 renewed the memory table from both
+runs and raised the schedule's budget to 80% of the machine's memory; it
+changes no design, layout or sign-off input. The figures below are run
+r49's. [signoff/pending](signoff/pending) holds one row of the
 project's own: with decap cells the sign-off's static analysis carries the
 rail current through the cells' supply pins (design review R33), so the
 analysis of each layout with spares, the same grid without decap cells,
@@ -93,23 +96,23 @@ stands in for the drop and the current density.
 The runs are recorded in [runs/](runs/README.rst).
 
 The table gives each configuration's figures against the specification's
-targets (run r48 unless another run is named). Where the derivative's goal
+targets (run r49 unless another run is named). Where the derivative's goal
 differs, it is given in its column.
 
 | Target | Specification | `listowel_tre` 120 MHz | `listowel_tre_140` | `listowel_tre_6lane` 120 MHz | metal revision `listowel_tre_6lane-eco` |
 |---|---|---|---|---|---|
 | clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty | 8.33 ns; 7.14 ns | +1.260 ns | +0.070 ns | +1.161 ns | +1.161 ns |
 | Hold at slow and fast, 0.05 ns uncertainty | met | +0.062 ns (fast) | the same | +0.013 ns (fast) | +0.013 ns (fast) |
-| Scan shift on the core tree | 50 MHz | setup +1.267 ns | the same | setup +1.123 ns | setup +1.123 ns |
+| Scan shift on the core tree | 50 MHz | setup +1.266 ns | the same | setup +1.123 ns | setup +1.123 ns |
 | tck | 25 MHz, asynchronous | crossings bounded to 8.33 ns | to 7.14 ns | to 8.33 ns | to 8.33 ns |
 | Modes | func, shift, capture, mbist | all four met at slow, typical and fast | the same | the same | the same |
 | Ingress input, egress output delay | 3.3 ns, 4.2 ns | met against the mean clock arrival | met | met | met |
 | Test pins | 40% of the tck period | met | met | met | met |
-| Skew within clk_core, macro clock pins included | 0.6 ns | 0.476 / 0.335 / 0.250 ns (slow, typical, fast; own script) | the same | 0.564 / 0.342 / 0.208 ns | 0.564 / 0.342 / 0.208 ns |
-| Latest clk_core sink at 120 MHz, slow corner | 1.8 ns (specification section 6.1) | **1.806 ns, missed by 6 ps** (own script) | not judged at 140 MHz | not judged | not judged |
+| Skew within clk_core, macro clock pins included | 0.6 ns | 0.444 / 0.312 / 0.234 ns (slow, typical, fast; own script) | the same | 0.564 / 0.342 / 0.208 ns | 0.564 / 0.342 / 0.208 ns |
+| Latest clk_core sink at 120 MHz, slow corner | 1.8 ns (specification section 6.1) | 1.774 ns (own script) | not judged at 140 MHz | not judged | not judged |
 | Utilization on the L-shaped core, spares included | 52 +- 2% (at most 54.0%) | 53.89% (own script) | the same layout | 53.07% | 53.07% |
 | Die area (bounding box) | 3,834,000 um2; derivative 3,486,600 um2 | 3,834,000 um2 (2,130 x 1,800 um) | the same | 3,486,600 um2 (1,937 x 1,800 um) | the same |
-| Virus power, decap leakage included | | 72.28 mW | 84.29 mW | 57.92 mW | 58.09 mW (two iterations) |
+| Virus power, decap leakage included | | 72.28 mW | 84.30 mW | 57.92 mW | 58.09 mW (two iterations) |
 | Clock power (`clock_power_mw`) | | 6.34 mW | 7.39 mW | 5.38 mW | 5.39 mW |
 | Static IR drop at the virus power, the same grid without decap cells (stand-in, R33) | 1.6% per rail | 0.65% VDD, 0.59% VSS | 0.76%, 0.69% | 0.49%, 0.40% | not run |
 | Static IR drop at 1.25 x virus power, the same | 2% per rail | 0.82%, 0.74% | 0.95%, 0.86% | 0.61%, 0.50% | not run |
@@ -120,7 +123,7 @@ differs, it is given in its column.
 | Memory BIST in simulation | passes on the final netlist | passes; each of twelve planted faults sets its own macro's flag; the withdrawn-run and `rst_n` cases pass | passes at 7.14 ns | passes; each of ten planted faults sets its own macro's flag; the withdrawn-run and `rst_n` cases pass | the same, with the clamp case |
 | DRC, LVS | clean | clean, decap cells included | the same layout | clean | clean |
 | Frozen against | | its own layout with spares: placement, netlist, clock tree, pins, pin order, outline, Metal1 to TopMetal1 and every via | the same | the same items | derivative with decap cells: base layers, clock tree, pins, outline |
-| Decap capacitance, typical, quasi-static (own measurement) | | 2.257 nF, 67,953 cells | the same layout | 2.170 nF, 64,899 cells | the same cells |
+| Decap capacitance, typical, quasi-static (own measurement) | | 2.257 nF, 67,951 cells | the same layout | 2.170 nF, 64,899 cells | the same cells |
 | Free sites holding decap cells | every site the screen allows | 93.21% (none refused) | the same | 93.89% (none refused) | the same |
 | Decap count against the decap stage | no unlisted loss | equal (own script) | the same | equal | equal to its base |
 | Spare cells | reach about 150 um | 51 groups, 7,032.6 um2, farthest cell 155.7 um | the same layout | 49 groups, 6,756.8 um2, 141.1 um | 8 spares used |
@@ -133,7 +136,7 @@ The drop at 1.25 times the virus power is 1.25 times the measured static
 drop, which is linear in the current. The drop maps of each rail are in
 doc/images/ (`listowel_tre_ir_*.png`, `listowel_tre_140_ir_*.png`,
 `listowel_tre_6lane_ir_*.png` and the metal revision's
-`listowel_tre_6lane_eco_ir_*.png`, run r48), with the five feeds of the
+`listowel_tre_6lane_eco_ir_*.png`, run r49), with the five feeds of the
 rail. The current of each grid element against its limit at 140 MHz is
 drawn in
 [doc/images/listowel_tre_140_current_VDD.png](doc/images/listowel_tre_140_current_VDD.png)
@@ -144,13 +147,13 @@ the spare groups of each layout in
 and [doc/images/listowel_tre_6lane_eco_spares.png](doc/images/listowel_tre_6lane_eco_spares.png),
 and the decap cells and plain fill of the eight-lane layout in
 [doc/images/listowel_tre_decap.png](doc/images/listowel_tre_decap.png)
-(all run r48).
+(all run r49).
 
 ### Current density
 
 The worst element of each kind, over both rails, at 1.25 times the virus
 power against the kit's average limits at 105 C, from the sign-off's
-analysis of the eight-lane layout with decap cells (run r48), with the
+analysis of the eight-lane layout with decap cells (run r49), with the
 analysis of the same grid without them in brackets where it was read:
 
 | Element, worst of VDD and VSS | `listowel_tre` 120 MHz | `listowel_tre_140` |
@@ -161,9 +164,9 @@ analysis of the same grid without them in brackets where it was read:
 | TopMetal1 stripe, ring or feed | 10.5% | 12.2% |
 | Via1 to Via4 array | 9.4% | 10.9% |
 | TopVia1 array, rows summed | 21.7% (22.1%) | 25.3% (25.8%) |
-| Worst VDD feed at 1.25 x | 21.22 mA | 24.75 mA |
+| Worst VDD feed at 1.25 x | 21.23 mA | 24.76 mA |
 
-The derivative and the metal revision: the sign-off's analysis with decap cells reads the worst wire, a Metal1 followpin, at 48.4% (48.6% in the metal revision) and the worst via array at 23.3% (23.4%); without decap cells the derivative's worst wire is a Metal5 element at 36.6% and its worst via array 24.3% (run r48).
+The derivative and the metal revision: the sign-off's analysis with decap cells reads the worst wire, a Metal1 followpin, at 48.4% (48.6% in the metal revision) and the worst via array at 23.3% (23.4%); without decap cells the derivative's worst wire is a Metal5 element at 36.6% and its worst via array 24.3% (run r49).
 
 ### Spares against releases 1.3 and 1.4 (release 1.5's layouts)
 
@@ -214,9 +217,14 @@ The spare groups against the plan of specification section 14 (run r34):
 - The sign-off's planted fault of release 1.0's TAP applies to the
   repaired TAP again.
 - `make signoff` schedules its runs by `runs/signoff_memory.csv` within
-  three quarters of the machine's memory and fails if a run's measured
-  peak exceeds its figure by more than 15% (`scripts/side_by_side.py`,
-  seen to fail on a job over its figure and on a failing job).
+  80% of the machine's memory and fails if a run's measured peak exceeds
+  its figure by more than 15% (`scripts/side_by_side.py`, seen to fail on
+  a job over its figure and on a failing job, and in run r49 on the
+  derivative's run, which peaked 25% above run r48's figure).
+- A stage on the routed eight-lane layout widens the clock leaves that
+  arrive after 1.78 ns on the sign-off's extraction (`make clock-eco`):
+  the latest sink came from 1.806 to 1.774 ns and the skew from 0.476 to
+  0.444 ns, with setup, hold and power as they were (run r49).
 - The Interface and the specification: the nine places of correction
   cycles for odd T, loading time, the configuration a symbol sees, clip
   FIFO back-pressure, port change, flags of short frames, tables after a
@@ -325,19 +333,21 @@ The spare groups against the plan of specification section 14 (run r34):
 
 ### Open and weak
 
-- The eight-lane block's latest clk_core sink at the slow corner is
-  1.806 ns, 6 ps beyond the 1.8 ns aim of specification section 6.1: four
-  of the update unit's result registers (run r48). The own check fails, so
-  `make signoff` fails on it. The trials of run r47 moved it by more than
-  that with every change to the tree.
+- The eight-lane block's latest clk_core sink at the slow corner keeps
+  26 ps against the 1.8 ns aim of specification section 6.1 (1.774 ns,
+  run r49), after the clock leaf stage widened four inverters on the
+  routed layout. The stage reads the sign-off command's extraction, so a
+  new layout costs one more 3-minute sign-off step before its spares go
+  in, and it judges each leaf once, on the extraction before its own
+  change.
 - The derivative's latest clk_core sink is 1.866 ns at the slow corner,
   where specification section 13.8 asks for 1.8 ns too; its own check
-  reports it and does not judge it, as for the 140 MHz grade (run r48).
+  reports it and does not judge it, as for the 140 MHz grade (run r49).
   Its hold keeps +0.013 ns, from lane 1's phase register into its table's
   address input.
 - The eight-lane block's spares reach every cell outside the channel within
   155.7 um, not the 150 um planned; the channel's cells are up to 254.7 um
-  (eight lanes) and 220.7 um (six lanes) from a spare (run r48).
+  (eight lanes) and 220.7 um (six lanes) from a spare (run r49).
 - The eight-lane utilization is 53.89%, 0.11 points under the band's edge,
   so a later ECO that adds cells in place of rewiring spares may leave the
   band.
@@ -347,7 +357,7 @@ The spare groups against the plan of specification section 14 (run r34):
   proves the result.
 - The derivative's setup margin at 120 MHz is +1.161 ns; it is built for
   8.33 ns alone and has no 140 MHz grade. Its skew keeps 0.036 ns of the
-  0.6 ns and its hold +0.013 ns (run r48).
+  0.6 ns and its hold +0.013 ns (run r49).
 - One trial of the derivative's layout, with its lane band given on make's
   command line, came to +1.297 ns of setup in the flow's estimate where the
   committed settings give +0.513 ns, from the same global placement, and
@@ -356,7 +366,7 @@ The spare groups against the plan of specification section 14 (run r34):
 - The margins are thin. Setup at 140 MHz keeps +0.070 ns, on a symbol
   buffer's read data, whose registers' clock the latest-sink aim holds
   back (run r47). The eight-lane hold keeps +0.062 ns, on a lane table's
-  inputs (run r48).
+  inputs (run r49).
 - The tree's group balance acts on the timer's estimate before routing,
   which reads the registers' arrivals about 0.2 ns later than the
   sign-off's parasitics, so a new placement can move the routed skew. Run
@@ -409,7 +419,7 @@ The spare groups against the plan of specification section 14 (run r34):
   runs, not in the netlist runs.
 - The current limits are the kit's at 105 C, below the block's 125 C slow
   corner, so the chip must derate them for its own mission profile. The
-  worst element stands at 48.5% at 140 MHz (run r48). The feed currents hold only
+  worst element stands at 48.5% at 140 MHz (run r49). The feed currents hold only
   with every feed of a rail at one potential.
 - Not checked: the dynamic drop (the chip's analysis, for which the block
   gives its decoupling and current data), the supply current of scan shift
@@ -472,6 +482,7 @@ masks it changes.
 | 1.5 | 774b72b | `make signoff` | spare cells in both blocks; the derivative's metal revision as an ECO (runs r34 to r38) |
 | 1.6 | 7b9063c | `make signoff` | current density of both grids in the sign-off, the feed table and density rules for the chip; no layout change (runs r39 to r41) |
 | 1.7 | cc25c2a | `make signoff` | decap cells on the free sites of both blocks, every wire frozen; decoupling and supply-current data for the chip (runs r42 to r45) |
+| 1.7.1 | 70e6cc3 | `make signoff` | BIST handshake repair, both blocks laid out again, late clock leaves widened on the routed eight-lane layout; the release bars not yet run (runs r46 to r50) |
 
 Each earlier release is rebuilt from its commit into build/releases, with
 that commit's Makefile, scripts and tools layer. `make signoff` builds
@@ -498,8 +509,8 @@ and the repair; the metal revision's checks of its sources (its cases
 against the patched generator, the patched RTL's eight-lane netlist, the
 clamp case failing on release 1.4's RTL, and the revision's bench,
 coverage and mutants); and the early sign-off of every configuration on
-its placed DEF. It ends with a count of its steps and took 59 minutes, beside run r48 (16.3 minutes alone for release 1.7) on a
-clean clone of commit 15642d1.
+its placed DEF. It ends with a count of its steps and took 56 minutes, beside run r49 (16.3 minutes alone for release 1.7) on a
+clean clone of commit 9119438.
 
 `make signoff` builds release 1.3, both layouts with their spares and
 decap cells and the metal revision from a clean checkout, runs the whole
@@ -508,13 +519,18 @@ three layouts (among them the decap count, and for every configuration
 the skew, the current density and the window currents), and the hand-off
 views. It starts each sign-off run only when the run's expected peak
 memory from [runs/signoff_memory.csv](runs/signoff_memory.csv) fits into
-three quarters of the machine's memory beside the runs still going, which
-on the project's machine (15 cores, 47 GB) means two at a time, and it
-writes each run's measured peak to build/signoff/memory.csv. In run r48 the four runs peaked at 15.6, 19.3, 14.3 and 14.2 GB and
-took 64 to 76 minutes each, two side by side; the largest sum of two was
-33.5 GB and the machine kept at least 12.3 GB free. The whole command took
-172 minutes on 15 cores: 9 of layout, 146 of sign-off, and the own checks
-and views.
+80% of the machine's memory beside the runs still going, which on the
+project's machine (15 cores, 47 GB) means two at a time, and it writes
+each run's measured peak to build/signoff/memory.csv; it fails if a run
+peaks more than 15% above its figure. The table holds the higher peak of
+runs r48 and r49, 14.2 to 19.3 GB a run, since one layout's run peaked
+25% higher in one run than in the other. Two runs side by side held at
+most 33.5 GB together, and the machine kept at least 12.3 GB available.
+In run r50 the four runs peaked at 17.1, 14.7, 15.9 and 12.3 GB and took
+63 to 72 minutes each, two side by side; the largest sum of two was
+29.4 GB and the machine kept at least 17.9 GB available. The whole
+command took 171 minutes on 15 cores: 12 of layout, the clock leaf stage's
+extraction included, 142 of sign-off and 18 of own checks and views.
 With `SIGNOFF_FLAGS=--record`, which writes the runs' figures to
 runs/signoff.csv, the configurations run one after the other.
 
@@ -533,7 +549,8 @@ the metal revision.
 | `make function` | sign-off checks of rtl/ that need only the sources |
 | `make cts` | clock tree |
 | `make finish` | layout through routing, fill and GDS |
-| `make spares` | the layout with its spare groups, from the routed layout |
+| `make clock-eco` | the eight-lane block's late clock leaves widened on the routed layout, timed on the sign-off's extraction of it |
+| `make spares` | the layout with its spare groups, from the routed layout (the eight-lane block's after `make clock-eco`) |
 | `make decap` | the layout with decap cells on its free sites, from the layout with spares |
 | `make check-decap` | the final layout's decap cells against the decap stage's list and report |
 | `make check-decap-planted` | the spare stage run again on a copy of the final layout, which the decap count must catch |
